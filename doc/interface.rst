@@ -1,0 +1,565 @@
+greenfinch-dpc interface
+========================
+
+This document gives what is seen at the ports of ``greenfinch_dpc`` and of
+its partition ``corrector``, and every register. A testbench can be written
+from it and from the specification. Times are in clocks of the named clock.
+Codes are 14-bit two's complement. Phase P occupies bits [14P+13:14P] of a
+code bus.
+
+Top-level ports
+---------------
+
+All ports sit at the two ends of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - end
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     -
+     - sample clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - ``clk`` domain reset, active low
+   * - ``in_code``
+     - in
+     - 112
+     - north
+     - ``clk``
+     - eight codes from the upconverter
+   * - ``in_valid``
+     - in
+     - 1
+     - north
+     - ``clk``
+     - ``in_code`` holds a word
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     -
+     - AHB clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - async
+     - ``hclk`` domain reset, active low
+   * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - north
+     -
+     - test mode: reset synchronizers bypassed
+   * - ``scan_in[36:0]``, ``scan_out[36:0]``
+     - in, out
+     - 37
+     - north
+     - chain's clock
+     - one bit per scan chain
+   * - ``out_code``
+     - out
+     - 112
+     - south
+     - ``clk``
+     - eight corrected codes
+   * - ``out_valid``
+     - out
+     - 1
+     - south
+     - ``clk``
+     - ``out_code`` holds a word
+   * - ``lb_error[15:0]``
+     - in
+     - 16
+     - south
+     - ``clk``
+     - loopback error of one sample, in code LSBs
+   * - ``lb_tag[11:0]``
+     - in
+     - 12
+     - south
+     - ``clk``
+     - receiver's loopback instant of the error
+   * - ``lb_phase[2:0]``
+     - in
+     - 3
+     - south
+     - ``clk``
+     - phase the error belongs to
+   * - ``lb_valid``
+     - in
+     - 1
+     - south
+     - ``clk``
+     - the ``lb_`` fields hold an error
+
+Scan chains are numbered as follows. Chain 4P+c (c = 0 to 3) runs through
+partition ``u_corrP``, chains 32 to 35 through the spine's ``clk`` registers,
+and chain 36 through the ``hclk`` registers. Until scan is inserted,
+``scan_out`` is driven low. Every chain is built from ASAP7's scan flop,
+which has only an inverted output, so data inverts at every stage.
+
+Sample path
+-----------
+
+A word is sampled from ``in_code`` on every rising edge of ``clk`` and leaves
+on ``out_code`` exactly 12 clocks later, on all eight phases. A word taken
+with ``in_valid`` low enters as eight zero codes and leaves with
+``out_valid`` low. While ``out_valid`` is low, ``out_code`` is zero.
+
+Each phase P is corrected from a window of four codes. ``x0`` is the word's
+own code P, and ``x1`` to ``x3`` are codes P-1 to P-3. For phases 0 to 2
+these reach into the previous word: code -1 is the previous word's code 7,
+and so on. After reset the previous word is taken as zero.
+
+The output of phase P is
+
+    y = sat14(x0 + ((sum over k < K of c[k] * t[k] + 2^15) >> 16))
+
+with K = ``NUM_TERMS``, 16-bit two's complement coefficients ``c[k]`` from
+the active bank, and ``>>`` an arithmetic shift. ``sat14`` limits to
+[-8192, 8191]. The terms are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - term
+     - k
+     - term
+   * - 0
+     - x0
+     - 7
+     - x0 * x2
+   * - 1
+     - x1
+     - 8
+     - x1 * x2
+   * - 2
+     - x2
+     - 9
+     - x2 * x2
+   * - 3
+     - x3
+     - 10
+     - x0 * x3
+   * - 4
+     - x0 * x0
+     - 11
+     - x1 * x3
+   * - 5
+     - x0 * x1
+     - 12
+     - x2 * x3
+   * - 6
+     - x1 * x1
+     - 13
+     - x3 * x3
+
+A product term is the full 28-bit product ``p`` rounded at 2^-13 and
+saturated: ``t = sat14((p + 2^12) >> 13)``. So (-8192) * (-8192) gives
++8191, not -8192.
+
+After reset every coefficient of both banks is zero, so ``out_code`` equals
+the input code delayed by 12 clocks.
+
+Loopback port
+-------------
+
+``lb_error`` is the DAC's output minus the code that was sent, for one
+sample of phase ``lb_phase``, in code LSBs (two's complement). ``lb_tag``
+is the receiver's count of its own loopback instants, one instant every 16
+clocks. The receiver is not reset by ``rst_n``, so the spine maps its tags
+onto its own instants with the ALIGN register (see Loopback alignment in
+the specification). ``lb_valid`` qualifies the other three fields for one
+clock. Errors are accepted in any order and at any rate. For each phase
+only the newest error is kept.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit single transfers. Bursts are taken as a sequence of
+single transfers, one beat at a time. ``hprot``, ``hmastlock`` and
+``hburst`` are ignored. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Every register lives in the ``clk`` domain. Each transfer therefore crosses
+into it, and ``hreadyout`` is low from the data phase until the answer
+returns. An OKAY read takes 10 to 30 ``hclk`` cycles, depending on the
+target. Errors use the two-cycle AHB ERROR response.
+
+A transfer ends with ERROR, and has no effect, when:
+
+* ``hsize`` is not 3'b010 (word), or ``haddr[1:0]`` is not zero,
+* the address is not in the map below, or a read-only register is written,
+* the ``clk`` domain is in reset or has not yet reported ready after a reset,
+* the register's own rule below refuses it.
+
+``haddr[31:16]`` is ignored.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte address
+     - region
+   * - 0x0000 to 0x00FF
+     - global registers
+   * - 0x4000 to 0x4FFF
+     - engine state window
+   * - 0x8000 + 0x1000 * P to 0x8FFF + 0x1000 * P
+     - partition P (registers and capture memory)
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - INFO
+     - RO
+     - [7:0] ``NUM_TERMS``, [15:8] version (1)
+   * - 0x04
+     - CTRL
+     - RW
+     - [7:0] ADAPT_EN, one bit per phase
+   * - 0x08
+     - STATUS
+     - RO
+     - [0] INIT_DONE, [1] ENGINE_BUSY, [2] ALIGN_SET, [6:4] phase of the
+       current or last slot, [15:8] SEED_PENDING per phase
+   * - 0x0C
+     - ALIGN
+     - RW
+     - [11:0] TAG_OFFSET, [19:16] STROBE_PHASE
+   * - 0x10
+     - INSTANT
+     - RO
+     - [11:0] instant counter, [19:16] clock phase counter
+   * - 0x14
+     - LB_LAST
+     - RO
+     - [11:0] ``lb_tag`` of the last error, [19:16] clock phase counter
+       when it arrived, [26:24] its ``lb_phase``, [31] an error has
+       arrived since reset
+   * - 0x18
+     - LB_INSTANT
+     - RO
+     - [11:0] instant counter when the last error arrived
+   * - 0x1C
+     - UPDATE_CYCLES
+     - RO
+     - [8:0] clocks of the longest update since reset, from its slot's
+       start to its swap
+   * - 0x20 + 4P
+     - COUNT[P]
+     - RO
+     - [15:0] updates done for phase P, [31:16] slots of phase P that
+       idled with adaptation enabled; both saturate at 0xFFFF
+
+All global registers reset to zero on ``rst_n``.
+
+CTRL. Setting ADAPT_EN[P] from 0 to 1 makes phase P's next slot a seed slot:
+the engine resets P's factor and loads P's weights from P's active
+coefficient bank, so coefficients loaded over AHB are the starting point.
+A write that sets any ADAPT_EN bit while ALIGN_SET or INIT_DONE is low ends
+with ERROR and changes nothing. Clearing ADAPT_EN[P] during P's update lets
+that update finish, including its swap.
+
+ALIGN. Writing it sets ALIGN_SET, which ``rst_n`` clears. TAG_OFFSET is
+added to ``lb_tag`` (modulo 4096) to give the aligned tag. STROBE_PHASE
+selects the clock, of every 16, on which the history strobe falls: a strobe
+falls on each clock at which the clock phase counter equals STROBE_PHASE.
+Software finds both from LB_LAST and LB_INSTANT, as the specification shows under
+Loopback alignment.
+
+INSTANT. The clock phase counter counts clocks modulo 16 from the end of
+``rst_n``. The instant counter counts history strobes modulo 4096.
+
+Engine state window
+~~~~~~~~~~~~~~~~~~~
+
+Address 0x4000 + 4 * (256 * m + 2 * w + h) reads value h (0 for bits
+[23:0], 1 for bits [47:24]) of word w of the engine's memory m (0 to 3), as
+bits [23:0] of ``hrdata``. Bits [31:24] read zero. The window is read-only.
+A read ends with ERROR while any ADAPT_EN bit is set, while the engine is
+busy, or before INIT_DONE. The memory layout is given in the specification
+under Adaptation.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Offsets are from 0x8000 + 0x1000 * P. They are forwarded to the partition
+as word addresses ``reg_addr`` = offset[11:2].
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000 + 4k
+     - COEF_NEXT[k]
+     - RW
+     - [15:0] coefficient k of the inactive bank, sign-extended on read
+   * - 0x040 + 4k
+     - COEF_LIVE[k]
+     - RO
+     - [15:0] coefficient k of the active bank, sign-extended
+   * - 0x080
+     - BANK
+     - RW
+     - read: [0] index of the active bank; write [0] = 1: swap the banks
+   * - 0x084
+     - CAPTURE
+     - RW
+     - read: [0] BUSY, [1] DONE; write [0] = 1: arm
+   * - 0x800 to 0xFFC
+     - CAPTURE_MEM
+     - RO
+     - pair n = offset[10:2]: [13:0] input code, [29:16] corrected code
+
+Here k runs from 0 to ``NUM_TERMS`` - 1. COEF_NEXT and COEF_LIVE for k at
+or above ``NUM_TERMS`` read zero and ignore writes.
+
+Writes to COEF_NEXT[k] and BANK of partition P end with ERROR while
+ADAPT_EN[P] is set or the engine is updating phase P. So the engine and AHB
+never meet on a bank. A swap, from the engine or from BANK, takes effect
+between two samples: every sample is corrected with all old or all new
+coefficients. A read of COEF_NEXT while the engine writes the same bank
+returns the old or the new value; the order is free.
+
+CAPTURE. Writing 1 to bit 0 clears DONE, sets BUSY and records the next 512
+consecutive samples of phase P, valid or not, as pairs of the input code
+``x0`` and its corrected code. BUSY falls and DONE rises when the last pair
+is written. Arming while BUSY restarts the capture. A read of CAPTURE_MEM
+while BUSY ends with ERROR, because the capture owns the memory. Pairs not
+yet written since reset read an unknown value.
+
+Partition ``corrector``
+-----------------------
+
+Every port is on the edge that faces the spine. Every input is registered
+at the partition's edge (stage R1), and every output comes straight from a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock from the row station
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the row station, active low
+   * - ``win_valid``
+     - in
+     - 4
+     - valid bit of the word that each of x0 to x3 came from
+   * - ``win_code``
+     - in
+     - 56
+     - x0 in [13:0], x1 in [27:14], x2 in [41:28], x3 in [55:42]
+   * - ``win_hist_we``
+     - in
+     - 1
+     - history strobe: store this window
+   * - ``win_hist_addr``
+     - in
+     - 8
+     - history address for the strobe
+   * - ``cor_valid``
+     - out
+     - 1
+     - ``cor_code`` holds a sample
+   * - ``cor_code``
+     - out
+     - 14
+     - corrected code, zero while ``cor_valid`` is low
+   * - ``coef_we``, ``coef_addr[3:0]``, ``coef_data[15:0]``
+     - in
+     -
+     - engine write of the inactive bank
+   * - ``coef_swap``
+     - in
+     - 1
+     - swap the banks
+   * - ``hist_re``, ``hist_addr[7:0]``
+     - in
+     -
+     - engine's history read
+   * - ``hist_valid``
+     - out
+     - 1
+     - read reply: ``hist_code`` and ``hist_code_ok`` hold the entry
+   * - ``hist_code``
+     - out
+     - 56
+     - the stored window
+   * - ``hist_code_ok``
+     - out
+     - 1
+     - all four codes of the stored window were valid
+   * - ``reg_req``, ``reg_we``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - register request, ``reg_req`` high for one clock
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata[31:0]``
+     - out
+     -
+     - answer, ``reg_ack`` high for one clock
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - shift enable, test mode
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 4
+     - the partition's four chains
+
+The window input ``win_*`` is timed so that a sample's corrected code leaves
+on ``cor_code`` 8 clocks after its window enters: the window is registered
+at R1 and the output at R8. ``cor_valid`` follows ``win_valid[0]``.
+
+History. On a clock with ``win_hist_we`` high the partition stores its
+window and the four valid bits at ``win_hist_addr``. The store reaches the
+memory one clock after R1. A history read (``hist_re`` high for one clock)
+answers with ``hist_valid`` high for one clock, normally 3 clocks after
+``hist_re`` is registered at R1. When the read meets a store on the memory
+port, the store goes first and the answer comes one clock later. Only one
+history read may be outstanding.
+
+Register bus. One request may be outstanding. ``reg_ack`` answers each
+``reg_req`` after 2 to 4 clocks. ``reg_err`` is high with ``reg_ack`` for a
+write to a read-only register, an unknown address, or a capture memory
+read while BUSY. A request that arrives while the partition is in reset is
+dropped, but the spine never sends one then.
+
+Coefficients. ``coef_we`` writes ``coef_data`` into coefficient
+``coef_addr`` of the inactive bank. ``coef_swap`` makes the inactive bank
+active for the next sample at R4, where the coefficient products start. The
+engine does not write and swap on the same clock.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through
+a two-flop reset synchronizer in their own domain. Below it each domain
+uses a synchronous reset. ``rst_n`` reaches the partitions through the row
+stations two clocks after the spine. With ``scan_mode`` high both
+synchronizers are bypassed, so the reset ports act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what happens
+   * - ``rst_n`` alone
+     - The sample pipeline, coefficients, capture, loopback alignment,
+       engine and global registers reset. ``out_valid`` stays low until 12
+       clocks after the first valid word that follows. ``in_valid`` and
+       ``lb_valid`` are ignored during reset. Adaptation is off until
+       software writes ALIGN and sets ADAPT_EN again. The engine clears
+       its four memories in 128 clocks, after which INIT_DONE rises. An AHB
+       transfer that meets the reset, or comes before the ``clk`` side has
+       reported ready again, ends with ERROR. A write that was under way
+       when the reset came may or may not have been done.
+   * - ``hresetn`` alone
+     - The AHB slave goes idle with ``hreadyout`` high, and its side of the
+       crossing resets. The ``clk`` domain goes on correcting and adapting.
+       A transfer under way in the ``clk`` domain finishes there, and its
+       answer is dropped. The slave raises no new request until the ``clk``
+       side reports idle, so a stale answer can never complete a new
+       transfer. The first transfer after the reset waits for that report,
+       and then proceeds normally.
+   * - both
+     - Both of the above.
+
+Crossing handshake
+~~~~~~~~~~~~~~~~~~
+
+The ``hclk`` side holds a request level with the address, write flag and
+write data stable under it. The ``clk`` side returns three levels through
+two-flop synchronizers: ``ack`` (the answer is ready, with read data and
+error held stable), ``ready`` and ``idle``.
+
+* ``ready`` is low from the ``clk`` reset until the ``clk`` side sees the
+  request low and the partitions have left reset. While the synchronized
+  ``ready`` is low, the ``hclk`` side answers ERROR and raises no request.
+  If it falls while a request is up, the request is dropped and the
+  transfer ends with ERROR.
+* ``idle`` is high when the ``clk`` side is ready, holds no access and sees
+  the request low. The ``hclk`` side raises a request only while the
+  synchronized ``idle`` is high. Its synchronizer resets to low.
+* The request falls when the synchronized ``ack`` is seen, and ``ack``
+  falls when the ``clk`` side sees the request low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - engine and AHB on a coefficient bank
+     - AHB writes and swaps of phase P are refused (ERROR) while ADAPT_EN[P]
+       is set or P is being updated; reads are always served, in free order
+       with engine writes
+   * - capture and AHB read of the capture memory
+     - the read ends with ERROR while BUSY
+   * - AHB read of the engine state and an update
+     - refused (ERROR) while any phase is enabled or the engine is busy
+   * - history store and history read
+     - the store goes first, the read answers one clock later
+   * - two errors for one phase before its slot
+     - the newer is kept
+   * - CTRL write and a slot start on the same clock
+     - the slot sees the value before the write

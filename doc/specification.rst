@@ -1,0 +1,239 @@
+greenfinch-dpc specification
+============================
+
+greenfinch-dpc corrects the eight interleaved sub-DACs of one RF-sampling
+DAC. Every clock it takes eight 14-bit codes from the digital upconverter,
+corrects each code for the static and dynamic errors of its sub-DAC with a
+small Volterra kernel, and hands eight corrected codes to the DAC data
+interface 12 clocks later. An adaptation engine retrains the eight kernels
+in turn from the loopback error that an observation receiver returns. The
+block runs at 1.125 GHz (period 888.8 ps), the DAC rate divided by eight,
+in ASAP7.
+
+The ports, registers and reset behaviour are given in the interface
+document. The adaptation algorithm, its number format and its schedule are
+given in the adaptation document. This document covers the structure, the
+sample pipeline, loopback alignment, clocking, floorplan and test.
+
+Structure
+---------
+
+The block has two levels. The partition ``corrector`` is hardened once and
+placed eight times, as ``u_corr0`` to ``u_corr7``, where ``u_corrP`` serves
+phase P. The top ``greenfinch_dpc`` holds the partitions and the spine,
+whose own logic is:
+
+* the north port registers and the window bus,
+* four row stations, one beside each pair of partitions,
+* the south port registers and the loopback alignment,
+* the AHB-Lite slave and its crossing into the ``clk`` domain,
+* the register hub, which reaches the spine's registers and, through the
+  row stations, the partitions,
+* the slot control and the adaptation engine with its four ``rf_128x64``
+  memories.
+
+Row R of the floorplan (row 0 at the north) holds phases 2R (west column)
+and 2R+1 (east column, mirrored). The kernel size ``NUM_TERMS`` is a
+constant of the package ``greenfinch_pkg``, shared by both levels, so the
+partition is instantiated without parameters.
+
+Sample pipeline
+---------------
+
+Every phase crosses the same stages, so the latency is the same on all
+eight phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - clocks
+     - what it does
+   * - N
+     - north port registers
+     - 1
+     - samples ``in_code`` (zero when ``in_valid`` is low) and keeps the
+       previous word's codes 5 to 7
+   * - T
+     - row tap station
+     - 1
+     - picks the two windows of its row out of the window bus
+   * - R1 to R8
+     - corrector
+     - 8
+     - input, two term-product stages, two coefficient-product stages, two
+       sum-tree stages, round and saturate
+   * - U
+     - row return station
+     - 1
+     - registers the row's two corrected codes
+   * - S
+     - south port registers
+     - 1
+     - drives ``out_code`` and ``out_valid``
+   * - total
+     -
+     - 12
+     -
+
+A path that leaves a north row early has the whole spine still to cross,
+and a path that reaches a south row late has only a short hop left, so
+every sample crosses the spine's length exactly once. No hold-back
+registers are needed. The thirteenth clock that the specification allows is
+kept in reserve for a mid-spine station in both directions, should a spine
+span fail to close in one clock.
+
+The window bus from N carries 165 bits: the eight codes of the word (112),
+the previous word's codes 5 to 7 (42), the valid bits of both words (2),
+the history strobe (1) and its address (8). Each row tap picks its two
+windows out of it by wiring alone and registers them with their four valid
+bits.
+
+History strobe
+--------------
+
+A clock phase counter counts clocks modulo 16 from the end of ``rst_n``.
+On each clock at which it equals ALIGN.STROBE_PHASE, the word sampled by N
+carries a history strobe with address ``i mod 256``, where ``i`` is the
+instant counter, and the instant counter then increments. Every partition
+stores its window of that word. The entry of instant ``i`` therefore holds
+the window of the word that leaves on ``out_code`` 12 clocks after the
+strobe.
+
+Loopback alignment
+------------------
+
+The loopback port is registered at the south end. For each phase the
+alignment keeps the newest error, its aligned tag
+``a = (lb_tag + TAG_OFFSET) mod 4096`` and a valid flag. It also keeps,
+for each phase, the swap instant ``s[P]``: the instant counter plus two at
+the clock on which the engine issued P's last swap. Two instants (32
+clocks) are more than the swap's travel to the coefficient stage plus the
+word's travel from N to that stage, so every word of instant ``s[P]`` or
+later was corrected with the new coefficients.
+
+Let ``n`` be the newest stored instant (the instant counter minus one).
+The age of a kept error is ``(n - a) mod 4096``. A slot of phase P uses
+P's error only when
+
+* its flag is set,
+* its age is below 255, so its window is in the history and stays there
+  for at least one more strobe, and
+* ``(a - s[P]) mod 4096`` is below 2048, so it was measured with the
+  current coefficients.
+
+The flag of a kept error is cleared when its age reaches 255, whether or
+not adaptation is enabled, and when a slot uses it. So an error whose
+window has been overwritten is never used, however long adaptation was off.
+An error with a tag ahead of ``n`` has an age above 255 and is dropped at
+once.
+
+With one update per phase every 2,048 clocks and the swap about 250 clocks
+into the slot, a loopback round trip of up to about 1,700 clocks gives an
+update in every slot. Longer round trips, up to the history's 4,096
+clocks, give fewer updates but never stale ones.
+
+Finding the alignment. The receiver is not reset by ``rst_n``, so its
+instants keep their own phase and numbering. Let ``D`` be the clocks from
+the edge on which a word appears on ``out_code`` to the edge on which its
+error is registered at the south port (the loopback round trip, a constant
+of the system), plus the 12 clocks of the pipeline. Software, with
+adaptation off and loopback running:
+
+1. reads LB_LAST and sets STROBE_PHASE to ``(arrival phase - D) mod 16``,
+   so that the strobes fall on the words that the receiver samples,
+2. waits for a newer error, reads LB_LAST and LB_INSTANT, and sets
+   TAG_OFFSET to ``(LB_INSTANT - 1 - floor((D - 1) / 16) - lb_tag) mod
+   4096``,
+3. sets ADAPT_EN.
+
+For example, with ``D`` = 40 and an error arriving at phase 9, the strobe
+phase is 1. The word's strobe fell 40 clocks before the arrival, and two
+more strobes followed it, so the word's instant is LB_INSTANT - 3.
+
+Slots
+-----
+
+After INIT_DONE the slot control divides time into 256-clock slots. Slot
+``j`` serves phase ``j mod 8``, so each phase gets a slot every 2,048
+clocks. At the first clock of a slot of phase P:
+
+* with ADAPT_EN[P] low, the slot does nothing,
+* with a seed pending, the engine seeds P (see the adaptation document),
+* with P's error usable, the slot reads P's history entry at ``a mod 256``,
+* otherwise the slot idles, and COUNT[P]'s idle count increments.
+
+A history entry whose ``hist_code_ok`` is low, or whose four codes are all
+zero (so every term is zero), also idles the slot. Otherwise the engine
+forms the terms, updates the factor and the weights, writes the K new
+coefficients into P's inactive bank and swaps, all within the slot.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - setup, hold uncertainty
+     - serves
+   * - ``clk``
+     - 1.125 GHz (888.8 ps)
+     - 27 ps, 8 ps
+     - everything but the AHB slave
+   * - ``hclk``
+     - 400 MHz (2.5 ns), asynchronous to ``clk``
+     - 75 ps, 75 ps
+     - the AHB slave and its side of the crossing
+
+In scan shift both clocks run at 100 MHz.
+
+The clock insertion delay is at most 595 ps to every flop and macro, with
+100 ps of skew, measured flat at the SS corner with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget (SS, derate applied)
+     - value
+   * - top: clock port to a partition clock pin
+     - at most 270 ps
+   * - partition: clock pin to its flops and SRAM clock pins
+     - at most 260 ps
+   * - spread of the partitions' clock pins
+     - within 20 ps
+   * - skew inside a partition
+     - within 35 ps
+   * - spine flops and RLS memories
+     - within 30 ps of the partitions' mean sink arrival
+   * - port registers at either level
+     - within 30 ps of that level's mean clock arrival
+
+Clock buffers are LVT. SRAM clock pins are balanced with the flops. Clock
+gates (``ICGx1`` behind the wrapper ``clock_gate``, test enable on
+``scan_en``) stop the engine between updates, the coefficient banks
+between writes and the capture path while it is idle. The reset is ORed
+into every gate's enable, so gated registers see it.
+
+Crossings
+---------
+
+Only the AHB crossing joins the two clocks. Its request, with address,
+write flag and write data held stable under it, crosses through a two-flop
+synchronizer, and the answer's ``ack``, ``ready`` and ``idle`` levels cross
+back the same way, with read data and error held stable under ``ack``.
+Both reset synchronizers have two flops. The handshake rules are in the
+interface document.
+
+Test
+----
+
+Every flop but the reset synchronizers' is on a scan chain. Chains stay in
+one clock domain: four in each partition, four in the spine's ``clk``
+logic and one in the ``hclk`` logic. Flops are swapped to scan flops after
+the floorplan and stitched by location after the first global placement.
+ASAP7's scan flop has only an inverted output, so a chain inverts at every
+stage, and the shift test allows for it. With ``scan_mode`` high the reset
+synchronizers are bypassed.
