@@ -218,7 +218,7 @@ single transfers, one beat at a time. ``hprot``, ``hmastlock`` and
 
 Every register lives in the ``clk`` domain. Each transfer therefore crosses
 into it, and ``hreadyout`` is low from the data phase until the answer
-returns. An OKAY read takes 10 to 30 ``hclk`` cycles, depending on the
+returns. An OKAY read takes 7 to 30 ``hclk`` cycles, depending on the
 target. Errors use the two-cycle AHB ERROR response.
 
 A transfer ends with ERROR, and has no effect, when:
@@ -286,6 +286,9 @@ Global registers
      - LB_INSTANT
      - RO
      - [11:0] instant counter when the last error arrived
+
+The counters in LB_LAST and LB_INSTANT are taken as they stand in the
+clock after the edge that registers the error at the south port.
    * - 0x1C
      - UPDATE_CYCLES
      - RO
@@ -322,9 +325,9 @@ Engine state window
 Address 0x4000 + 4 * (256 * m + 2 * w + h) reads value h (0 for bits
 [23:0], 1 for bits [47:24]) of word w of the engine's memory m (0 to 3), as
 bits [23:0] of ``hrdata``. Bits [31:24] read zero. The window is read-only.
-A read ends with ERROR while any ADAPT_EN bit is set, while the engine is
-busy, or before INIT_DONE. The memory layout is given in the specification
-under Adaptation.
+A read ends with ERROR while any ADAPT_EN bit is set, while a slot is
+seeding or updating a phase, or before INIT_DONE. The memory layout is
+given in the adaptation document, section Memory layout.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -364,7 +367,8 @@ Here k runs from 0 to ``NUM_TERMS`` - 1. COEF_NEXT and COEF_LIVE for k at
 or above ``NUM_TERMS`` read zero and ignore writes.
 
 Writes to COEF_NEXT[k] and BANK of partition P end with ERROR while
-ADAPT_EN[P] is set or the engine is updating phase P. So the engine and AHB
+ADAPT_EN[P] is set or a slot is seeding or updating phase P (from the
+slot's first clock to the engine's last write). So the engine and AHB
 never meet on a bank. A swap, from the engine or from BANK, takes effect
 between two samples: every sample is corrected with all old or all new
 coefficients. A read of COEF_NEXT while the engine writes the same bank
@@ -477,15 +481,20 @@ port, the store goes first and the answer comes one clock later. Only one
 history read may be outstanding.
 
 Register bus. One request may be outstanding. ``reg_ack`` answers each
-``reg_req`` after 2 to 4 clocks. ``reg_err`` is high with ``reg_ack`` for a
+``reg_req`` 2 clocks after it is registered at R1, or 3 clocks for a
+capture memory read. ``reg_rdata`` is zero on a write or an error. A
+COEF_NEXT write for k at or above ``NUM_TERMS`` is answered without error
+and ignored. ``reg_err`` is high with ``reg_ack`` for a
 write to a read-only register, an unknown address, or a capture memory
 read while BUSY. A request that arrives while the partition is in reset is
 dropped, but the spine never sends one then.
 
 Coefficients. ``coef_we`` writes ``coef_data`` into coefficient
 ``coef_addr`` of the inactive bank. ``coef_swap`` makes the inactive bank
-active for the next sample at R4, where the coefficient products start. The
-engine does not write and swap on the same clock.
+active for the next sample at R4, where the coefficient products start. A
+BANK write and ``coef_swap`` on the same clock swap once. The engine does
+not write and swap on the same clock, and the spine refuses register
+writes to the inactive bank while the engine may write it.
 
 Resets
 ------
@@ -493,7 +502,9 @@ Resets
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released through
 a two-flop reset synchronizer in their own domain. Below it each domain
 uses a synchronous reset. ``rst_n`` reaches the partitions through the row
-stations two clocks after the spine. With ``scan_mode`` high both
+stations two clocks after the spine. Because every unit registers its
+reset once, ``out_valid`` can stay high for one clock after ``rst_n`` is
+asserted. With ``scan_mode`` high both
 synchronizers are bypassed, so the reset ports act directly.
 
 .. list-table::
@@ -512,13 +523,16 @@ synchronizers are bypassed, so the reset ports act directly.
        reported ready again, ends with ERROR. A write that was under way
        when the reset came may or may not have been done.
    * - ``hresetn`` alone
-     - The AHB slave goes idle with ``hreadyout`` high, and its side of the
-       crossing resets. The ``clk`` domain goes on correcting and adapting.
-       A transfer under way in the ``clk`` domain finishes there, and its
-       answer is dropped. The slave raises no new request until the ``clk``
-       side reports idle, so a stale answer can never complete a new
-       transfer. The first transfer after the reset waits for that report,
-       and then proceeds normally.
+     - The AHB slave goes idle with ``hreadyout`` high. The ``clk`` domain
+       goes on correcting and adapting. A request already raised to the
+       ``clk`` domain stays up until the ``clk`` side answers it or
+       reports not ready, and that answer is dropped, so an access under
+       way there finishes exactly once. The slave raises no new request
+       until the ``clk`` side reports idle, so a stale answer can never
+       complete a new transfer. The first transfer after the reset waits
+       for that report, and then proceeds normally. A master must start
+       no transfer before the second ``hclk`` edge after ``hresetn``
+       rises.
    * - both
      - Both of the above.
 
@@ -537,7 +551,14 @@ error held stable), ``ready`` and ``idle``.
   transfer ends with ERROR.
 * ``idle`` is high when the ``clk`` side is ready, holds no access and sees
   the request low. The ``hclk`` side raises a request only while the
-  synchronized ``idle`` is high. Its synchronizer resets to low.
+  synchronized ``idle`` is high. Its synchronizer resets to low, and so
+  does the one of ``ack``.
+* ``hresetn`` does not drop a raised request. The request falls only when
+  the synchronized ``ack`` or a low ``ready`` is seen. We keep it up
+  because a request cut short by ``hresetn`` can still be on its way
+  through the ``clk`` side's synchronizer, where the ``hclk`` side would
+  then read a stale ``idle``. So ``rst_n`` must be asserted with
+  ``hresetn`` at power-up.
 * The request falls when the synchronized ``ack`` is seen, and ``ack``
   falls when the ``clk`` side sees the request low.
 

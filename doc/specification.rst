@@ -108,7 +108,8 @@ The loopback port is registered at the south end. For each phase the
 alignment keeps the newest error, its aligned tag
 ``a = (lb_tag + TAG_OFFSET) mod 4096`` and a valid flag. It also keeps,
 for each phase, the swap instant ``s[P]``: the instant counter plus two at
-the clock on which the engine issued P's last swap. Two instants (32
+the clock on which the engine issued P's last swap, and whether that swap
+is older than 255 instants. Two instants (32
 clocks) are more than the swap's travel to the coefficient stage plus the
 word's travel from N to that stage, so every word of instant ``s[P]`` or
 later was corrected with the new coefficients.
@@ -120,17 +121,23 @@ P's error only when
 * its flag is set,
 * its age is below 255, so its window is in the history and stays there
   for at least one more strobe, and
-* ``(a - s[P]) mod 4096`` is below 2048, so it was measured with the
-  current coefficients.
+* it was measured with the current coefficients: P has not swapped since
+  reset, or its last swap is 256 or more instants old, or
+  ``(a - s[P]) mod 4096`` is below 2048. Once the swap is that old, every
+  error young enough to use is newer than it, so the modulo test is never
+  asked about a swap that the counter may have wrapped past.
 
 The flag of a kept error is cleared when its age reaches 255, whether or
-not adaptation is enabled, and when a slot uses it. So an error whose
+not adaptation is enabled, and when a slot reads its history entry, if the
+kept tag is still the one that was read (a newer error that arrives during
+the read is kept). An arriving error aged 255 or more is dropped, and the
+kept one stays. So an error whose
 window has been overwritten is never used, however long adaptation was off.
 An error with a tag ahead of ``n`` has an age above 255 and is dropped at
 once.
 
-With one update per phase every 2,048 clocks and the swap about 250 clocks
-into the slot, a loopback round trip of up to about 1,700 clocks gives an
+With one update per phase every 2,048 clocks and the swap at most about
+175 clocks into the slot (at ``NUM_TERMS`` = 14), a loopback round trip of up to about 1,700 clocks gives an
 update in every slot. Longer round trips, up to the history's 4,096
 clocks, give fewer updates but never stale ones.
 
@@ -143,21 +150,27 @@ adaptation off and loopback running:
 
 1. reads LB_LAST and sets STROBE_PHASE to ``(arrival phase - D) mod 16``,
    so that the strobes fall on the words that the receiver samples,
-2. waits for a newer error, reads LB_LAST and LB_INSTANT, and sets
-   TAG_OFFSET to ``(LB_INSTANT - 1 - floor((D - 1) / 16) - lb_tag) mod
-   4096``,
+2. waits for a newer error, reads LB_LAST, LB_INSTANT and LB_LAST again
+   (repeating if the two LB_LAST values differ, because another error
+   arrived between the reads), and sets TAG_OFFSET to
+   ``(LB_INSTANT - 1 - floor((D - 1) / 16) - lb_tag) mod 4096``,
 3. sets ADAPT_EN.
 
-For example, with ``D`` = 40 and an error arriving at phase 9, the strobe
-phase is 1. The word's strobe fell 40 clocks before the arrival, and two
-more strobes followed it, so the word's instant is LB_INSTANT - 3.
+Both registers hold the counters as they stand one clock after the error
+is registered. For example, with ``D`` = 40 and LB_LAST showing phase 9,
+the strobe phase is 1. The word's strobe fell 40 counts of the phase
+counter before the reading, and two more strobes followed it, so the
+word's instant is LB_INSTANT - 3.
 
 Slots
 -----
 
 After INIT_DONE the slot control divides time into 256-clock slots. Slot
 ``j`` serves phase ``j mod 8``, so each phase gets a slot every 2,048
-clocks. At the first clock of a slot of phase P:
+clocks. A slot starts only while the engine is idle, so a long seed (up to about
+650 clocks at ``NUM_TERMS`` = 14 with slow register answers) delays the
+following slots instead of overlapping them. At the first clock of a slot
+of phase P:
 
 * with ADAPT_EN[P] low, the slot does nothing,
 * with a seed pending, the engine seeds P (see the adaptation document),
@@ -237,3 +250,32 @@ the floorplan and stitched by location after the first global placement.
 ASAP7's scan flop has only an inverted output, so a chain inverts at every
 stage, and the shift test allows for it. With ``scan_mode`` high the reset
 synchronizers are bypassed.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.3 times as tall as wide. Two columns of four
+partitions sit on either side of the spine, the east column mirrored (MY)
+so that every partition's pin edge faces the spine. Channels between
+partitions are at most 12 um wide, and 10 um is planned.
+
+Inside a partition the datapath lies next to the pin field, and the two
+SRAMs are stacked against the far edge with their pin edges turned toward
+the spine, so no pocket is left behind them. The spine holds, from north
+to south, the AHB slave and crossing with the north port registers, the
+row stations beside each partition pair, the engine with its four
+``rf_128x64`` memories at mid-height in the spine's centre strip (so that
+no partition pin field faces a macro), and the loopback alignment with the
+south port registers.
+
+Partitions route signals up to M6 and carry their grid on M1, M2, M5 and
+M6, with M5 straps over each SRAM to reach its M4 supply pins. Partition
+pins are on M4 and M6. The top adds M7 straps, which also reach the
+partitions' M6 grid, and M8 and M9, which carry power only. Long spine
+buses run on M5 and M7.
+
+Utilization is standard cells (taps included, fill and decap excluded)
+plus macros over the core area. The partition core is sized from the
+routed cell area for 54%, not from the synthesized one, because the scan
+swap, timing repair and hold buffers add 15 to 35% to the synthesized area
+on this kit.

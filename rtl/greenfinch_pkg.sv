@@ -2,7 +2,7 @@
 package greenfinch_pkg;
 
   // Kernel terms per phase, chosen from the first synthesis
-  localparam int NUM_TERMS = 12;
+  localparam int NUM_TERMS = 14;
 
   localparam int CODE_BITS = 14;
   localparam int COEF_BITS = 16;
