@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and who worked concrete cases through it. A second review of the
+plan followed. Each finding below held for the plan, and the design
+carries its fix. The last column names the bench run (``+test=NAME``) or
+the layout run that shows the fix. Bench runs are listed in the
+verification document.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A square term at negative full scale, (-8192)^2 * 2^-13 = +8192,
+       wraps to -8192 in 14 bits, so the correction flips sign and the
+       engine's term disagrees with the corrector's.
+     - high
+     - Full 28-bit product, rounded and saturated to [-8192, 8191] by one
+       integer rule in the corrector and the engine.
+     - ``saturation`` run: runs of -8192 and +8191 on every phase against
+       the model
+   * - R2
+     - With a 2,000-clock loopback round trip, updates used errors
+       measured before the last swap, so the weights oscillated.
+     - high
+     - Each phase records the instant at which its last swap reached the
+       DAC port; only errors tagged at or after it are used.
+     - ``round_trip`` run
+   * - R3
+     - The forward-factor array needs a back-substitution, which leaves
+       the update at about 255 of 256 clocks.
+     - medium
+     - The inverse form (prepass, K rotations giving the gain, weight
+       step) with a cycle-by-cycle schedule, in the adaptation document.
+     - ``workload`` run's update figure; the engine's unit bench at
+       ``NUM_TERMS`` = 14
+   * - R4
+     - Coefficients loaded over AHB were lost when adaptation started,
+       because the engine's weights were zero.
+     - medium
+     - Enabling a phase seeds its weights from its active bank and resets
+       its factor.
+     - ``seed`` run
+   * - R5
+     - History stores and reads share one SRAM port, and the read schedule
+       collides on every slot or on none.
+     - medium
+     - A store wins, and a read that meets it waits one clock.
+     - ``workload`` run: every update checked against the model; the
+       partition's unit bench forces the collision
+   * - R6
+     - Clock-gated coefficient banks never saw the synchronous reset, and
+       the engine's memories were stale after it.
+     - high
+     - Reset ORed into every clock gate's enable; a 128-clock sweep of the
+       engine's memories after reset.
+     - ``reset_clk`` run
+   * - R7
+     - The AHB handshake did not survive a reset of one side: a write
+       could be repeated or a stale acknowledge could complete the next
+       transfer.
+     - high
+     - Not-ready level after the ``clk`` reset, ERROR while it is up, no
+       request while the acknowledge is still high.
+     - ``reset_ahb`` run
+   * - R8
+     - Without excitation the inverse factor grows every update until the
+       8-bit exponent overflows; a flushed divisor reached the
+       reciprocal.
+     - high
+     - Per-code valid bits in the history; a slot idles on an invalid code
+       or an all-zero window; a ceiling on the diagonal; a zero divisor
+       skips its rotation.
+     - ``excitation`` run; the engine's unit bench at zero divisors
+   * - R9
+     - ``rst_n`` alone cleared the instant counter while the receiver kept
+       counting, so every error looked old or paired with the wrong
+       window.
+     - medium
+     - Adaptation stays off after ``rst_n`` until software writes ALIGN
+       and enables it again.
+     - ``realign`` run
+   * - R10
+     - The partition core was sized before growth, which gave 61 to 67%
+       utilization and a pocket behind the SRAMs.
+     - high
+     - Core sized from the routed estimate, SRAMs stacked against the far
+       edge.
+     - the floorplan check on the placed partition; the utilization
+       script on the routed partition
+   * - R11
+     - The clock split added up to more than the insertion cap, and RVT
+       trees were too slow at SS.
+     - high
+     - LVT clock buffers, 270 ps top and 260 ps partition, the partition's
+       tree measured first.
+     - the flat insertion and skew script on the routed top; sign-off's
+       clocks check at each level
+   * - R12
+     - One source point per bump gave 2.7% drop against a 2% share.
+     - high
+     - Source points spread under each pad; 2.3% for the top and 0.7% for a
+       partition.
+     - sign-off's ir check at both levels on the routed layouts
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The tag offset shifts tags by whole instants only. If ``rst_n``
+       alone restarts the divide-by-16 on another clock than the
+       receiver's, the history holds word 16n+5 where the error belongs
+       to word 16n, and every update pairs an error with unrelated codes.
+     - high
+     - ALIGN.STROBE_PHASE picks the clock of the 16 on which the strobe
+       falls; LB_LAST and LB_INSTANT let software find it and the offset.
+     - ``realign`` run, over all 16 release phases
+   * - S2
+     - An error aged 255 instants passed the age test although the next
+       strobe overwrites its window before the read, and an error kept
+       while adaptation was off passed the 12-bit age test after the
+       counter wrapped.
+     - high
+     - Only ages below 255 are used, and a kept error is dropped when its
+       age reaches 255, whether or not adaptation is enabled.
+     - ``round_trip`` run
+   * - S3
+     - The 230-clock update left out the prepass and the weight step, so an
+       update at K = 14 took about 283 clocks against a 256-clock slot.
+     - high
+     - The schedule overlaps the prepass with the rotations and counts
+       every step, in the adaptation document.
+     - the engine's unit bench at ``NUM_TERMS`` = 14; ``workload`` run's
+       update figure
+   * - S4
+     - After ``hresetn`` alone, the acknowledge of a read still in flight
+       in the ``clk`` domain could complete the next transfer, so a write
+       was answered OKAY and never done.
+     - high
+     - The ``hclk`` side raises a request only while the synchronized
+       ``idle`` level is high, and that synchronizer resets to busy.
+     - ``reset_ahb`` run
+   * - S5
+     - The partition had one window valid bit and no phase input, so a
+       window reaching into an invalid previous word was taken as valid,
+       and the engine got no code validity back.
+     - high
+     - ``win_valid[3:0]`` from the row tap and a separate
+       ``hist_code_ok`` reply bit.
+     - ``excitation`` run
