@@ -1,0 +1,78 @@
+# Command lines of the team's synthesis, place and route, simulation and
+# equivalence tools. The Makefile calls only the functions below.
+
+SYNTH_EXE := gatesyn
+PNR_EXE := $(shell command -v laypnr)
+EQUIV_EXE := eqcheck
+TOOL_THREADS ?= 8
+
+# Synthesis at the SS corner
+# $(call synthesize,TOP,SDC,OUT_DIR,MACRO_OPTIONS,RTL_FILES), where
+# MACRO_OPTIONS holds a "-macro LIB LEF" for each macro or hardened block
+synthesize = $(SYNTH_EXE) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) $(4) -rtl $(5) > $(3)/synth.log 2>&1
+
+# One stage of the stock flow, run by the place-and-route tool
+# $(call layout_step,CONFIG,WORK_HOME,NETLIST,TARGETS); LAYOUT_VARIABLES are
+# settings that the platform would overwrite from the design's config.mk.
+layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
+  SYNTH_NETLIST_FILES=$(abspath $(3)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+  $(LAYOUT_VARIABLES) $(4)
+
+# DEF copy of a database; the open tools can't read the router's .odb
+# $(call write_def,ODB,DEF)
+write_def = STAGE_DB=$(abspath $(1)) STAGE_DEF=$(abspath $(2)) $(PNR_EXE) -exit -no_init -no_splash \
+  -log $(abspath $(2)).log flow/scripts/write_def.tcl > /dev/null
+
+# Abstract views of a placed block at one corner
+# $(call write_views,ODB,SDC,LIBS,LIB_OUT[,LEF_OUT])
+write_views = VIEW_DB=$(abspath $(1)) VIEW_SDC=$(abspath $(2)) VIEW_LIBS="$(strip $(3))" VIEW_LIB=$(abspath $(4)) \
+  $(if $(5),VIEW_LEF=$(abspath $(5))) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -no_init -no_splash \
+  -log $(abspath $(4)).log flow/scripts/write_views.tcl > /dev/null
+
+# Equivalence of a placed netlist with the RTL, with scan held off
+# Liberty views of every cell that the netlists can hold, at SS
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# $(call equiv_reference,TOP,MACRO_LIBS,OUT_FILE,RTL_FILES): the RTL as one
+# flat reference, without the scan outputs that the RTL ties low
+equiv_reference = $(SYNTH_EXE) ref --top $(1) \
+  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach lib,$(2),--lib $(lib)) \
+  --remove-port scan_out --findings $(3).findings -o $(3) $(4) > $(3).log 2>&1
+
+# $(call equiv_netlist,ODB,OUT_FILE): the placed netlist without scan outputs and taps
+equiv_netlist = EQUIV_DB=$(abspath $(1)) EQUIV_NETLIST=$(abspath $(2)) $(PNR_EXE) -exit -no_init -no_splash \
+  flow/scripts/write_equiv_netlist.tcl > $(abspath $(2)).log 2>&1
+
+# $(call equiv_job,TOP,CLOCK,RESET,MACRO_LIBS,FILE): the synthesis stages
+# guide the search, and four clocks of reset start both designs.
+equiv_job = printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/placed.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS) $(4),'$(lib)')))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['$(2)']" \
+  "reset: {$(3): 0}" \
+  "reset_cycles: 4" \
+  "constants: {scan_en: 0, scan_mode: 0}" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 1800" \
+  "threads: $(TOOL_THREADS)" \
+  "report_json: 'report.json'" \
+  "log_file: 'equiv.log'" > $(5)
+comma := ,
+
+# $(call equiv_check,DIR) runs in the real folder, inputs one level down;
+# only exit 0 is a pass.
+equiv_check = cd $(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; \
+  status=$$?; grep Verdict equiv.out; exit $$status
