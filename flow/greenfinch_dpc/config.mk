@@ -1,0 +1,53 @@
+# greenfinch_dpc top: the spine and eight corrector partitions
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+VIEWS_DIR := $(PROJECT_DIR)/build/flow/corrector/views
+
+export DESIGN_NAME = greenfinch_dpc
+export DESIGN_NICKNAME = greenfinch_dpc
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/greenfinch_dpc.func.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Libraries: flops RVT, logic LVT and SLVT, and the placed partition's views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEWS_DIR)/corrector.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ff.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
+
+# Floorplan
+# Two columns of four partitions (106.2 x 88.3 um) with 10.1 um channels
+# and an 82.1 um spine make a core of 5452 sites by 1420 rows
+# (294.4 x 383.4 um). The die adds 1.08 um all round, 1.30 times as tall as
+# wide.
+export CORE_AREA = 1.08 1.08 295.488 384.48
+export DIE_AREA = 0 0 296.568 385.56
+export SPINE_WIDTH = 82.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/greenfinch_dpc/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/greenfinch_dpc/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/greenfinch_dpc/pdn.tcl
+
+# Placement
+# The spine's own chains: 32 to 35 on clk, 36 on hclk. No chain may end on
+# the first stage of a synchronizer.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk 32 4 hclk 36 1
+export SCAN_NOT_LAST = *.meta*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/report_placement.tcl
+
+export SKIP_REPORT_METRICS = 1
