@@ -64,6 +64,7 @@
   "bench": {
     "top": "greenfinch_tb",
     "files": [
+      "tb/greenfinch_bench_pkg.sv",
       "tb/greenfinch_tb.sv"
     ],
     "inc": [
@@ -79,8 +80,8 @@
       "+test=capture +seed=5",
       "+test=registers +seed=2",
       "+test=handshake +seed=7",
-      "+test=align +first=0 +last=7",
-      "+test=align +first=8 +last=15",
+      "+test=align +part=0",
+      "+test=align +part=1",
       "+test=stale",
       "+test=long_trip",
       "+test=quiet"

@@ -52,6 +52,7 @@
       "rtl/spine/slot_control.sv",
       "rtl/spine/south_port.sv",
       "rtl/greenfinch_dpc.sv",
+      "tb/greenfinch_bench_pkg.sv",
       "tb/greenfinch_tb.sv"
     ],
     "inc": [
@@ -68,8 +69,8 @@
       "+test=capture +seed=5",
       "+test=registers +seed=2",
       "+test=handshake +seed=7",
-      "+test=align +first=0 +last=7",
-      "+test=align +first=8 +last=15",
+      "+test=align +part=0",
+      "+test=align +part=1",
       "+test=stale",
       "+test=long_trip",
       "+test=quiet"

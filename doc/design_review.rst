@@ -8,6 +8,13 @@ carries its fix. The last column names the bench run (``+test=NAME``) or
 the layout run that shows the fix. Bench runs are listed in the
 verification document.
 
+Two limits of the coverage are known. The ``quiet`` run checks that the
+factor stays finite over a few updates without excitation, but an
+overflow of the unbounded form would need thousands of updates, which no
+short run reaches. The ``long_trip`` run shows settling with a tone and a
+gain-only DAC model, because a random 14-term excitation needs more
+updates than the run's time allows.
+
 First review
 ------------
 
@@ -27,7 +34,7 @@ First review
      - high
      - Full 28-bit product, rounded and saturated to [-8192, 8191] by one
        integer rule in the corrector and the engine.
-     - ``saturation`` run: runs of -8192 and +8191 on every phase against
+     - ``extremes`` run: runs of -8192 and +8191 on every phase against
        the model
    * - R2
      - With a 2,000-clock loopback round trip, updates used errors
@@ -35,7 +42,8 @@ First review
      - high
      - Each phase records the instant at which its last swap reached the
        DAC port; only errors tagged at or after it are used.
-     - ``round_trip`` run
+     - ``long_trip`` run: slots alternate update and idle, every update is
+       bit-exact and the error falls to a quarter
    * - R3
      - The forward-factor array needs a back-substitution, which leaves
        the update at about 255 of 256 clocks.
@@ -50,7 +58,8 @@ First review
      - medium
      - Enabling a phase seeds its weights from its active bank and resets
        its factor.
-     - ``seed`` run
+     - ``workload`` run: coefficients loaded over AHB before adaptation
+       starts, and every later sample checked against the predicted sets
    * - R5
      - History stores and reads share one SRAM port, and the read schedule
        collides on every slot or on none.
@@ -64,7 +73,9 @@ First review
      - high
      - Reset ORed into every clock gate's enable; a 128-clock sweep of the
        engine's memories after reset.
-     - ``reset_clk`` run
+     - ``align`` runs: ``rst_n`` alone with trained banks, then
+       ``out_code`` equal to ``in_code`` and an update from the initial
+       factor
    * - R7
      - The AHB handshake did not survive a reset of one side: a write
        could be repeated or a stale acknowledge could complete the next
@@ -72,7 +83,8 @@ First review
      - high
      - Not-ready level after the ``clk`` reset, ERROR while it is up, no
        request while the acknowledge is still high.
-     - ``reset_ahb`` run
+     - ``handshake`` run: 44 ``rst_n`` pulses across a transfer, each
+       followed by an access
    * - R8
      - Without excitation the inverse factor grows every update until the
        8-bit exponent overflows; a flushed divisor reached the
@@ -81,7 +93,8 @@ First review
      - Per-code valid bits in the history; a slot idles on an invalid code
        or an all-zero window; a ceiling on the diagonal; a zero divisor
        skips its rotation.
-     - ``excitation`` run; the engine's unit bench at zero divisors
+     - ``quiet`` run: zero codes, gaps and a single tone; the engine's unit
+       bench at skipped rotations and the ceiling
    * - R9
      - ``rst_n`` alone cleared the instant counter while the receiver kept
        counting, so every error looked old or paired with the wrong
@@ -89,7 +102,7 @@ First review
      - medium
      - Adaptation stays off after ``rst_n`` until software writes ALIGN
        and enables it again.
-     - ``realign`` run
+     - ``align`` runs: updates resume only after ALIGN is written
    * - R10
      - The partition core was sized before growth, which gave 61 to 67%
        utilization and a pocket behind the SRAMs.
@@ -133,7 +146,7 @@ Second review
      - high
      - ALIGN.STROBE_PHASE picks the clock of the 16 on which the strobe
        falls; LB_LAST and LB_INSTANT let software find it and the offset.
-     - ``realign`` run, over all 16 release phases
+     - ``align`` runs, over all 16 release phases
    * - S2
      - An error aged 255 instants passed the age test although the next
        strobe overwrites its window before the read, and an error kept
@@ -142,7 +155,7 @@ Second review
      - high
      - Only ages below 255 are used, and a kept error is dropped when its
        age reaches 255, whether or not adaptation is enabled.
-     - ``round_trip`` run
+     - ``stale`` run: errors aged 243 (used), 256 and 261 (idled)
    * - S3
      - The 230-clock update left out the prepass and the weight step, so an
        update at K = 14 took about 283 clocks against a 256-clock slot.
@@ -158,7 +171,8 @@ Second review
      - high
      - The ``hclk`` side raises a request only while the synchronized
        ``idle`` level is high, and that synchronizer resets to busy.
-     - ``reset_ahb`` run
+     - ``handshake`` run: 60 ``hresetn`` pulses with a read in flight,
+       each followed by a write that is checked
    * - S5
      - The partition had one window valid bit and no phase input, so a
        window reaching into an invalid previous word was taken as valid,
@@ -166,4 +180,5 @@ Second review
      - high
      - ``win_valid[3:0]`` from the row tap and a separate
        ``hist_code_ok`` reply bit.
-     - ``excitation`` run
+     - ``stale`` run: phases 0 to 2 idle on a window that reaches an
+       invalid word, phase 3 updates

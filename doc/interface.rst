@@ -135,8 +135,9 @@ which has only an inverted output, so data inverts at every stage.
 Sample path
 -----------
 
-A word is sampled from ``in_code`` on every rising edge of ``clk`` and leaves
-on ``out_code`` exactly 12 clocks later, on all eight phases. A word taken
+A word is sampled from ``in_code`` on every rising edge of ``clk`` and
+passes exactly 12 register stages on every phase: a word sampled on edge n
+is on ``out_code`` from edge n + 11 to edge n + 12. A word taken
 with ``in_valid`` low enters as eight zero codes and leaves with
 ``out_valid`` low. While ``out_valid`` is low, ``out_code`` is zero.
 
@@ -199,8 +200,8 @@ the input code delayed by 12 clocks.
 Loopback port
 -------------
 
-``lb_error`` is the DAC's output minus the code that was sent, for one
-sample of phase ``lb_phase``, in code LSBs (two's complement). ``lb_tag``
+``lb_error`` is the DAC's output minus the ``in_code`` of that sample, for
+one sample of phase ``lb_phase``, in code LSBs (two's complement). ``lb_tag``
 is the receiver's count of its own loopback instants, one instant every 16
 clocks. The receiver is not reset by ``rst_n``, so the spine maps its tags
 onto its own instants with the ALIGN register (see Loopback alignment in
@@ -530,9 +531,12 @@ synchronizers are bypassed, so the reset ports act directly.
        way there finishes exactly once. The slave raises no new request
        until the ``clk`` side reports idle, so a stale answer can never
        complete a new transfer. The first transfer after the reset waits
-       for that report, and then proceeds normally. A master must start
-       no transfer before the second ``hclk`` edge after ``hresetn``
-       rises.
+       for that report, and then proceeds normally. The slave leaves
+       reset on the second ``hclk`` edge after ``hresetn`` rises, because
+       its reset synchronizer has two stages, so a master's first address
+       phase may meet the third rising edge of ``hclk`` at the earliest.
+       A transfer that breaks this rule is lost although it is answered
+       OKAY.
    * - both
      - Both of the above.
 

@@ -150,9 +150,10 @@ adaptation off and loopback running:
 
 1. reads LB_LAST and sets STROBE_PHASE to ``(arrival phase - D) mod 16``,
    so that the strobes fall on the words that the receiver samples,
-2. waits for a newer error, reads LB_LAST, LB_INSTANT and LB_LAST again
-   (repeating if the two LB_LAST values differ, because another error
-   arrived between the reads), and sets TAG_OFFSET to
+2. waits for a newer error, holds the receiver's returns (or picks a gap
+   between them), reads LB_LAST, LB_INSTANT and LB_LAST again (repeating
+   if the two LB_LAST values differ, because another error arrived between
+   the reads), and sets TAG_OFFSET to
    ``(LB_INSTANT - 1 - floor((D - 1) / 16) - lb_tag) mod 4096``,
 3. sets ADAPT_EN.
 

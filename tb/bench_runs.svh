@@ -1,0 +1,828 @@
+// The bench's runs, included inside greenfinch_tb
+
+// Mirror of both coefficient banks, kept while the engine leaves them alone
+logic signed [15:0] mirror [PHASES][2][MAX_TERMS];
+int mirror_active [PHASES];
+
+task automatic mirror_reset();
+  for (int p = 0; p < PHASES; p++) begin
+    mirror_active[p] = 0;
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < MAX_TERMS; k++) mirror[p][b][k] = 0;
+  end
+endtask
+
+task automatic load_next(input int phase, input logic signed [15:0] coefs [MAX_TERMS]);
+  int inactive;
+  inactive = 1 - mirror_active[phase];
+  for (int k = 0; k < NUM_TERMS; k++)
+    if (mirror[phase][inactive][k] != coefs[k]) begin
+      reg_write(coef_next_address(phase, k), {{16{coefs[k][15]}}, coefs[k]});
+      mirror[phase][inactive][k] = coefs[k];
+    end
+endtask
+
+// The swap can land anywhere inside the transfer, so the checker is told first
+task automatic swap_banks(input int phase, input bit announce);
+  if (announce) Sets::push(phase, mirror[phase][1 - mirror_active[phase]]);
+  reg_write(bank_address(phase), 32'h1);
+  mirror_active[phase] = 1 - mirror_active[phase];
+endtask
+
+task automatic check_banks(input int phase);
+  expect_read(bank_address(phase), 32'h1, mirror_active[phase]);
+  for (int k = 0; k < NUM_TERMS; k++) begin
+    expect_read(coef_live_address(phase, k), 32'hFFFF_FFFF, {{16{mirror[phase][mirror_active[phase]][k][15]}},
+                mirror[phase][mirror_active[phase]][k]});
+    expect_read(coef_next_address(phase, k), 32'hFFFF_FFFF, {{16{mirror[phase][1 - mirror_active[phase]][k][15]}},
+                mirror[phase][1 - mirror_active[phase]][k]});
+  end
+endtask
+
+task automatic random_set(output logic signed [15:0] coefs [MAX_TERMS], input int range);
+  for (int k = 0; k < MAX_TERMS; k++) coefs[k] = (k < NUM_TERMS) ? ($urandom % (2 * range + 1)) - range : 0;
+endtask
+
+// Loads from a case file: (phase, k, value) triples, one bank swap per phase
+task automatic loads_from_case();
+  logic signed [15:0] coefs [MAX_TERMS];
+  int entries;
+  bit touched [PHASES];
+  for (int p = 0; p < PHASES; p++) touched[p] = 1'b0;
+  entries = CaseFile::word(SECTION_LOADS, 0);
+  for (int p = 0; p < PHASES; p++) begin
+    for (int k = 0; k < MAX_TERMS; k++) coefs[k] = mirror[p][1 - mirror_active[p]][k];
+    for (int i = 0; i < entries; i++)
+      if (CaseFile::word(SECTION_LOADS, 1 + 3 * i) == p) begin
+        coefs[CaseFile::word(SECTION_LOADS, 2 + 3 * i)] = CaseFile::word(SECTION_LOADS, 3 + 3 * i);
+        touched[p] = 1'b1;
+      end
+    if (touched[p]) begin
+      load_next(p, coefs);
+      swap_banks(p, 1'b0);
+    end
+  end
+endtask
+
+// Every update swaps at the same clock of its slot, so the swaps that the
+// outputs show must sit on the 256-clock slot grid. A swap is known to lie
+// between the last word only the old set explains and the first word only
+// the new one explains; the narrowest such window is the reference. Two
+// clocks are allowed for a history read that meets a window store.
+function automatic bit slot_grid_kept(input int s);
+  int unsigned reference;
+  int unsigned best_width;
+  int unsigned width;
+  bit near;
+  int offset;
+
+  best_width = NEVER;
+  for (int p = 0; p < PHASES; p++)
+    for (int m = 1; m <= Sets::index[s][p]; m++)
+      if (Sets::slot_first[s][p][m] != 0 && Sets::last_old[s][p][m] != 0) begin
+        width = Sets::seen[s][p][m] - Sets::last_old[s][p][m];
+        if (width < best_width) begin
+          best_width = width;
+          reference = Sets::seen[s][p][m];
+        end
+      end
+  if (best_width == NEVER) return 1'b1;
+  if (best_width > 4) $display("bench: the sharpest swap is only known to %0d words", best_width);
+
+  for (int p = 0; p < PHASES; p++)
+    for (int m = 1; m <= Sets::index[s][p]; m++) begin
+      if (Sets::slot_first[s][p][m] == 0 || Sets::last_old[s][p][m] == 0) continue;
+      near = 1'b0;
+      for (int unsigned t = Sets::last_old[s][p][m] + 1; t <= Sets::seen[s][p][m]; t++) begin
+        offset = int'(t - reference) % 256;
+        if (offset > 128) offset -= 256;
+        if (offset < -128) offset += 256;
+        if (offset <= 2 + int'(best_width) && offset >= -2 - int'(best_width)) near = 1'b1;
+      end
+      if (!near) begin
+        fail($sformatf("phase %0d update %0d swapped between words %0d and %0d, off the slot grid of word %0d",
+                       p, m, Sets::last_old[s][p][m], Sets::seen[s][p][m], reference));
+        return 1'b0;
+      end
+    end
+  return 1'b1;
+endfunction
+
+// A scenario stands when it stepped through all its sets, each swap inside
+// the slots that it predicts; scenarios that differ only in the last slot
+// before the CTRL write both stay alive until here
+task automatic check_scenarios_complete();
+  int standing;
+  bit complete;
+  standing = 0;
+  for (int s = 0; s < Sets::scenarios; s++) begin
+    if (!Sets::alive[s]) continue;
+    complete = 1'b1;
+    for (int p = 0; p < PHASES; p++) begin
+      if (Sets::index[s][p] != Sets::count[s][p] - 1) complete = 1'b0;
+      for (int m = 1; m <= Sets::index[s][p]; m++)
+        if (Sets::slot_first[s][p][m] != 0 && (Sets::seen[s][p][m] < Sets::slot_first[s][p][m] ||
+                                               Sets::seen[s][p][m] > Sets::slot_last[s][p][m] + 256)) begin
+          fail($sformatf("phase %0d update %0d reached the output with word %0d, its slot starts at %0d to %0d",
+                         p, m, Sets::seen[s][p][m], Sets::slot_first[s][p][m], Sets::slot_last[s][p][m]));
+          complete = 1'b0;
+        end
+    end
+    if (complete && !slot_grid_kept(s)) complete = 1'b0;
+    if (complete) standing++;
+    else Sets::alive[s] = 1'b0;
+  end
+  if (standing == 0) fail("no predicted scenario matched the outputs to the end");
+  else $display("bench: %0d of %0d scenarios match", standing, Sets::scenarios);
+endtask
+
+task automatic check_counts();
+  logic [31:0] value;
+  bit matched;
+  int first_alive;
+  first_alive = -1;
+  for (int s = 0; s < Sets::scenarios; s++) if (Sets::alive[s] && first_alive < 0) first_alive = s;
+  if (first_alive < 0) return;
+  for (int p = 0; p < PHASES; p++) begin
+    reg_read(count_address(p), value);
+    matched = 1'b0;
+    for (int s = 0; s < Sets::scenarios; s++)
+      if (Sets::alive[s] && value[15:0] == Sets::expected_updates[s][p] && value[31:16] == Sets::expected_idles[s][p]) matched = 1'b1;
+    if (!matched)
+      fail($sformatf("COUNT[%0d] %0d updates %0d idles, model %0d and %0d", p, value[15:0], value[31:16],
+                     Sets::expected_updates[first_alive][p], Sets::expected_idles[first_alive][p]));
+  end
+endtask
+
+// Access whose address phase meets the (gap + 1)th hclk edge after hresetn
+// rises. A master may start no transfer before the second edge, so the
+// earliest address phase is driven after that edge and meets the third.
+task automatic hreset_then_access(input int low_cycles, input int gap, input bit write, input logic [31:0] address,
+                                  input logic [31:0] wdata, output logic [31:0] rdata, output ahb_result_t result);
+  int waited;
+  @(negedge hclk);
+  #(0.4);
+  hresetn = 1'b0;
+  ahb_idle_bus();
+  for (int i = 0; i < low_cycles; i++) begin
+    @(negedge hclk);
+    if (hreadyout !== 1'b1) fail("hreadyout low while hresetn is asserted");
+  end
+  @(negedge hclk);
+  hresetn = 1'b1;
+  wait_hclk(gap);
+  hsel = 1'b1;
+  htrans = HTRANS_NONSEQ;
+  haddr = address;
+  hwrite = write;
+  hsize = 3'b010;
+  @(negedge hclk);
+  ahb_idle_bus();
+  hwdata = wdata;
+  waited = 0;
+  while (!hreadyout && waited < AHB_TIMEOUT) begin
+    @(negedge hclk);
+    waited++;
+  end
+  if (waited >= AHB_TIMEOUT) fail("first transfer after hresetn never ended");
+  rdata = hrdata;
+  result = hresp ? AHB_ERROR : AHB_OKAY;
+endtask
+
+// The first access after a reset may be refused, but an OKAY must be right
+task automatic first_access_info(input string which, input logic [31:0] rdata, input ahb_result_t result);
+  if (result == AHB_OKAY && rdata[15:0] != {8'd1, 8'(NUM_TERMS)})
+    fail($sformatf("first access after %s: INFO read %h with OKAY", which, rdata));
+endtask
+
+// Scenario runs: workload, long_trip and quiet
+int unsigned figure_window_start;
+int unsigned figure_words_start;
+
+task automatic run_scenario_case(input string name, input bit measure, input bit settle);
+  logic [31:0] value;
+  logic [31:0] info;
+  ahb_result_t result;
+  int unsigned issued;
+  int latency [PHASES];
+  int worst;
+  int best;
+  longint early_sum [PHASES];
+  longint early_count [PHASES];
+
+  load_case(name);
+  receiver_from_case();
+  plan_from_case();
+  directed_count = CaseFile::has(SECTION_DIRECTED) ? CaseFile::word(SECTION_DIRECTED, 0) : 0;
+  watchdog_cycles = CaseFile::param(PARAM_END_CYCLE) + 6000;
+  mirror_reset();
+  power_on(CaseFile::param(PARAM_RELEASE));
+  begin
+    string problem;
+    problem = Sets::from_case(SECTION_SCENARIOS);
+    if (problem != "") fail(problem);
+  end
+  wait_init_done();
+  expect_read(INFO, 32'hFFFF, {8'd1, 8'(NUM_TERMS)});
+
+  // Latency, from the marker word sent while the coefficients are zero
+  if (measure) begin
+    wait_until(CaseFile::param(PARAM_MARKER_CYCLE) + 40);
+    worst = 0;
+    best = 1000;
+    for (int p = 0; p < PHASES; p++) begin
+      latency[p] = -1;
+      for (int d = 1; d < 40 && latency[p] < 0; d++)
+        if (ring_out_valid[(CaseFile::param(PARAM_MARKER_CYCLE) + d) % RING] &&
+            Kernel::code_of(ring_out_code[(CaseFile::param(PARAM_MARKER_CYCLE) + d) % RING], p) ==
+            Kernel::code_of(ring_in_code[CaseFile::param(PARAM_MARKER_CYCLE) % RING], p))
+          latency[p] = d + 1;
+      if (latency[p] < 0) fail($sformatf("marker of phase %0d never came out", p));
+      if (latency[p] > worst) worst = latency[p];
+      if (latency[p] < best) best = latency[p];
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE latency_spread_cycles %0d", worst - best);
+    if (worst != LATENCY || best != LATENCY)
+      fail($sformatf("latency %0d to %0d register stages, the interface gives %0d", best, worst, LATENCY));
+  end
+
+  // Starting coefficients over AHB
+  if (CaseFile::has(SECTION_LOADS)) begin
+    wait_until(CaseFile::param(PARAM_LOAD_CYCLE));
+    loads_from_case();
+  end
+
+  align_procedure();
+  if (cycle >= CaseFile::param(PARAM_FULL_DELIVERY))
+    fail($sformatf("alignment ended at %0d, after the planned %0d", cycle, CaseFile::param(PARAM_FULL_DELIVERY)));
+
+  // Adaptation on
+  wait_until(CaseFile::param(PARAM_ENABLE_CYCLE));
+  issued = cycle;
+  reg_write(CTRL, CaseFile::param(PARAM_ENABLE_MASK));
+  if (cycle - issued > CaseFile::param(PARAM_LAND_MAX))
+    fail($sformatf("CTRL write took %0d clocks, the plan allows %0d", cycle - issued, CaseFile::param(PARAM_LAND_MAX)));
+  figure_window_start = cycle;
+  figure_words_start = valid_words_out;
+  for (int p = 0; p < PHASES; p++) begin
+    early_sum[p] = error_magnitude[p];
+    early_count[p] = error_samples[p];
+  end
+
+  // hresetn alone while the engine works
+  if (CaseFile::param(PARAM_HRESET_CYCLE) != 0) begin
+    wait_until(CaseFile::param(PARAM_HRESET_CYCLE));
+    hreset_then_access(2, 2, 1'b0, INFO, 32'h0, info, result);
+    first_access_info("hresetn", info, result);
+    expect_read(INFO, 32'hFFFF, {8'd1, 8'(NUM_TERMS)});
+  end
+
+  if (settle) begin
+    wait_until(CaseFile::param(PARAM_ENABLE_CYCLE) + 2 * 4096);
+    for (int p = 0; p < PHASES; p++) begin
+      early_sum[p] = error_magnitude[p] - early_sum[p];
+      early_count[p] = error_samples[p] - early_count[p];
+      error_magnitude[p] = 0;
+      error_samples[p] = 0;
+    end
+  end
+
+  wait_until(CaseFile::param(PARAM_DISABLE_CYCLE));
+  issued = cycle;
+  reg_write(CTRL, 32'h0);
+  if (cycle - issued > CaseFile::param(PARAM_LAND_MAX))
+    fail($sformatf("CTRL write took %0d clocks, the plan allows %0d", cycle - issued, CaseFile::param(PARAM_LAND_MAX)));
+  if (measure)
+    $display("FIGURE samples_per_cycle %0.2f",
+             8.0 * real'(valid_words_out - figure_words_start) / real'(cycle - figure_window_start));
+
+  // Settling: the mean error of the last stretch must be well below the first
+  if (settle)
+    for (int p = 0; p < PHASES; p++) begin
+      real early_mean;
+      real late_mean;
+      early_mean = real'(early_sum[p]) / real'(early_count[p] > 0 ? early_count[p] : 1);
+      late_mean = real'(error_magnitude[p]) / real'(error_samples[p] > 0 ? error_samples[p] : 1);
+      $display("bench: phase %0d mean |error| %0.1f after enabling, %0.1f at the end", p, early_mean, late_mean);
+      if (late_mean > early_mean / 2.0 + 1.0) fail($sformatf("phase %0d error did not settle", p));
+    end
+
+  wait_until(CaseFile::param(PARAM_END_CYCLE));
+  check_scenarios_complete();
+  check_counts();
+  reg_read(UPDATE_CYCLES, value);
+  if (measure) $display("FIGURE update_busy_cycles %0d", value[8:0]);
+  if (value[8:0] == 0 || value[8:0] > 256) fail($sformatf("UPDATE_CYCLES %0d", value[8:0]));
+  reg_read(STATUS, value);
+  if (value[1] || value[15:8] != 0) fail($sformatf("STATUS %h after adaptation stopped", value));
+  $display("bench: %0d words and %0d samples checked, %0d errors returned", words_checked, samples_checked, arrivals);
+endtask
+
+task automatic run_workload();
+  run_scenario_case("workload", 1'b1, 1'b0);
+endtask
+
+task automatic run_long_trip();
+  run_scenario_case("long_trip", 1'b0, 1'b1);
+endtask
+
+// Zero codes, then gaps, then a single tone; the engine state must stay finite
+task automatic run_quiet();
+  logic [31:0] value;
+  run_scenario_case("quiet", 1'b0, 1'b0);
+  for (int m = 0; m < 4; m++)
+    for (int w = 0; w < 128; w += 9)
+      for (int h = 0; h < 2; h++) begin
+        reg_read(ENGINE_WINDOW + 4 * (256 * m + 2 * w + h), value);
+        if (value[31:24] != 0) fail($sformatf("engine value %0d/%0d/%0d has high bits %h", m, w, h, value));
+        if (value[22:15] == 8'hFF) fail($sformatf("engine value %0d/%0d/%0d saturated: %h", m, w, h, value));
+      end
+endtask
+
+// Full-scale runs, saturation and swap atomicity
+task automatic run_extremes();
+  logic signed [15:0] coefs [MAX_TERMS];
+  int entries;
+
+  load_case("extremes");
+  plan_from_case();
+  directed_count = CaseFile::word(SECTION_DIRECTED, 0);
+  watchdog_cycles = CaseFile::param(PARAM_END_CYCLE) + 40000;
+  rx_mask = 8'h00;
+  mirror_reset();
+  power_on(CaseFile::param(PARAM_RELEASE));
+  Sets::single();
+  wait_init_done();
+
+  // Set A from the model, in every phase
+  for (int p = 0; p < PHASES; p++) begin
+    for (int k = 0; k < MAX_TERMS; k++) coefs[k] = 0;
+    entries = CaseFile::word(SECTION_LOADS, 0);
+    for (int i = 0; i < entries; i++)
+      if (CaseFile::word(SECTION_LOADS, 1 + 3 * i) == p) coefs[CaseFile::word(SECTION_LOADS, 2 + 3 * i)] = CaseFile::word(SECTION_LOADS, 3 + 3 * i);
+    load_next(p, coefs);
+    swap_banks(p, 1'b1);
+  end
+  check_banks(5);
+  if (cycle >= CaseFile::param(PARAM_MARKER_CYCLE))
+    fail($sformatf("set A loaded at %0d, after the directed words began at %0d", cycle, CaseFile::param(PARAM_MARKER_CYCLE)));
+  directed_check = 1'b1;
+  wait_until(CaseFile::param(PARAM_MARKER_CYCLE) + directed_count + OUT_DELAY + 2);
+  directed_check = 1'b0;
+
+  // Swaps under random traffic: every sample must match one whole set
+  for (int p = 0; p < PHASES; p++) begin
+    random_set(coefs, 20000);
+    load_next(p, coefs);
+    swap_banks(p, 1'b1);
+  end
+  for (int round = 0; round < 6; round++) begin
+    swap_banks(3, 1'b1);
+    swap_banks(4, 1'b1);
+    wait_cycles($urandom % 37);
+  end
+  check_banks(3);
+  check_banks(6);
+
+  // Terms beyond NUM_TERMS read zero and ignore writes
+  for (int k = NUM_TERMS; k < 16; k++) begin
+    reg_write(coef_next_address(2, k), 32'h0000_1234);
+    expect_read(coef_next_address(2, k), 32'hFFFF_FFFF, 32'h0);
+    expect_read(coef_live_address(2, k), 32'hFFFF_FFFF, 32'h0);
+  end
+  wait_cycles(40);
+  for (int p = 0; p < PHASES; p++)
+    if (!Sets::settled(p)) fail($sformatf("phase %0d never showed its last swap", p));
+  $display("bench: %0d words and %0d samples checked", words_checked, samples_checked);
+endtask
+
+// Capture of 512 pairs and its readout
+int unsigned capture_armed_from;
+int unsigned capture_armed_to;
+
+task automatic check_capture(input int phase, input int unsigned armed_from, input int unsigned armed_to);
+  int pairs [$];
+  logic [31:0] values [$];
+  logic [31:0] value;
+  int hits;
+  bit good;
+  int unsigned out_cycle;
+  int x0;
+  int y;
+
+  for (int n = 0; n < 512; n++)
+    if (n < 6 || n > 505 || (n >= 250 && n < 262) || (n % 61) == 7) pairs.push_back(n);
+  foreach (pairs[i]) begin
+    reg_read(capture_memory_address(phase, pairs[i]), value);
+    values.push_back(value);
+  end
+
+  // The pairs must be 512 consecutive samples that left after the arm write
+  hits = 0;
+  for (int unsigned start = armed_from + OUT_DELAY - 8; start <= armed_to + OUT_DELAY + 40; start++) begin
+    good = 1'b1;
+    foreach (pairs[i]) begin
+      out_cycle = start + pairs[i];
+      x0 = in_code_at(out_cycle - OUT_DELAY, phase);
+      y = ring_out_valid[out_cycle % RING] ? Kernel::code_of(ring_out_code[out_cycle % RING], phase) : 0;
+      if (values[i][13:0] != x0[13:0] || values[i][29:16] != y[13:0]) good = 1'b0;
+    end
+    if (good) hits++;
+  end
+  if (hits == 0) begin
+    fail($sformatf("capture of phase %0d hits no 512 samples after the arm write", phase));
+    $display("bench: pair 0 read %h", values[0]);
+  end
+endtask
+
+task automatic run_capture();
+  logic signed [15:0] coefs [MAX_TERMS];
+  logic [31:0] value;
+  int unsigned armed_from;
+  int unsigned armed_to;
+
+  watchdog_cycles = 60000;
+  plan_add(0, PLAN_GAPS, seed, 1);
+  rx_mask = 8'h00;
+  mirror_reset();
+  power_on(40);
+  Sets::single();
+  wait_init_done();
+  for (int p = 2; p < PHASES; p += 3) begin
+    random_set(coefs, 6000);
+    load_next(p, coefs);
+    swap_banks(p, 1'b1);
+  end
+
+  // Phase 2: a plain capture, with refused reads while it runs
+  armed_from = cycle;
+  reg_write(capture_address(2), 32'h1);
+  armed_to = cycle;
+  expect_read(capture_address(2), 32'h3, 32'h1);
+  expect_read_error(capture_memory_address(2, 0), "capture memory while BUSY");
+
+  // Phase 5: armed twice, the second arm restarts it
+  reg_write(capture_address(5), 32'h1);
+  wait_cycles(100);
+  capture_armed_from = cycle;
+  reg_write(capture_address(5), 32'h1);
+  capture_armed_to = cycle;
+
+  for (int attempt = 0; attempt < 50; attempt++) begin
+    reg_read(capture_address(2), value);
+    if (value[1:0] == 2'b10) break;
+    wait_cycles(32);
+  end
+  if (value[1:0] != 2'b10) fail($sformatf("CAPTURE of phase 2 reads %h, expected DONE", value));
+  check_capture(2, armed_from, armed_to);
+
+  expect_read(capture_address(5), 32'h3, 32'h2);
+  check_capture(5, capture_armed_from, capture_armed_to);
+
+  // A new arm clears DONE
+  reg_write(capture_address(2), 32'h1);
+  expect_read(capture_address(2), 32'h3, 32'h1);
+  wait_cycles(600);
+  expect_read(capture_address(2), 32'h3, 32'h2);
+  $display("bench: %0d words and %0d samples checked", words_checked, samples_checked);
+endtask
+
+// Pipelined INCR4 write burst, taken by the slave as four single transfers
+task automatic burst_write(input logic [31:0] address, input logic [31:0] data [4]);
+  @(negedge hclk);
+  hsel = 1'b1;
+  htrans = HTRANS_NONSEQ;
+  haddr = address;
+  hwrite = 1'b1;
+  hsize = 3'b010;
+  hburst = 3'b011;
+  while (!hreadyout) @(negedge hclk);
+  @(negedge hclk);
+  for (int beat = 1; beat <= 4; beat++) begin
+    if (beat < 4) begin
+      htrans = HTRANS_SEQ;
+      haddr = address + 4 * beat;
+    end else begin
+      ahb_idle_bus();
+    end
+    hwdata = data[beat - 1];
+    for (int waited = 0; !hreadyout && waited < AHB_TIMEOUT; waited++) @(negedge hclk);
+    if (hresp) fail($sformatf("burst beat %0d ended with ERROR", beat - 1));
+    @(negedge hclk);
+  end
+endtask
+
+// Value 2w+h of a phase's memory words after the sweep. Column j of the
+// factor takes j/2+1 words and ends with its diagonal value; the weights
+// follow, as the adaptation document lays them out.
+function automatic logic [31:0] initial_engine_value(input int half_word);
+  int start;
+  start = 0;
+  for (int j = 0; j < NUM_TERMS; j++) begin
+    if (half_word == 2 * start + j) return 32'h003F_8000;
+    start += j / 2 + 1;
+  end
+  return 32'h0;
+endfunction
+
+// Registers, refusals and the AHB corner cases
+task automatic run_registers();
+  logic [31:0] value;
+  logic [31:0] burst [4];
+  logic [31:0] status;
+
+  watchdog_cycles = 60000;
+  plan_add(0, PLAN_RANDOM, seed, 2);
+  power_on(40);
+  Sets::single();
+  expect_read_error(ENGINE_WINDOW, "engine window before INIT_DONE");
+  wait_init_done();
+
+  // Reset values and the identity
+  expect_read(INFO, 32'hFFFF, {8'd1, 8'(NUM_TERMS)});
+  expect_read(32'hFFFF_0000 | INFO, 32'hFFFF, {8'd1, 8'(NUM_TERMS)});
+  expect_read(CTRL, 32'hFFFF_FFFF, 32'h0);
+  expect_read(ALIGN, 32'hFFFF_FFFF, 32'h0);
+  expect_read(STATUS, 32'h0000_FF07, 32'h1);
+  expect_read(UPDATE_CYCLES, 32'hFFFF_FFFF, 32'h0);
+  for (int p = 0; p < PHASES; p++) expect_read(count_address(p), 32'hFFFF_FFFF, 32'h0);
+  expect_read(bank_address(6), 32'h1, 32'h0);
+  expect_read(capture_address(6), 32'h3, 32'h0);
+
+  // Size, alignment and map
+  begin
+    logic [31:0] rdata;
+    ahb_result_t result;
+    ahb_transfer(1'b0, INFO, 32'h0, 3'b000, rdata, result);
+    if (result != AHB_ERROR) fail("byte read accepted");
+    ahb_transfer(1'b1, ALIGN, 32'h0000_0003, 3'b001, rdata, result);
+    if (result != AHB_ERROR) fail("halfword write accepted");
+    ahb_transfer(1'b0, INFO | 32'h2, 32'h0, 3'b010, rdata, result);
+    if (result != AHB_ERROR) fail("unaligned read accepted");
+  end
+  expect_read(ALIGN, 32'hFFFF_FFFF, 32'h0);
+  expect_read_error(32'h0040, "unmapped global word");
+  expect_read_error(32'h00FC, "unmapped global word");
+  expect_read_error(32'h0100, "hole in the map");
+  expect_read_error(32'h2000, "hole in the map");
+  expect_read_error(32'h5000, "hole in the map");
+  expect_read_error(partition_base(1) + 32'h088, "unmapped partition word");
+  expect_read_error(partition_base(7) + 32'h7FC, "unmapped partition word");
+  expect_write_error(INFO, 32'h0, "INFO is read-only");
+  expect_write_error(STATUS, 32'h0, "STATUS is read-only");
+  expect_write_error(INSTANT, 32'h0, "INSTANT is read-only");
+  expect_write_error(LB_LAST, 32'h0, "LB_LAST is read-only");
+  expect_write_error(LB_INSTANT, 32'h0, "LB_INSTANT is read-only");
+  expect_write_error(UPDATE_CYCLES, 32'h0, "UPDATE_CYCLES is read-only");
+  expect_write_error(count_address(4), 32'h0, "COUNT is read-only");
+  expect_write_error(coef_live_address(1, 0), 32'h0, "COEF_LIVE is read-only");
+  expect_write_error(capture_memory_address(1, 3), 32'h0, "capture memory is read-only");
+  expect_write_error(ENGINE_WINDOW + 8, 32'h0, "engine window is read-only");
+
+  // CTRL refuses ADAPT_EN until ALIGN is written
+  expect_write_error(CTRL, 32'h08, "ADAPT_EN before ALIGN");
+  expect_read(CTRL, 32'hFF, 32'h0);
+  reg_write(CTRL, 32'h0);
+  reg_write(ALIGN, 32'hFFFF_FFFF);
+  expect_read(ALIGN, 32'h000F_0FFF, 32'h000F_0FFF);
+  expect_read(STATUS, 32'h5, 32'h5);
+  reg_write(ALIGN, 32'h0003_0000);
+
+  // Counters run and the receiver's errors are recorded
+  reg_read(INSTANT, value);
+  wait_cycles(100);
+  begin
+    logic [31:0] later;
+    reg_read(INSTANT, later);
+    if (later[11:0] == value[11:0]) fail("INSTANT counter did not move in 100 clocks");
+  end
+  reg_read(LB_LAST, value);
+  if (!value[31]) fail("LB_LAST shows no error although the receiver sends them");
+  if (value[26:24] != value[2:0]) fail($sformatf("LB_LAST %h: phase and tag disagree with the receiver", value));
+
+  // Engine window after the sweep: the initial factor (unit triangle, diagonal
+  // of one) and zero weights, for phase 0 in memory 0 and phase 3 in memory 1
+  for (int half_word = 0; half_word < 40; half_word++) begin
+    reg_read(ENGINE_WINDOW + 4 * half_word, value);
+    if (value !== initial_engine_value(half_word))
+      fail($sformatf("engine memory 0 value %0d reads %h after the sweep, expected %h", half_word, value,
+                     initial_engine_value(half_word)));
+    reg_read(ENGINE_WINDOW + 4 * (256 + 128 + half_word), value);
+    if (value !== initial_engine_value(half_word))
+      fail($sformatf("engine memory 1 value %0d reads %h after the sweep, expected %h", 128 + half_word, value,
+                     initial_engine_value(half_word)));
+  end
+
+  // Phase 3 adapting: its banks and the engine window are refused
+  reg_write(CTRL, 32'h08);
+  reg_read(STATUS, status);
+  expect_write_error(coef_next_address(3, 0), 32'h5, "COEF_NEXT while ADAPT_EN");
+  expect_write_error(bank_address(3), 32'h1, "BANK while ADAPT_EN");
+  expect_read_error(ENGINE_WINDOW, "engine window while ADAPT_EN");
+  reg_write(coef_next_address(4, 1), 32'hFFFF_8001);
+  expect_read(coef_next_address(4, 1), 32'hFFFF_FFFF, 32'hFFFF_8001);
+  expect_read(coef_live_address(4, 1), 32'hFFFF_FFFF, 32'h0);
+  expect_read(bank_address(3), 32'h1, 32'h0);
+  for (int attempt = 0; attempt < 60 && status[11]; attempt++) begin
+    wait_cycles(50);
+    reg_read(STATUS, status);
+  end
+  if (status[11]) fail("SEED_PENDING[3] never cleared");
+  reg_write(CTRL, 32'h0);
+  for (int attempt = 0; attempt < 20 && status[1]; attempt++) reg_read(STATUS, status);
+  reg_read(ENGINE_WINDOW + 4 * (256 * 2 + 5), value);
+
+  // IDLE and BUSY get a zero-wait OKAY
+  @(negedge hclk);
+  hsel = 1'b1;
+  haddr = CTRL;
+  for (int i = 0; i < 6; i++) begin
+    htrans = (i % 2) ? HTRANS_BUSY : HTRANS_IDLE;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("IDLE or BUSY answered hreadyout %b hresp %b", hreadyout, hresp));
+  end
+  ahb_idle_bus();
+
+  // A burst is four single transfers
+  for (int i = 0; i < 4; i++) burst[i] = 32'(100 * i - 150);
+  burst_write(coef_next_address(6, 0), burst);
+  for (int i = 0; i < 4; i++) expect_read(coef_next_address(6, i), 32'hFFFF_FFFF, burst[i]);
+
+  // haddr[31:16] is ignored
+  reg_write(32'h5A5A_0000 | coef_next_address(6, 5), 32'h0000_7FFF);
+  expect_read(coef_next_address(6, 5), 32'hFFFF_FFFF, 32'h0000_7FFF);
+  $display("bench: %0d AHB transfers, longest wait %0d hclk", ahb_transfers, ahb_longest);
+endtask
+
+// One-cycle resets of each domain across a transfer
+task automatic run_handshake();
+  logic [31:0] value;
+  logic [31:0] info;
+  ahb_result_t result;
+  ahb_result_t flight_result;
+  logic [31:0] flight_data;
+  bit flight_done;
+
+  watchdog_cycles = 90000;
+  plan_add(0, PLAN_GAPS, seed, 0);
+  rx_mask = 8'h00;
+  power_on(40);
+  Sets::single();
+  wait_init_done();
+
+  // rst_n pulses at every step of a write and of a read
+  for (int step = 0; step < 44; step++) begin
+    reg_read_when_ready(INFO, value);
+    flight_done = 1'b0;
+    fork
+      begin
+        if (step % 2 == 0) ahb_write(ALIGN, 32'h0005_0100 + step, flight_result);
+        else ahb_read(LB_LAST, flight_data, flight_result);
+        flight_done = 1'b1;
+      end
+    join_none
+    @(posedge hsel);
+    wait_cycles(2 * (step / 2));
+    clk_reset(1, 0.1 + 0.015 * step);
+    wait (flight_done);
+    ahb_read(INFO, info, result);
+    first_access_info("rst_n", info, result);
+    reg_read_when_ready(ALIGN, value);
+    if (value != 0) fail($sformatf("ALIGN reads %h after rst_n", value));
+    reg_write(ALIGN, 32'h0002_0000 | step);
+    expect_read(ALIGN, 32'hFFFF_FFFF, 32'h0002_0000 | step);
+  end
+
+  // hresetn pulses while a read is in the clk domain; the next transfer is a
+  // write, in the first cycle the interface allows or two cycles later
+  for (int step = 0; step < 60; step++) begin
+    reg_write(coef_next_address(0, 0), 32'h0000_1000 + step);
+    flight_done = 1'b0;
+    fork
+      begin
+        ahb_read(coef_next_address(0, 0), flight_data, flight_result);
+        flight_done = 1'b1;
+      end
+    join_none
+    @(posedge hsel);
+    wait_hclk(step / 2);
+    hreset_then_access(1, (step % 2) ? 4 : 2, 1'b1, coef_next_address(0, 1), 32'h0000_0200 + step, value, result);
+    wait (flight_done);
+    if (flight_result == AHB_OKAY && flight_data != 32'h0000_1000 + step)
+      fail($sformatf("read before hresetn returned %h", flight_data));
+    if (result != AHB_OKAY)
+      fail($sformatf("write %0d hclk after hresetn ended with %s", (step % 2) ? 4 : 2, result.name()));
+    reg_read(coef_next_address(0, 1), value);
+    if (value != 32'h0000_0200 + step)
+      fail($sformatf("write %0d hclk after hresetn was answered OKAY but not done (reads %h)", (step % 2) ? 4 : 2, value));
+  end
+  $display("bench: %0d clk resets, %0d words and %0d samples checked", clk_resets, words_checked, samples_checked);
+endtask
+
+// Trials of one update each, after rst_n alone, with the receiver running on
+localparam int TRIAL_WORDS = 24;
+
+function automatic int trial_word(input int trial, input int index);
+  return CaseFile::word(SECTION_TRIALS, 1 + TRIAL_WORDS * trial + index);
+endfunction
+
+task automatic run_trials(input string name, input int first, input int last);
+  logic signed [15:0] coefs [MAX_TERMS];
+  logic [31:0] value;
+  ahb_result_t result;
+  int probe;
+  int unsigned issued;
+  bit expect_update;
+
+  load_case(name);
+  receiver_from_case();
+  plan_from_case();
+  if (last >= CaseFile::word(SECTION_TRIALS, 0)) last = CaseFile::word(SECTION_TRIALS, 0) - 1;
+  watchdog_cycles = trial_word(last, 6) + 4000;
+  mirror_reset();
+  power_on(CaseFile::param(PARAM_RELEASE));
+  Sets::single();
+  wait_init_done();
+
+  // Trained banks in phases 0 and 7, both banks, which rst_n must clear
+  for (int p = 0; p < PHASES; p += 7) begin
+    random_set(coefs, 9000);
+    load_next(p, coefs);
+    swap_banks(p, 1'b1);
+    random_set(coefs, 9000);
+    load_next(p, coefs);
+  end
+
+  for (int trial = first; trial <= last; trial++) begin
+    if (cycle + 9 > trial_word(trial, 0))
+      fail($sformatf("trial %0d starts at %0d, after its planned release %0d", trial, cycle, trial_word(trial, 0)));
+    probe = trial_word(trial, 1);
+    expect_update = trial_word(trial, 5) != 0;
+    if (trial_word(trial, 7) != 0) forced_invalid[trial_word(trial, 7) % RING] = 1'b1;
+    wait_until(trial_word(trial, 0) - 9);
+    rx_mask = 8'hFF & ~(8'h1 << probe);
+    rx_marker_tag = trial_word(trial, 2);
+    rx_marker_delay = trial_word(trial, 3);
+
+    // rst_n alone, in mid-traffic
+    #(0.05 * (trial % 8));
+    rst_n = 1'b0;
+    judge_from = NEVER;
+    quiet_from = cycle + 2;
+    quiet_to = NEVER;
+    release_at(trial_word(trial, 0));
+    mirror_reset();
+    if (expect_update) begin
+      for (int k = 0; k < MAX_TERMS; k++) coefs[k] = (k < NUM_TERMS) ? trial_word(trial, 10 + k) : 0;
+      Sets::push(probe, coefs);
+    end
+    ahb_read(coef_live_address(0, 0), value, result);
+    if (result == AHB_OKAY && value != 0) fail($sformatf("COEF_LIVE[0] of phase 0 reads %h after rst_n", value));
+
+    wait_init_done();
+    expect_read(coef_next_address(7, 1), 32'hFFFF_FFFF, 32'h0);
+    expect_write_error(CTRL, 32'h1 << probe, "ADAPT_EN after rst_n, before ALIGN");
+    align_procedure();
+    if (cycle + 20 >= trial_word(trial, 8))
+      fail($sformatf("trial %0d: alignment ended at %0d, the marker arrives at %0d", trial, cycle, trial_word(trial, 8)));
+
+    wait_until(trial_word(trial, 4));
+    issued = cycle;
+    reg_write(CTRL, 32'h1 << probe);
+    if (cycle - issued > CaseFile::param(PARAM_LAND_MAX)) fail($sformatf("trial %0d: CTRL write took %0d clocks", trial, cycle - issued));
+
+    wait_until(trial_word(trial, 6));
+    reg_read(count_address(probe), value);
+    if (value[15:0] != (expect_update ? 1 : 0) || value[31:16] != (expect_update ? 0 : 1))
+      fail($sformatf("trial %0d (release phase %0d, phase %0d): COUNT %0d updates %0d idles, expected %0d update",
+                     trial, (trial_word(trial, 0) - rx_base) & 15, probe, value[15:0], value[31:16], expect_update));
+    if (!Sets::settled(probe)) fail($sformatf("trial %0d: phase %0d never switched to the predicted coefficients", trial, probe));
+    if (expect_update) expect_read(coef_live_address(probe, 0), 32'hFFFF_FFFF, 32'(trial_word(trial, 10)));
+    reg_write(CTRL, 32'h0);
+    $display("bench: trial %0d done, release phase %0d, phase %0d, %s", trial, (trial_word(trial, 0) - rx_base) & 15,
+             probe, expect_update ? "updated" : "idled");
+  end
+  rx_mask = 8'hFF;
+  rx_marker_tag = -1;
+endtask
+
+// Release phases 0 to 7 are in part 0 and 8 to 15 in part 1; +first and
+// +last pick release phases instead
+task automatic run_align();
+  int part;
+  int first;
+  int last;
+  part = 0;
+  void'($value$plusargs("part=%d", part));
+  first = 8 * part;
+  last = first + 7;
+  void'($value$plusargs("first=%d", first));
+  void'($value$plusargs("last=%d", last));
+  if (first / 8 != last / 8) fail($sformatf("release phases %0d to %0d span both parts", first, last));
+  run_trials($sformatf("align_%0d", first / 8), first % 8, last % 8);
+endtask
+
+task automatic run_stale();
+  run_trials("stale", 0, 15);
+endtask
