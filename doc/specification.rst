@@ -249,8 +249,12 @@ one clock domain: four in each partition, four in the spine's ``clk``
 logic and one in the ``hclk`` logic. Flops are swapped to scan flops after
 the floorplan and stitched by location after the first global placement.
 ASAP7's scan flop has only an inverted output, so a chain inverts at every
-stage, and the shift test allows for it. With ``scan_mode`` high the reset
-synchronizers are bypassed.
+stage. A chain's ``scan_out`` gives the bit shifted in L clocks earlier
+(L flops), inverted once for every flop and every inverter cell that the
+layout placed on the chain, and the shift test traces both from the
+netlist. With ``scan_mode`` high the reset synchronizers are bypassed.
+During shift the SRAM macros are not held idle, so their contents are
+undefined after a scan test.
 
 Floorplan
 ---------
@@ -280,3 +284,54 @@ plus macros over the core area. The partition core is sized from the
 routed cell area for 54%, not from the synthesized one, because the scan
 swap, timing repair and hold buffers add 15 to 35% to the synthesized area
 on this kit.
+
+Sizes
+-----
+
+The kernel size was set from the first synthesis. The partition was
+synthesized at the SS corner at three values of ``NUM_TERMS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_TERMS``
+     - partition cells
+     - registers
+     - cell area (um2, SRAMs aside)
+   * - 8
+     - 10,582
+     - 1,760
+     - 1,533
+   * - 12
+     - 16,421
+     - 2,520
+     - 2,375
+   * - 14
+     - 19,252
+     - 2,916
+     - 2,808
+
+We chose ``NUM_TERMS`` = 14, the top of the accepted range, because it
+comes nearest the planned 26,000 cells per partition. The partition is
+still 6,750 cells (26%) below that estimate, because a cell of this kit's
+mapping averages about 0.15 um2, not the 0.12 um2 that the estimate
+assumed, and so the same function needs fewer cells. Its area, not its
+cell count, sized the floorplan. No function was added or removed to
+reach a count.
+
+The spine synthesizes to 32,224 cells, against the estimate of 18,000,
+because the adaptation engine alone takes about 22,500: four
+floating-point multiply and add lanes with their operand registers, and a
+reciprocal unit. The block then holds 8 x 19,252 + 32,224 = 186,240
+synthesized cells and, after scan, taps, timing repair and clock trees,
+the placed counts given in the README, against the planned 226,000.
+
+The partition core follows from the placed area at 54% utilization:
+placed cells and taps of 3,160 um2, an allowance for repair, the clock
+tree and hold buffers of 280 um2, and the two SRAMs of 1,404 um2 give
+4,845 um2 of content, so the core needs about 8,970 um2. The SRAM stack
+(two 42.0 um macros) fixes the core's height at 86.1 um, so the core is
+104.0 um wide. The top holds four partitions of 88.3 um with their
+margins and three channels of about 10 um in height, 385.6 um in all, and
+is 296.6 um wide for the specification's aspect ratio of 1.3, which leaves
+the spine about 82 um wide instead of the planned 55 um.
