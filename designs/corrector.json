@@ -73,7 +73,8 @@
       "+test=align +part=1",
       "+test=stale",
       "+test=long_trip",
-      "+test=quiet"
+      "+test=quiet",
+      "+test=engine"
     ],
     "timescale": "1ns/1ps"
   },

@@ -287,9 +287,6 @@ Global registers
      - LB_INSTANT
      - RO
      - [11:0] instant counter when the last error arrived
-
-The counters in LB_LAST and LB_INSTANT are taken as they stand in the
-clock after the edge that registers the error at the south port.
    * - 0x1C
      - UPDATE_CYCLES
      - RO
@@ -301,7 +298,9 @@ clock after the edge that registers the error at the south port.
      - [15:0] updates done for phase P, [31:16] slots of phase P that
        idled with adaptation enabled; both saturate at 0xFFFF
 
-All global registers reset to zero on ``rst_n``.
+All global registers reset to zero on ``rst_n``. The counters in LB_LAST
+and LB_INSTANT are taken as they stand in the clock after the edge that
+registers the error at the south port.
 
 CTRL. Setting ADAPT_EN[P] from 0 to 1 makes phase P's next slot a seed slot:
 the engine resets P's factor and loads P's weights from P's active
@@ -506,7 +505,9 @@ uses a synchronous reset. ``rst_n`` reaches the partitions through the row
 stations two clocks after the spine. Because every unit registers its
 reset once, ``out_valid`` can stay high for one clock after ``rst_n`` is
 asserted. With ``scan_mode`` high both
-synchronizers are bypassed, so the reset ports act directly.
+synchronizers are bypassed, so the reset ports act directly, and the
+clock phase counter starts two clocks earlier, relative to the ``rst_n``
+port, than in functional mode.
 
 .. list-table::
    :header-rows: 1

@@ -33,15 +33,24 @@ Runs
        ``latency_spread_cycles`` and ``update_busy_cycles``.
    * - ``+test=extremes +seed=3``
      - Runs of -8192 and +8191 on every phase against the model, output and
-       product saturation, 12 BANK swaps under random traffic (every sample
-       matches one whole set), coefficient readback.
+       product saturation with a coefficient on every product term, 12 BANK
+       swaps under random traffic (every sample matches one whole set),
+       coefficient readback.
    * - ``+test=capture +seed=5``
-     - Capture with ``in_valid`` gaps, readout on two phases, a capture
-       memory read while BUSY (ERROR), re-arm, DONE.
+     - Capture with ``in_valid`` gaps on all eight phases, each read back
+       at 30 pairs of both parities (so both halves of a memory word), a
+       capture memory read while BUSY (ERROR), re-arm, DONE.
    * - ``+test=registers +seed=2``
      - Reset values, transfer size and alignment, the address map,
        read-only refusals, CTRL refused before ALIGN, the engine window
-       after the sweep, IDLE and BUSY transfers, an INCR4 burst.
+       after the sweep, IDLE and BUSY transfers, an INCR4 burst. On every
+       partition: writes to COEF_LIVE and the capture memory refused, and
+       two distinct sets read back through BANK, COEF_LIVE and COEF_NEXT
+       in both bank orders. Then ``scan_mode`` high: after ``rst_n`` the
+       clock phase counter (LB_LAST[19:16]) must read 2 more than after
+       the same release in functional mode, and a write whose address
+       phase meets the first ``hclk`` edge after ``hresetn`` rises must be
+       done.
    * - ``+test=handshake +seed=7``
      - 44 one-clock ``rst_n`` pulses stepped across a write or a read, each
        followed by an access; 60 ``hresetn`` pulses with a read in flight,
@@ -61,6 +70,17 @@ Runs
    * - ``+test=quiet``
      - Zero codes, gaps, then a single tone: idle slots counted, updates
        bit-exact, no saturated exponent in the engine's state.
+   * - ``+test=engine``
+     - Phase 6 is seeded from coefficients loaded over AHB and updated
+       once from a directed window and a forced error of 300. The window
+       has x0 = -8192, whose square term saturates at +8191, and x1 = 0,
+       which makes five terms zero while the factor's off-diagonal values
+       are still zero. The error drives coefficient 0 to +32767. COUNT,
+       both banks and all 126 values of the phase's engine state are
+       compared with the model. Then seven phases are seeded while COEF_NEXT
+       writes and reads of the eighth wait on the seeds' bank reads, and
+       the engine state is compared again. UPDATE_CYCLES reads zero after
+       reset.
 
 Unit benches
 ------------
@@ -87,11 +107,32 @@ These were found while writing and running the bench, and stay open:
 * ``long_trip`` shows settling with a tone and a gain-only DAC model.
 * The DAC model couples only the code before, and every round trip is at
   least 256 clocks, so no used error straddles a neighbour's swap.
-* Capture is read back for 30 of 512 pairs on two phases, and the engine
-  window for two phases.
-* Not tested at all: ``scan_mode`` in the top-level bench, the STATUS phase
-  field, exact INSTANT values, a CTRL write on a slot's first clock, and a
-  BANK write meeting an engine swap.
-* An AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises
-  is lost (see the interface document); the bench starts its first
-  transfer on the third edge.
+* Capture is read back for 30 of 512 pairs on each phase. The engine
+  window is compared bit for bit for one phase, and only sampled elsewhere.
+* ``scan_mode`` is tested only for the reset bypass. Scan shift is left to
+  the shift simulation.
+* Not tested at all: the STATUS phase field, exact INSTANT values, a CTRL
+  write on a slot's first clock, and a BANK write meeting an engine swap.
+* UPDATE_CYCLES is checked only for lying between 1 and 256, because the
+  adaptation document gives the clocks before ``cmd_update`` only as
+  about ten.
+* In functional mode, an AHB transfer in the first two ``hclk`` cycles
+  after ``hresetn`` rises is lost (see the interface document); the bench
+  starts its first transfer on the third edge.
+
+Some faults cannot be seen at the ports, and the mutant check keeps them
+as survivors:
+
+* The reciprocal of zero. The reciprocal unit only ever takes the running
+  sum alpha, which starts at lambda and never falls, because every added
+  d_j f_j^2 is non-negative and an overflow saturates to the largest value.
+  Only the engine's unit bench reaches this case.
+* A seed answer outside the engine's wait for it. Only one seed read is
+  outstanding at a time, and the register hub and the engine are reset on
+  the same clock, so every answer arrives while the engine waits for it.
+* Bit 7 of the update's clock count forced high. At ``NUM_TERMS`` = 14
+  every update takes between 128 and 255 clocks (the swap falls on clock
+  161 of the schedule), so that bit is always set.
+* A history valid flag that inverts on every clock while it is held. The
+  reply is always taken one clock after the flag is loaded, so the two
+  inversions cancel.

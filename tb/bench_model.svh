@@ -9,6 +9,7 @@ localparam int SECTION_DIRECTED = 5;
 localparam int SECTION_TRIALS = 6;
 localparam int SECTION_TONE = 7;
 localparam int SECTION_LOADS = 8;
+localparam int SECTION_ENGINE = 9;
 
 localparam int PARAM_RELEASE = 0;
 localparam int PARAM_RX_BASE = 1;
@@ -228,6 +229,8 @@ bit rx_hold = 1'b0;
 int rx_pass = 0;
 int rx_marker_tag = -1;
 int rx_marker_delay = 0;
+bit rx_marker_forced = 1'b0;
+int rx_marker_error = 0;
 int dac_gain [PHASES];
 int dac_square [PHASES];
 int dac_neighbour [PHASES];
@@ -280,7 +283,7 @@ task automatic receiver_step(input int unsigned c);
     phase = tag % PHASES;
     k = c + round_trip - 1 + ((tag == rx_marker_tag) ? rx_marker_delay : 0);
     pend_valid[k % RING] = 1'b1;
-    pend_error[k % RING] = dac_error(phase, c);
+    pend_error[k % RING] = (rx_marker_forced && tag == rx_marker_tag) ? rx_marker_error : dac_error(phase, c);
     pend_tag[k % RING] = tag;
   end
 

@@ -485,6 +485,32 @@ task automatic run_capture();
   expect_read(capture_address(2), 32'h3, 32'h1);
   wait_cycles(600);
   expect_read(capture_address(2), 32'h3, 32'h2);
+
+  // The other six partitions, three at a time, so that their readout stays
+  // inside the bench's record of the outputs
+  for (int group = 0; group < 2; group++) begin
+    int phases [3];
+    int unsigned from [3];
+    int unsigned to [3];
+    if (group == 0) phases = '{0, 1, 3};
+    else phases = '{4, 6, 7};
+    foreach (phases[i]) begin
+      random_set(coefs, 6000);
+      load_next(phases[i], coefs);
+      swap_banks(phases[i], 1'b1);
+    end
+    foreach (phases[i]) begin
+      from[i] = cycle;
+      reg_write(capture_address(phases[i]), 32'h1);
+      to[i] = cycle;
+      expect_read(capture_address(phases[i]), 32'h3, 32'h1);
+    end
+    wait_cycles(560);
+    foreach (phases[i]) begin
+      expect_read(capture_address(phases[i]), 32'h3, 32'h2);
+      check_capture(phases[i], from[i], to[i]);
+    end
+  end
   $display("bench: %0d words and %0d samples checked", words_checked, samples_checked);
 endtask
 
@@ -580,6 +606,25 @@ task automatic run_registers();
   expect_write_error(capture_memory_address(1, 3), 32'h0, "capture memory is read-only");
   expect_write_error(ENGINE_WINDOW + 8, 32'h0, "engine window is read-only");
 
+  // Every partition refuses writes to its read-only words and reads back
+  // both banks, with distinct sets, in either bank order
+  mirror_reset();
+  for (int p = 0; p < PHASES; p++) begin
+    logic signed [15:0] coefs [MAX_TERMS];
+    expect_write_error(coef_live_address(p, (3 * p) % NUM_TERMS), 32'h0000_0101, "COEF_LIVE is read-only");
+    expect_write_error(capture_memory_address(p, 64 * p + 1), 32'h0, "capture memory is read-only");
+    random_set(coefs, 32000);
+    load_next(p, coefs);
+    swap_banks(p, 1'b1);
+    random_set(coefs, 32000);
+    load_next(p, coefs);
+    expect_read(bank_address(p), 32'h1, 32'h1);
+    expect_read(coef_live_address(p, p), 32'hFFFF, mirror[p][1][p]);
+    expect_read(coef_next_address(p, p), 32'hFFFF, mirror[p][0][p]);
+    swap_banks(p, 1'b1);
+    check_banks(p);
+  end
+
   // CTRL refuses ADAPT_EN until ALIGN is written
   expect_write_error(CTRL, 32'h08, "ADAPT_EN before ALIGN");
   expect_read(CTRL, 32'hFF, 32'h0);
@@ -622,7 +667,7 @@ task automatic run_registers();
   expect_read_error(ENGINE_WINDOW, "engine window while ADAPT_EN");
   reg_write(coef_next_address(4, 1), 32'hFFFF_8001);
   expect_read(coef_next_address(4, 1), 32'hFFFF_FFFF, 32'hFFFF_8001);
-  expect_read(coef_live_address(4, 1), 32'hFFFF_FFFF, 32'h0);
+  expect_read(coef_live_address(4, 1), 32'hFFFF, mirror[4][mirror_active[4]][1]);
   expect_read(bank_address(3), 32'h1, 32'h0);
   for (int attempt = 0; attempt < 60 && status[11]; attempt++) begin
     wait_cycles(50);
@@ -652,7 +697,56 @@ task automatic run_registers();
   // haddr[31:16] is ignored
   reg_write(32'h5A5A_0000 | coef_next_address(6, 5), 32'h0000_7FFF);
   expect_read(coef_next_address(6, 5), 32'hFFFF_FFFF, 32'h0000_7FFF);
+
+  test_mode_resets();
   $display("bench: %0d AHB transfers, longest wait %0d hclk", ahb_transfers, ahb_longest);
+endtask
+
+// Clock phase counter after a release of rst_n on a fixed clock of the
+// receiver's 16. Every error arrives on the same clock of the 16, so
+// LB_LAST[19:16] shows where the counter started.
+task automatic counter_after_release(input bit test_mode, output int counter);
+  logic [31:0] value;
+  int unsigned target;
+  int unsigned seen;
+
+  scan_mode = test_mode;
+  @(negedge clk);
+  #(0.2);
+  rst_n = 1'b0;
+  judge_from = NEVER;
+  quiet_from = cycle + 2;
+  quiet_to = NEVER;
+  target = cycle + 4;
+  while ((target - rx_base) % 16 != 7) target++;
+  release_at(target);
+  seen = arrivals;
+  while (arrivals < seen + 2) @(negedge clk);
+  wait_cycles(4);
+  reg_read_when_ready(LB_LAST, value);
+  if (!value[31]) fail("LB_LAST shows no error after the release");
+  counter = value[19:16];
+endtask
+
+// With scan_mode high both reset synchronizers are bypassed, so the clock
+// phase counter starts two clocks earlier and the AHB slave takes a transfer
+// on the first hclk edge after hresetn rises
+task automatic test_mode_resets();
+  logic [31:0] value;
+  ahb_result_t result;
+  int normal;
+  int bypassed;
+
+  counter_after_release(1'b0, normal);
+  counter_after_release(1'b1, bypassed);
+  if (((bypassed - normal) & 15) != 2)
+    fail($sformatf("clock phase counter %0d after a release in test mode, %0d in functional mode", bypassed, normal));
+  wait_init_done();
+  hreset_then_access(1, 0, 1'b1, coef_next_address(5, 2), 32'h0000_0155, value, result);
+  if (result != AHB_OKAY) fail($sformatf("write on the first hclk edge after hresetn in test mode ended with %s", result.name()));
+  expect_read(coef_next_address(5, 2), 32'hFFFF_FFFF, 32'h0000_0155);
+  scan_mode = 1'b0;
+  $display("bench: clock phase counter %0d in functional mode, %0d in test mode", normal, bypassed);
 endtask
 
 // One-cycle resets of each domain across a transfer
@@ -825,4 +919,141 @@ endtask
 
 task automatic run_stale();
   run_trials("stale", 0, 15);
+endtask
+
+// Engine state window against the model's memory words, from value first of
+// the engine section on
+task automatic check_engine_window(input int phase, input int first, input string when);
+  logic [31:0] value;
+  logic [31:0] expected;
+  int used;
+  int wrong;
+  used = CaseFile::word(SECTION_ENGINE, 1);
+  wrong = 0;
+  for (int n = 0; n < 2 * used; n++) begin
+    reg_read(ENGINE_WINDOW + 4 * (256 * (phase / 2) + 128 * (phase % 2) + n), value);
+    expected = CaseFile::word(SECTION_ENGINE, first + n);
+    if (value !== expected) begin
+      wrong++;
+      fail($sformatf("phase %0d engine value %0d %s reads %h, model %h", phase, n, when, value, expected));
+    end
+  end
+  if (wrong == 0) $display("bench: %0d engine values of phase %0d match the model %s", 2 * used, phase, when);
+endtask
+
+task automatic wait_engine_idle();
+  logic [31:0] status;
+  for (int attempt = 0; attempt < 100; attempt++) begin
+    reg_read(STATUS, status);
+    if (!status[1] && status[15:8] == 0) return;
+    wait_cycles(32);
+  end
+  fail("the engine stayed busy");
+endtask
+
+// COEF_NEXT writes of one phase, each read back, until no seed is pending and
+// the engine is idle. Seeds take the register hub for their bank reads, so
+// these transfers wait for it by a varying number of clocks.
+task automatic traffic_during_seeds(input int phase);
+  logic [31:0] status;
+  logic [31:0] data;
+  int k;
+  int rounds;
+
+  // Start as if busy, so that STATUS is first read after one pair
+  status = 32'h0000_FF02;
+  for (rounds = 0; rounds < 400 && (status[1] || status[15:8] != 0); rounds++) begin
+    k = rounds % NUM_TERMS;
+    data = $urandom;
+    data = {{16{data[15]}}, data[15:0]};
+    reg_write(coef_next_address(phase, k), data);
+    mirror[phase][1 - mirror_active[phase]][k] = data[15:0];
+    expect_read(coef_next_address(phase, k), 32'hFFFF_FFFF, data);
+    reg_read(STATUS, status);
+  end
+  if (status[1] || status[15:8] != 0) fail("seeds still pending after 400 rounds of traffic");
+  $display("bench: %0d write and read pairs while seeding", rounds);
+endtask
+
+// One update from loaded coefficients, with a window and an error that reach
+// the engine's corners, then every phase but one seeded under AHB traffic
+task automatic run_engine();
+  logic signed [15:0] coefs [MAX_TERMS];
+  logic signed [15:0] updated [MAX_TERMS];
+  logic [31:0] value;
+  int probe;
+  int other;
+  int entries;
+  int used;
+  int unsigned issued;
+
+  load_case("engine");
+  receiver_from_case();
+  plan_from_case();
+  directed_count = CaseFile::word(SECTION_DIRECTED, 0);
+  watchdog_cycles = CaseFile::param(PARAM_END_CYCLE);
+  probe = trial_word(0, 1);
+  other = (probe + 4) % PHASES;
+  used = CaseFile::word(SECTION_ENGINE, 1);
+  for (int k = 0; k < MAX_TERMS; k++) updated[k] = (k < NUM_TERMS) ? trial_word(0, 10 + k) : 0;
+  mirror_reset();
+  power_on(trial_word(0, 0));
+  Sets::single();
+  wait_init_done();
+  expect_read(UPDATE_CYCLES, 32'hFFFF_FFFF, 32'h0);
+
+  // Seed set in the active bank, another set in the inactive one
+  for (int k = 0; k < MAX_TERMS; k++) coefs[k] = 0;
+  entries = CaseFile::word(SECTION_LOADS, 0);
+  for (int i = 0; i < entries; i++)
+    coefs[CaseFile::word(SECTION_LOADS, 2 + 3 * i)] = CaseFile::word(SECTION_LOADS, 3 + 3 * i);
+  load_next(probe, coefs);
+  swap_banks(probe, 1'b1);
+  random_set(coefs, 30000);
+  load_next(probe, coefs);
+  check_banks(probe);
+  Sets::push(probe, updated);
+
+  rx_mask = 8'hFF & ~(8'h1 << probe);
+  rx_marker_tag = trial_word(0, 2);
+  rx_marker_delay = trial_word(0, 3);
+  rx_marker_error = CaseFile::word(SECTION_ENGINE, 0);
+  rx_marker_forced = 1'b1;
+  align_procedure();
+  if (cycle + 20 >= trial_word(0, 8))
+    fail($sformatf("alignment ended at %0d, the marker arrives at %0d", cycle, trial_word(0, 8)));
+
+  // From here only the marker error arrives, so kept errors of the other
+  // phases are too old by the time they are enabled
+  rx_mask = 8'h00;
+  wait_until(trial_word(0, 4));
+  issued = cycle;
+  reg_write(CTRL, 32'h1 << probe);
+  if (cycle - issued > CaseFile::param(PARAM_LAND_MAX)) fail($sformatf("CTRL write took %0d clocks", cycle - issued));
+  traffic_during_seeds(other);
+
+  // The update: counts, both banks and the engine state
+  wait_until(trial_word(0, 6));
+  expect_read(count_address(probe), 32'hFFFF_FFFF, 32'h1);
+  if (!Sets::settled(probe)) fail($sformatf("phase %0d never switched to the predicted coefficients", probe));
+  for (int k = 0; k < MAX_TERMS; k++) mirror[probe][1 - mirror_active[probe]][k] = updated[k];
+  mirror_active[probe] = 1 - mirror_active[probe];
+  check_banks(probe);
+  reg_read(UPDATE_CYCLES, value);
+  if (value[8:0] == 0 || value[8:0] > 256 || value[31:9] != 0) fail($sformatf("UPDATE_CYCLES reads %h", value));
+  reg_write(CTRL, 32'h0);
+  wait_engine_idle();
+  check_engine_window(probe, 2, "after the update");
+
+  // Seven seeds, the probe's from its updated coefficients
+  reg_write(CTRL, 32'hFF & ~(32'h1 << other));
+  traffic_during_seeds(other);
+  reg_write(CTRL, 32'h0);
+  wait_engine_idle();
+  check_engine_window(probe, 2 + 2 * used, "after its second seed");
+  check_banks(probe);
+  check_banks(other);
+  rx_marker_forced = 1'b0;
+  rx_marker_tag = -1;
+  $display("bench: %0d words and %0d samples checked", words_checked, samples_checked);
 endtask

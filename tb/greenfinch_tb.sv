@@ -190,6 +190,7 @@ module greenfinch_tb;
       "stale":     run_stale();
       "long_trip": run_long_trip();
       "quiet":     run_quiet();
+      "engine":    run_engine();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -29,8 +29,9 @@ declare -A runs=(
   [stale]="+test=stale"
   [long_trip]="+test=long_trip"
   [quiet]="+test=quiet"
+  [engine]="+test=engine"
 )
-order=(workload extremes capture registers handshake align_low align_high stale long_trip quiet)
+order=(workload extremes capture registers handshake align_low align_high stale long_trip quiet engine)
 selected=("$@")
 [[ ${#selected[@]} -eq 0 ]] && selected=("${order[@]}")
 period_ns=0.8888

@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model import rls  # noqa: E402
+from model import fp24, rls  # noqa: E402
 from model.corrector import (OUT_DELAY, PHASES, Partition, correct_word, num_terms_from_package,  # noqa: E402
                              window_of, window_valid)
 from model.loopback import INSTANT_CLOCKS, MAX_AGE, Dac, Receiver  # noqa: E402
@@ -19,6 +19,7 @@ from model.system import (PLAN_DIRECTED, PLAN_GAPS, PLAN_INVALID, PLAN_RANDOM, P
 MAGIC = 0x67666463
 SECTION_PARAMS, SECTION_PLAN, SECTION_DAC, SECTION_SCENARIOS = 1, 2, 3, 4
 SECTION_DIRECTED, SECTION_TRIALS, SECTION_TONE, SECTION_LOADS = 5, 6, 7, 8
+SECTION_ENGINE = 9
 PARAM_NAMES = ["release", "rx_base", "rx_first_tag", "round_trip", "enable_cycle", "enable_mask",
                "disable_cycle", "end_cycle", "land_max", "hreset_cycle", "marker_cycle",
                "full_delivery", "load_cycle"]
@@ -223,10 +224,15 @@ def extremes_case(num_terms, command, out_dir):
     words += [(True, [0] * PHASES)] * 2
     words += [(True, [(-1) ** (p + n) * (8191 - 37 * n) for p in range(PHASES)]) for n in range(6)]
 
-    # Coefficients that drive terms and output into saturation on every phase
+    # Coefficients that drive terms and output into saturation on every phase.
+    # The other product terms get moderate coefficients, so that a term held
+    # at +8191 still shows in outputs that are not saturated.
     sets = {}
     for p in range(PHASES):
         coefs = [0] * num_terms
+        for k in (7, 8, 10, 11, 12, 13):
+            if k < num_terms:
+                coefs[k] = (-1) ** (k + p // 2) * (2000 + 1000 * ((k + 3 * p) % 7))
         coefs[0] = [32767, -32768, 20000, -20000, 9000, -9000, 32767, -32768][p]
         coefs[4] = [30000, -30000, 16000, -16000, 32767, -32768, 5000, -5000][p]
         coefs[6] = 12000 if p % 2 else -12000
@@ -292,12 +298,15 @@ def landing_clear(release, phase, enable, low, high):
 
 
 def trial_record(num_terms, stream, dac, receiver, release, phase, enable, marker_after, marker_delay,
-                 invalid_before_marker, low, high, ages=None):
+                 invalid_before_marker, low, high, ages=None, marker_word=None, seed_coefs=None, error=None):
     """One trial: the marker instant, the expected outcome and the coefficients it must give.
 
     With ages given as (lowest, highest), the marker is moved on until its
     age at the update slot lies in that range for every first slot that the
-    range allows.
+    range allows. marker_word ({code index: code}) overrides codes of the
+    word at the marker's strobe, seed_coefs are the active coefficients that
+    the seed reads, and error replaces the DAC's error of the marker. The
+    engine state after the trial is returned with the record.
     """
     seed_low, seed_high = first_probe_slot(release, phase, enable + LAND_MAX, low, high)
     update_low, update_high = seed_low + PHASES * SLOT_CLOCKS, seed_high + PHASES * SLOT_CLOCKS
@@ -319,16 +328,28 @@ def trial_record(num_terms, stream, dac, receiver, release, phase, enable, marke
     if invalid_cycle:
         stream.forced_invalid.add(invalid_cycle)
         stream.cache.pop(invalid_cycle, None)
+    if marker_word is not None:
+        codes = list(stream.word(strobe)[0])
+        for index, code in marker_word.items():
+            codes[index] = code
+        resume = [entry for entry in stream.plan if entry[0] <= strobe][-1]
+        stream.plan = sorted(stream.plan + [(strobe, PLAN_DIRECTED, len(stream.directed), 0),
+                                            (strobe + 1,) + tuple(resume[1:])])
+        stream.directed.append((True, codes))
+        stream.cache.clear()
 
     word, valid = stream.word(strobe)
     previous, previous_valid = stream.word(strobe - 1)
     window = window_of(word, previous, phase)
     ok = window_valid(valid, previous_valid, phase)
-    zero = [[0] * num_terms for _ in range(PHASES)]
-    out_now = correct_word(word, previous, valid, previous_valid, zero)
-    before, before_valid = stream.word(strobe - 2)
-    out_before = correct_word(previous, before, previous_valid, before_valid, zero)
-    error = dac.error(phase, out_now, out_before, word)
+    seed_coefs = list(seed_coefs) if seed_coefs is not None else [0] * num_terms
+    active = [[0] * num_terms for _ in range(PHASES)]
+    active[phase] = seed_coefs
+    if error is None:
+        out_now = correct_word(word, previous, valid, previous_valid, active)
+        before, before_valid = stream.word(strobe - 2)
+        out_before = correct_word(previous, before, previous_valid, before_valid, active)
+        error = dac.error(phase, out_now, out_before, word)
 
     # The age must be clear of 255 by two instants, whatever the first slot
     fresh = (arrival + 4 < update_low and age_at(arrival, strobe) < MAX_AGE - 2
@@ -338,14 +359,15 @@ def trial_record(num_terms, stream, dac, receiver, release, phase, enable, marke
         raise SystemExit(f"trial at {release}: the marker's age is too close to {MAX_AGE}")
     expect = ok and any(window) and fresh
     coefs = [0] * num_terms
+    state = rls.seed(rls.init_state(num_terms), seed_coefs)
     if expect:
-        coefs = rls.update(rls.seed(rls.init_state(num_terms), [0] * num_terms), window, error)
+        coefs = rls.update(state, window, error)
     end = update_high + SLOT_CLOCKS + 200
     record = [release, phase, tag, marker_delay, enable, int(expect), end, invalid_cycle, arrival,
               age_at(update_low, strobe)]
     record += list(coefs) + [0] * (14 - num_terms)
     assert len(record) == TRIAL_WORDS
-    return record, end
+    return record, end, state
 
 
 def trials_case(name, num_terms, command, out_dir):
@@ -376,8 +398,8 @@ def trials_case(name, num_terms, command, out_dir):
             release = next_release(release_phase)
             enable = release + ENABLE_AFTER_RELEASE
             phase = probe_for(release, enable, [5, 6, 7, 0, 1])
-            record, end = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                       release + ALIGN_BUDGET, 0, False, low, high)
+            record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
+                                          release + ALIGN_BUDGET, 0, False, low, high)
             records.append(record)
             cursor = end + 500
     else:
@@ -386,8 +408,8 @@ def trials_case(name, num_terms, command, out_dir):
             release = next_release(3)
             enable = release + ENABLE_AFTER_RELEASE
             phase = probe_for(release, enable, choices)
-            record, end = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                       release + ALIGN_BUDGET, 0, True, low, high)
+            record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
+                                          release + ALIGN_BUDGET, 0, True, low, high)
             records.append(record)
             cursor = end + 500
 
@@ -396,8 +418,8 @@ def trials_case(name, num_terms, command, out_dir):
         enable = release + ENABLE_AFTER_RELEASE + 4200
         phase = probe_for(release, enable, [5, 6, 7, 0, 1, 2, 3, 4])
         delay = 256 * INSTANT_CLOCKS + 8 - receiver.round_trip
-        record, end = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                   release + ALIGN_BUDGET, delay, False, low, high)
+        record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
+                                      release + ALIGN_BUDGET, delay, False, low, high)
         records.append(record)
         cursor = end + 500
 
@@ -407,8 +429,8 @@ def trials_case(name, num_terms, command, out_dir):
             release = next_release(release_phase)
             enable = release + ENABLE_AFTER_RELEASE + 2300
             phase = probe_for(release, enable, [5, 6, 7, 0, 1, 2, 3, 4])
-            record, end = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                       release + ALIGN_BUDGET, 0, False, low, high, ages=ages)
+            record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
+                                          release + ALIGN_BUDGET, 0, False, low, high, ages=ages)
             records.append(record)
             cursor = end + 500
 
@@ -422,6 +444,60 @@ def trials_case(name, num_terms, command, out_dir):
         print(f"{name}: release {r[0]} (phase {(r[0] - receiver.base) % 16}), probe {r[1]}, "
               f"{'update' if r[5] else 'idle'}, age at the update slot {r[9]}, ends {r[6]}")
     return case.write(out_dir / f"{name}.hex", command)
+
+
+# One update whose window and error reach the engine's corners
+
+ENGINE_LOAD_BUDGET = 3000
+
+
+def engine_case(num_terms, command, out_dir):
+    """Seed from loaded coefficients, then one update that the bench reads back bit for bit.
+
+    The marker window holds x0 = -8192, whose square term saturates at
+    +8191, and x1 = 0, so five terms are zero while the factor's
+    off-diagonal values are still zero. The error drives w[0] past 0.5, so
+    coefficient 0 saturates at +32767.
+    """
+    low, high = FIRST_SLOT_RANGE
+    salt = 47
+    plan = [(0, PLAN_RANDOM, salt, 1)]
+    stream = Stream(plan)
+    dac = Dac(gain=[0] * PHASES, square=[0] * PHASES, neighbour=[0] * PHASES)
+    receiver = Receiver(base=24, first_tag=1000, round_trip=TRIAL_ROUND_TRIP)
+    release = 200 - (200 - receiver.base) % INSTANT_CLOCKS + 5
+    enable = release + ENGINE_LOAD_BUDGET
+    phase = next(p for p in (6, 5, 7, 4, 3) if landing_clear(release, p, enable, low, high))
+    seed_coefs = [32767, -20000, 12000, -9000, 30000, 0, 0, -25000, 8000, 0, 0, 0, 0, 0][:num_terms]
+    marker_error = 300
+    window = {phase: -8192, phase - 1: 0, phase - 2: 5000, phase - 3: -3000}
+    record, end, state = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
+                                      enable - 200, 0, False, low, high, ages=(40, 120), marker_word=window,
+                                      seed_coefs=seed_coefs, error=marker_error)
+    if not record[5]:
+        raise SystemExit("engine: the marker would not give an update")
+    coefs = record[10:10 + num_terms]
+    if coefs[0] != 32767 or fp24.to_fraction(state.w[0]) * 65536 < 32768:
+        raise SystemExit("engine: coefficient 0 does not reach saturation")
+    used = rls.weight_start(num_terms) + (num_terms + 1) // 2
+    after_update = rls.memory_words(state)[:used]
+    after_seed = rls.memory_words(rls.seed(rls.init_state(num_terms), coefs))[:used]
+
+    def halves(words):
+        return [(w >> (24 * h)) & 0xFFFFFF for w in words for h in range(2)]
+
+    case = CaseFile(num_terms)
+    case.params(release=release, rx_base=receiver.base, rx_first_tag=receiver.first_tag,
+                round_trip=receiver.round_trip, land_max=LAND_MAX, end_cycle=end + 30000)
+    case.add(SECTION_PLAN, plan_words(stream.plan))
+    case.add(SECTION_DAC, dac_words(dac))
+    case.add(SECTION_DIRECTED, directed_words(stream.directed, [[0] * PHASES] * len(stream.directed)))
+    case.add(SECTION_TRIALS, [1] + record)
+    case.add(SECTION_LOADS, loads_words({phase: seed_coefs}))
+    case.add(SECTION_ENGINE, [marker_error & 0xFFFF, used] + halves(after_update) + halves(after_seed))
+    print(f"engine: release {release}, probe {phase}, marker tag {record[2]} arrives {record[8]}, "
+          f"age at the update slot {record[9]}, coefficients {coefs}")
+    return case.write(out_dir / "engine.hex", command)
 
 
 def main():
@@ -451,6 +527,8 @@ def main():
             trials_case(f"align_{part}", num_terms, command, args.out)
     if want("stale"):
         trials_case("stale", num_terms, command, args.out)
+    if want("engine"):
+        engine_case(num_terms, command, args.out)
 
 
 if __name__ == "__main__":
