@@ -14,10 +14,12 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) $(4) -rt
 # One stage of the stock flow, run by the place-and-route tool
 # $(call layout_step,CONFIG,WORK_HOME,NETLIST,TARGETS); LAYOUT_VARIABLES are
 # settings that the platform would overwrite from the design's config.mk.
+# TOOL_SETTINGS_TCL holds the tool's own settings, which the floorplan hook
+# sources and the database keeps for every later stage.
 layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
   SYNTH_NETLIST_FILES=$(abspath $(3)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
-  $(LAYOUT_VARIABLES) $(4)
+  TOOL_SETTINGS_TCL=$(abspath tools/layout_settings.tcl) $(LAYOUT_VARIABLES) $(4)
 
 # DEF copy of a database; the open tools can't read the router's .odb
 # $(call write_def,ODB,DEF)
@@ -76,3 +78,9 @@ comma := ,
 # only exit 0 is a pass.
 equiv_check = cd $(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; \
   status=$$?; grep Verdict equiv.out; exit $$status
+
+# Gate on a placed database: constraints matching nothing, unconstrained
+# endpoints, illegal macros and supply pins on no net
+# $(call check_placed,ODB,SDC,LIBS,LEFS)
+check_placed = CHECK_DB=$(abspath $(1)) CHECK_SDC=$(abspath $(2)) CHECK_LIBS="$(3)" CHECK_LEFS="$(4)" \
+  $(PNR_EXE) -exit -no_init -no_splash flow/scripts/check_placed.tcl
