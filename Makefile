@@ -1,4 +1,4 @@
-# greenfinch-dpc implementation: synthesis, floorplan and placement
+# greenfinch-dpc implementation: synthesis to GDS, views and sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -13,8 +13,10 @@ include tools/tools.mk
 # cells congest routing.
 LAYOUT_VARIABLES := DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DFFHQN*_75t_L DFFHQN*_75t_SL *_ASAP7_75t_R'
 
-.PHONY: synth-corrector place-corrector eqcheck-corrector early-corrector check-floorplan
-.PHONY: synth-top place-top early-top views-corrector
+.PHONY: synth-corrector place-corrector route-corrector equiv-corrector early-corrector check-floorplan
+.PHONY: synth-top place-top route-top early-top views-corrector views-top
+.PHONY: signoff signoff-corrector signoff-top flat-timing flat-clock check-targets
+.PHONY: handoff gds lef liberty netlist spef sdc
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
@@ -47,15 +49,28 @@ LAYOUT_STEPS := \
   3_2_place_iop:3_1_place_gp_skip_io \
   3_3_place_gp:3_2_place_iop \
   3_4_place_resized:3_3_place_gp \
-  3_5_place_dp:3_4_place_resized
+  3_5_place_dp:3_4_place_resized \
+  4_1_cts:3_5_place_dp \
+  5_1_grt:4_1_cts \
+  5_2_route:5_1_grt \
+  5_3_fillcell:5_2_route \
+  6_1_fill:5_3_fillcell
 LAYOUT_EXTRA_2_4_floorplan_pdn := do-2_floorplan do-2_floorplan.sdc
 LAYOUT_EXTRA_3_5_place_dp := do-3_place do-3_place.sdc
+LAYOUT_EXTRA_4_1_cts := do-4_cts
+LAYOUT_EXTRA_5_3_fillcell := do-5_route do-5_route.sdc
+LAYOUT_EXTRA_6_1_fill := do-6_1_fill.sdc do-6_final.sdc
+
+# Shared hook scripts of the layout, which every stage's hash covers. Other
+# files in flow/scripts (checks, pictures) don't redo the layout.
+LAYOUT_SCRIPTS := $(addprefix flow/scripts/,dont_use.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl \
+  report_placement.tcl cts_prepare.tcl cts_repair.tcl upper_layer_rc.tcl write_def.tcl)
 
 # $(call import_rule,LEVEL,NETLIST,SDC)
 define import_rule
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
-$(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(wildcard flow/scripts/*.tcl) Makefile tools/tools.mk
+$(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_SCRIPTS) Makefile tools/tools.mk tools/layout_settings.tcl
 
 $(BUILD)/$(1)/stamps/1_synth: $(2) FORCE
 	$$(call stage,$$@,$(2) $(3) $$($(1)_FLOW_FILES), \
@@ -72,12 +87,29 @@ $(BUILD)/$(1)/stamps/$(3): $(BUILD)/$(1)/stamps/$(4) FORCE
 	  $$(call write_def,$$($(1)_RESULTS)/$(3).odb,$$($(1)_RESULTS)/$(3).def))
 endef
 
-# $(call image_rule,LEVEL,LEFS): a picture of the placed level
+# $(call final_rule,LEVEL,NETLIST): the final report writes the database,
+# DEF and netlist, and KLayout merges the cells' GDS into the routed DEF.
+# The level's hand-off files are copied to final/.
+define final_rule
+$(BUILD)/$(1)/stamps/6_final: $(BUILD)/$(1)/stamps/6_1_fill FORCE
+	$$(call stage,$$@,$$($(1)_RESULTS)/6_1_fill.odb $$($(1)_FLOW_FILES), \
+	  $$(call layout_step,flow/$(1)/config.mk,$(BUILD)/$(1)/orfs,$(2),do-6_report do-gds) && \
+	  mkdir -p $(BUILD)/$(1)/final && \
+	  for kind in odb def v sdc spef gds; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind || exit 1; done)
+endef
+
+# $(call image_rule,LEVEL,LEFS): pictures of the placed and the routed level.
+# The routed one is drawn small, since every wire is in it.
 define image_rule
 $(BUILD)/$(1)/stamps/image: $(BUILD)/$(1)/stamps/3_5_place_dp FORCE
 	$$(call stage,$$@,$$($(1)_RESULTS)/3_5_place_dp.def flow/scripts/save_image.py, \
 	  IMAGE_LEFS="$(2)" IMAGE_DEF=$$($(1)_RESULTS)/3_5_place_dp.def IMAGE_PNG=$$(abspath $(BUILD)/$(1)/$(1)_placed.png) \
 	  klayout -zz -r flow/scripts/save_image.py)
+
+$(BUILD)/$(1)/stamps/image_routed: $(BUILD)/$(1)/stamps/6_final FORCE
+	$$(call stage,$$@,$(BUILD)/$(1)/final/$(1).def flow/scripts/save_image.py, \
+	  IMAGE_LEFS="$(2)" IMAGE_DEF=$(BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$(abspath $(BUILD)/$(1)/$(1)_routed.png) \
+	  IMAGE_WIDTH=560 IMAGE_HEIGHT=720 klayout -zz -r flow/scripts/save_image.py)
 endef
 
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -85,6 +117,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 
 layout_rules = $(eval $(call import_rule,$(1),$(2),$(3))) \
   $(foreach pair,$(LAYOUT_STEPS),$(eval $(call step_rule,$(1),$(2),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))) \
+  $(eval $(call final_rule,$(1),$(2))) \
   $(eval $(call image_rule,$(1),$(KIT_LEFS) $(4)))
 
 # corrector partition
@@ -104,6 +137,7 @@ $(call layout_rules,corrector,$(CORRECTOR_SYNTH)/corrector.v,$(CORRECTOR_SDC),$(
 
 synth-corrector: $(BUILD)/corrector/stamps/synth
 place-corrector: $(BUILD)/corrector/stamps/3_5_place_dp $(BUILD)/corrector/stamps/image
+route-corrector: $(BUILD)/corrector/stamps/6_final $(BUILD)/corrector/stamps/image_routed
 
 # Floorplan and scan targets of the placed partition
 check-floorplan: place-corrector
@@ -116,7 +150,7 @@ early-corrector: place-corrector
 # Equivalence of the placed partition with the RTL
 CORRECTOR_EQUIV := $(BUILD)/corrector/equiv
 CORRECTOR_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-eqcheck-corrector: place-corrector
+equiv-corrector: place-corrector
 	rm -rf $(CORRECTOR_EQUIV) && mkdir -p $(CORRECTOR_EQUIV)/in
 	$(call equiv_reference,corrector,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_EQUIV)/in/reference.v,$(CORRECTOR_RTL))
 	$(call equiv_netlist,$(corrector_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_EQUIV)/in/placed.v)
@@ -124,7 +158,7 @@ eqcheck-corrector: place-corrector
 	$(call equiv_job,corrector,clk,rst_n,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_EQUIV)/job.yaml)
 	$(call equiv_check,$(CORRECTOR_EQUIV))
 
-# Abstract views of the placed partition for the top: a LEF and one timing
+# Abstract views of the routed partition for the top: a LEF and one timing
 # view per corner, each written in a session of its own. The views' SDC has
 # no port driver, which the model would count into every arc, and no derate,
 # which the top applies to the block itself.
@@ -136,34 +170,186 @@ kit_libs = $(foreach vt,RVT LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 
-$(BUILD)/corrector/stamps/views: $(BUILD)/corrector/stamps/3_5_place_dp FORCE
-	$(call stage,$@,$(corrector_RESULTS)/3_5_place_dp.odb $(CORRECTOR_SDC) flow/scripts/write_views.tcl Makefile tools/tools.mk, \
-	  mkdir -p $(CORRECTOR_VIEWS) && \
-	  grep -v -e set_driving_cell -e set_timing_derate $(CORRECTOR_SDC) > $(CORRECTOR_VIEWS)/corrector.views.sdc && \
-	  $(call write_views,$(corrector_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_VIEWS)/corrector.views.sdc,$(call kit_libs,SS) $(CORRECTOR_MACRO_LIBS),$(CORRECTOR_VIEWS)/corrector_ss.lib,$(CORRECTOR_VIEWS)/corrector.lef) && \
-	  $(call write_views,$(corrector_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_VIEWS)/corrector.views.sdc,$(call kit_libs,TT) $(CORRECTOR_MACRO_LIBS),$(CORRECTOR_VIEWS)/corrector_tt.lib) && \
-	  $(call write_views,$(corrector_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_VIEWS)/corrector.views.sdc,$(call kit_libs,FF) $(CORRECTOR_MACRO_LIBS),$(CORRECTOR_VIEWS)/corrector_ff.lib))
+# $(call views_rule,LEVEL,SDC,SS_LIBS,TT_LIBS,FF_LIBS): macro and block
+# views of each corner go with that corner's session
+define views_rule
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/stamps/6_final FORCE
+	$$(call stage,$$@,$(BUILD)/$(1)/final/$(1).odb $(2) $(3) $(4) $(5) flow/scripts/write_views.tcl Makefile tools/tools.mk, \
+	  mkdir -p $(BUILD)/$(1)/views && \
+	  grep -v -e set_driving_cell -e set_timing_derate $(2) > $(BUILD)/$(1)/views/$(1).views.sdc && \
+	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,SS) $(3),$(BUILD)/$(1)/views/$(1)_ss.lib,$(BUILD)/$(1)/views/$(1).lef) && \
+	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,TT) $(4),$(BUILD)/$(1)/views/$(1)_tt.lib) && \
+	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,FF) $(5),$(BUILD)/$(1)/views/$(1)_ff.lib))
+endef
+
+$(eval $(call views_rule,corrector,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS)))
 
 views-corrector: $(BUILD)/corrector/stamps/views
 
-# Top: the spine with eight placed partitions
+# Top: the spine with eight routed partitions
+
+# The register file's LEF from the kit has its M4 supply bars 0.048 um from
+# the pin edge, which no via onto a pin clears. The layout uses a copy with
+# the bars pulled back, and sign-off gets the same copy.
+REGFILE_LEF := $(BUILD)/macros/fakeregfile_128x64.lef
+$(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/scripts/trim_supply_bars.py
+	mkdir -p $(dir $@) && python3 flow/scripts/trim_supply_bars.py $< $@
+
 TOP_RTL := rtl/greenfinch_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/spine/*.sv) $(wildcard rtl/engine/*.sv) rtl/greenfinch_dpc.sv
 TOP_SDC := constraints/greenfinch_dpc.func.sdc
 TOP_SYNTH := $(BUILD)/greenfinch_dpc/synth
-TOP_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+TOP_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REGFILE_LEF) \
   -macro $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector.lef
 
-$(BUILD)/greenfinch_dpc/stamps/synth: $(BUILD)/corrector/stamps/views FORCE
-	$(call stage,$@,$(TOP_RTL) $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector.lef tools/synth.tcl tools/tools.mk, \
+$(BUILD)/greenfinch_dpc/stamps/synth: $(BUILD)/corrector/stamps/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(TOP_RTL) $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
 	  mkdir -p $(TOP_SYNTH) && \
 	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(TOP_SYNTH),$(TOP_MACROS),$(TOP_RTL)))
 
 $(TOP_SYNTH)/greenfinch_dpc.v: $(BUILD)/greenfinch_dpc/stamps/synth
 
-$(call layout_rules,greenfinch_dpc,$(TOP_SYNTH)/greenfinch_dpc.v,$(TOP_SDC),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(CORRECTOR_VIEWS))/corrector.lef)
+$(call layout_rules,greenfinch_dpc,$(TOP_SYNTH)/greenfinch_dpc.v,$(TOP_SDC),$(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_VIEWS))/corrector.lef)
 
 synth-top: $(BUILD)/greenfinch_dpc/stamps/synth
 place-top: $(BUILD)/greenfinch_dpc/stamps/3_5_place_dp $(BUILD)/greenfinch_dpc/stamps/image
+route-top: $(BUILD)/greenfinch_dpc/stamps/6_final $(BUILD)/greenfinch_dpc/stamps/image_routed
+
+# Views of the routed top for chip integration
+TOP_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+$(eval $(call views_rule,greenfinch_dpc,$(TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ff.lib))
+views-top: $(BUILD)/greenfinch_dpc/stamps/views
 
 early-top: place-top
 	signoff run signoff/greenfinch_dpc.toml --early $(greenfinch_dpc_RESULTS)/3_5_place_dp.def
+
+# Project checks across both levels, on the routed layouts
+TOP_FINAL := $(BUILD)/greenfinch_dpc/final
+CORRECTOR_FINAL := $(BUILD)/corrector/final
+FLAT := $(BUILD)/flat
+FLAT_INPUTS := --top-netlist $(TOP_FINAL)/greenfinch_dpc.v --top-spef $(TOP_FINAL)/greenfinch_dpc.spef \
+  --block-netlist $(CORRECTOR_FINAL)/corrector.v --block-spef $(CORRECTOR_FINAL)/corrector.spef \
+  --macro-lib $(CORRECTOR_MACRO_LIBS) --macro-lib $(TOP_MACRO_LIB) --flow-home $(FLOW_HOME) --out $(FLAT)
+
+flat-timing: route-corrector route-top
+	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) \
+	  --mode func=constraints/greenfinch_dpc.func.sdc --mode shift=constraints/greenfinch_dpc.shift.sdc
+
+flat-clock: route-corrector route-top
+	python3 scripts/flat_sta.py clock $(FLAT_INPUTS) --mode func=constraints/greenfinch_dpc.func.sdc
+
+STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef)
+
+check-targets: route-corrector route-top
+	status=0; \
+	python3 scripts/check_targets.py utilization --def $(CORRECTOR_FINAL)/corrector.def --config flow/corrector/config.mk \
+	  $(STD_LEFS) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef || status=1; \
+	python3 scripts/check_targets.py slvt --top-def $(TOP_FINAL)/greenfinch_dpc.def --block-def $(CORRECTOR_FINAL)/corrector.def || status=1; \
+	python3 scripts/check_targets.py floorplan --def $(TOP_FINAL)/greenfinch_dpc.def --lef $(CORRECTOR_VIEWS)/corrector.lef || status=1; \
+	exit $$status
+
+# Sign-off: the command at each level, then the project's own checks. Every
+# part runs even when an earlier one fails, and the target fails if any did.
+signoff-corrector: route-corrector
+	signoff run signoff/corrector.toml --out build/signoff/corrector
+
+signoff-top: route-top views-corrector
+	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc
+
+signoff: route-corrector views-corrector route-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-clock || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	exit $$status
+
+# Hand-off views of both levels, collected in build/handoff
+HANDOFF := build/handoff
+LEVELS := corrector greenfinch_dpc
+
+gds: route-corrector route-top
+	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) $(HANDOFF)
+
+netlist: route-corrector route-top
+	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v) $(HANDOFF)
+
+spef: route-corrector route-top
+	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef) $(HANDOFF)
+
+lef: views-corrector views-top
+	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(HANDOFF)
+
+liberty: views-corrector views-top
+	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/views/$(level)_$(corner).lib)) $(HANDOFF)
+
+sdc:
+	mkdir -p $(HANDOFF) && cp constraints/*.sdc $(HANDOFF)
+
+handoff: gds lef liberty netlist spef sdc
+
+# Scan shift through every chain of both routed levels, and the four-state
+# reset check of the top's RTL. Only the reset synchronizers' flops may stay
+# off the chains, because test mode bypasses them.
+.PHONY: scan-shift reset-check
+SCAN_BUILD := build/scan
+
+scan-shift: route-corrector route-top
+	status=0; \
+	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
+	  --flow-home $(FLOW_HOME) || status=1; \
+	python3 scripts/scan_shift.py --netlist $(TOP_FINAL)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
+	  --off-chain 'u_*rst_sync.stages*' --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
+	exit $$status
+
+reset-check:
+	python3 tests/reset_check/run.py --build build/reset_check
+
+# Gate on the placed partition: no constraint that matches nothing, no
+# unconstrained endpoint, no illegal macro and no supply pin on no net
+SS_LIBS = $(call kit_libs,SS)
+check-placed: place-corrector
+	$(call check_placed,$(corrector_RESULTS)/3_5_place_dp.odb,$(corrector_RESULTS)/3_place.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+
+# Continuous integration: unit benches, both levels' function checks, and
+# the partition's flow to placement with its gates, equivalence and the
+# early sign-off runs. Every part runs, and the target fails if any did.
+CI := build/ci
+.PHONY: check check-units check-function check-layout check-placed
+
+check-units:
+	python3 tests/unit/corrector/run.py
+	tests/unit/engine/run.sh
+	python3 tests/unit/spine/run.py
+	python3 tests/test_check_floorplan.py
+	python3 tests/test_check_targets.py
+	python3 tests/test_flat_sta.py
+	python3 tests/test_scan_shift.py
+	python3 tests/reset_check/run.py --build build/reset_check
+
+check-function:
+	status=0; \
+	signoff run signoff/corrector.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector-function || status=1; \
+	signoff run signoff/greenfinch_dpc.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc-function || status=1; \
+	exit $$status
+
+check-layout: place-corrector
+	status=0; \
+	$(MAKE) --no-print-directory check-placed || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory equiv-corrector || status=1; \
+	signoff run signoff/corrector.toml --early $(corrector_RESULTS)/3_5_place_dp.def --out $(CI)/corrector-early || status=1; \
+	$(MAKE) --no-print-directory synth-top || status=1; \
+	signoff run signoff/greenfinch_dpc.toml --early $(TOP_SYNTH)/greenfinch_dpc.v --out $(CI)/greenfinch_dpc-early || status=1; \
+	exit $$status
+
+check:
+	passed=0; failed=0; \
+	for part in check-units check-layout check-function; do \
+	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: $$part failed"; fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]

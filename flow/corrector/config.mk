@@ -45,3 +45,17 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/report_placement.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# LVT buffers only: an RVT tree is about a quarter slower at SS. Repair waits
+# for the hook, which reads the constraints again once the tree is built.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+
+# Repair margins
+# Hold inside the block reads a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12

@@ -16,7 +16,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEWS_DIR)/corrector.lef
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/flow/macros/fakeregfile_128x64.lef $(VIEWS_DIR)/corrector.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ff.lib
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
@@ -51,3 +51,29 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/report_placement.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# LVT buffers only. The partitions' clock pins are balanced by the insertion
+# delay in their timing views, so their flops land with the spine's.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc/cts_finish.tcl
+export PARTITION_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D
+export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export RESET_DELAY_STAGES = 4
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+
+# Repair margins
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
+
+# GDS merge: the routed partition's own GDS, and no layout for the register
+# files, whose kit views are abstracts only
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/corrector/final/corrector.gds
+export GDS_ALLOW_EMPTY = fake.*

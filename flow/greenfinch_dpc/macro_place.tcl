@@ -64,3 +64,23 @@ foreach name $files slot {0 1 2 3} {
   }
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Keep-out beside the register files' pin edges
+# Their pins sit at the very edge, next to the ends of the M4 supply bars.
+# With spine cells right up against that edge the router reached the pins
+# only with M4 stubs that broke corner and end-of-line spacing to those
+# bars, so 2 um beside each pin edge take no cells, as in the partition.
+set keepout 2.0
+foreach name $files slot {0 1 2 3} {
+  set bbox [[$block findInst $name] getBBox]
+  set bottom [expr {[$bbox yMin] / double($dbu)}]
+  set top [expr {[$bbox yMax] / double($dbu)}]
+  if {$slot < 2} {
+    set edge [expr {[$bbox xMin] / double($dbu)}]
+    create_blockage -region [list [expr {$edge - $keepout}] $bottom $edge $top]
+  } else {
+    set edge [expr {[$bbox xMax] / double($dbu)}]
+    create_blockage -region [list $edge $bottom [expr {$edge + $keepout}] $top]
+  }
+}
+

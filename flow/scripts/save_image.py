@@ -1,4 +1,5 @@
-# Picture of a DEF with its LEFs, for klayout -zz -r: IMAGE_LEFS, IMAGE_DEF, IMAGE_PNG
+# Picture of a DEF with its LEFs, for klayout -zz -r: IMAGE_LEFS, IMAGE_DEF,
+# IMAGE_PNG, and optionally IMAGE_WIDTH and IMAGE_HEIGHT in pixels
 import os
 
 import klayout.db as db
@@ -15,4 +16,4 @@ view = lay.LayoutView()
 view.load_layout(os.environ["IMAGE_DEF"], options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["IMAGE_PNG"], 1400, 1300)
+view.save_image(os.environ["IMAGE_PNG"], int(os.environ.get("IMAGE_WIDTH", 1400)), int(os.environ.get("IMAGE_HEIGHT", 1300)))

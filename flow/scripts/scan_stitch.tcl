@@ -29,11 +29,17 @@ proc clock_port {net} {
   return ""
 }
 
+# Name for a new net or cell without bus brackets, which SPEF and Verilog
+# writers read as bits of a bus: scan_in[2] becomes scan_in_2
+proc plain_name {name} {
+  string map {[ _ ] {}} $name
+}
+
 # Net of a flop's output, made if the register drives nothing
 proc output_net {block flop} {
   set pin [$flop findITerm QN]
   if {[$pin getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    set net [odb::dbNet_create $block "scan_q_[incr ::scan_q_count]"]
     $pin connect $net
   }
   $pin getNet
@@ -52,7 +58,7 @@ proc port_buffer {block near name} {
 proc port_buffer_net {block bterm near} {
   set port_net [$bterm getNet]
   if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block [$bterm getName]]
+    set port_net [odb::dbNet_create $block [plain_name [$bterm getName]]]
     $bterm connect $port_net
   }
   foreach iterm [$port_net getITerms] {
@@ -60,19 +66,24 @@ proc port_buffer_net {block bterm near} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  set buffer [port_buffer $block $near "[$bterm getName]_buffer"]
+  set buffer [port_buffer $block $near "[plain_name [$bterm getName]]_buffer"]
   [$buffer findITerm A] connect $port_net
-  set net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  set net [odb::dbNet_create $block "[plain_name [$bterm getName]]_buffered"]
   [$buffer findITerm Y] connect $net
   return $net
 }
 
-# A net left with a tie cell and no load goes, tie and all
+# A net left with a tie cell and no load goes, tie and all; returns 1 if it
+# went
 proc drop_idle_tie {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
   set drivers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} return
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
     lappend drivers [$iterm getInst]
   }
   foreach inst $drivers {
@@ -81,6 +92,7 @@ proc drop_idle_tie {net} {
     }
   }
   odb::dbNet_destroy $net
+  return 1
 }
 
 # Input pin that the last QN of a chain drives. The RTL ties the scan outputs
@@ -101,11 +113,15 @@ proc port_buffer_pin {block bterm near} {
       }
     }
     $bterm disconnect
-    drop_idle_tie $old
+    # A constant net that keeps the port's name beside the port's own net
+    # reads as a second driver of the port in the written netlist.
+    if {![drop_idle_tie $old] && [$old getName] eq [$bterm getName]} {
+      $old rename "[plain_name [$bterm getName]]_tied"
+    }
   }
-  set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
+  set port_net [odb::dbNet_create $block "[plain_name [$bterm getName]]_port"]
   $bterm connect $port_net
-  set buffer [port_buffer $block $near "[$bterm getName]_buffer"]
+  set buffer [port_buffer $block $near "[plain_name [$bterm getName]]_buffer"]
   [$buffer findITerm Y] connect $port_net
   return [$buffer findITerm A]
 }
@@ -167,3 +183,6 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
 if {[dict size $by_clock]} {
   error "scan_stitch: scan flops on clocks without chains: [dict keys $by_clock]"
 }
+
+# Supplies of the new port buffers
+global_connect

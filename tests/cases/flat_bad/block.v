@@ -1,0 +1,31 @@
+module blk (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire q0;
+  wire [12:0] clock;
+  wire [6:0] data;
+
+  DFFHQNx1_ASAP7_75t_R f0 (.CLK(clk), .D(d), .QN(q0));
+  assign clock[0] = clk;
+  BUFx2_ASAP7_75t_R clock_buffer0 (.A(clock[0]), .Y(clock[1]));
+  BUFx2_ASAP7_75t_R clock_buffer1 (.A(clock[1]), .Y(clock[2]));
+  BUFx2_ASAP7_75t_R clock_buffer2 (.A(clock[2]), .Y(clock[3]));
+  BUFx2_ASAP7_75t_R clock_buffer3 (.A(clock[3]), .Y(clock[4]));
+  BUFx2_ASAP7_75t_R clock_buffer4 (.A(clock[4]), .Y(clock[5]));
+  BUFx2_ASAP7_75t_R clock_buffer5 (.A(clock[5]), .Y(clock[6]));
+  BUFx2_ASAP7_75t_R clock_buffer6 (.A(clock[6]), .Y(clock[7]));
+  BUFx2_ASAP7_75t_R clock_buffer7 (.A(clock[7]), .Y(clock[8]));
+  BUFx2_ASAP7_75t_R clock_buffer8 (.A(clock[8]), .Y(clock[9]));
+  BUFx2_ASAP7_75t_R clock_buffer9 (.A(clock[9]), .Y(clock[10]));
+  BUFx2_ASAP7_75t_R clock_buffer10 (.A(clock[10]), .Y(clock[11]));
+  BUFx2_ASAP7_75t_R clock_buffer11 (.A(clock[11]), .Y(clock[12]));
+  assign data[0] = q0;
+  INVx1_ASAP7_75t_R data_inverter0 (.A(data[0]), .Y(data[1]));
+  INVx1_ASAP7_75t_R data_inverter1 (.A(data[1]), .Y(data[2]));
+  INVx1_ASAP7_75t_R data_inverter2 (.A(data[2]), .Y(data[3]));
+  INVx1_ASAP7_75t_R data_inverter3 (.A(data[3]), .Y(data[4]));
+  INVx1_ASAP7_75t_R data_inverter4 (.A(data[4]), .Y(data[5]));
+  INVx1_ASAP7_75t_R data_inverter5 (.A(data[5]), .Y(data[6]));
+  DFFHQNx1_ASAP7_75t_R f1 (.CLK(clock[12]), .D(data[6]), .QN(q));
+endmodule
