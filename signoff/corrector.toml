@@ -12,6 +12,12 @@ gds = "build/flow/corrector/final/corrector.gds"
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
 
+# The partition is tested in the top's bench, which also holds the engine's
+# register files.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corrector.func.sdc"]
@@ -44,3 +50,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the partition's registers are at most 16 bits wide, and the register bus carries the AHB's 32"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer to bypass; the port keeps its pin set equal to the spine's"
