@@ -1,0 +1,119 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something, and each name is the record beside this file. Slack at
+placement is the flow's own estimate with ideal clocks. After routing it
+is the sign-off command's, with extracted parasitics, or else the one
+named. Hold is the worst hold slack over the slow and fast corners.
+Overflow is that of the final global route, and DRC counts the router's
+markers. Area is the placed standard cell area without macros, from the
+sign-off command once it ran and from the flow's placement report before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - partition, from the placement flow
+     - placed
+     - -3.6
+     - -3.6
+     - -5.4
+     -
+     -
+     - 3,160
+   * - ``corrector_route_1``
+     - GDS, partial sign-off
+     - +30.0
+     - 0
+     - +6.9
+     - 0
+     - 1
+     - 3,195
+   * - ``corrector_signoff_1``
+     - GDS, whole sign-off stopped after the layout checks
+     - +40.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,192
+   * - ``corrector_signoff_2``
+     - GDS, whole sign-off (FAIL: gatesim, structure)
+     - +40.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,192
+   * - ``corrector_signoff_2``, last run
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,192
+   * - top, from the placement flow
+     - placed
+     - -19.5
+     - -95.6
+     - -52.6
+     -
+     -
+     - 5,730
+   * - ``top_route_1``
+     - detailed route
+     - +19.3 (global route)
+     - 0
+     - +12.3 (global route)
+     - 0
+     - 1,332
+     - 7,080
+   * - ``top_route_2``
+     - detailed route, then GDS
+     - +16.1 (global route)
+     - 0
+     - +12.0 (global route)
+     - 0
+     - 1,317, then 0
+     - 5,800
+   * - ``top_clock_1``
+     - GDS, flat timing
+     - +31.6 (flat)
+     - 0
+     - -88.6 (flat, shift)
+     - 0
+     - 0
+     - 5,800
+   * - ``top_signoff_1``
+     - GDS, two whole sign-offs stopped after timing
+     - +31.6 (flat)
+     - 0
+     - +11.6 (flat)
+     - 0
+     - 0
+     - 5,800
+   * - ``top_signoff_2``
+     - GDS, whole sign-off (FAIL: ir, structure, crossings, levels)
+     - +37.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 5,913
+   * - ``top_grid_1``
+     - GDS, partial sign-off of the final layout (all 13 checks run pass)
+     - +34.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,911

@@ -1,0 +1,34 @@
+name,figure,value
+corrector,bench_latency_cycles,12
+corrector,bench_latency_spread_cycles,0
+corrector,bench_samples_per_cycle,8
+corrector,bench_update_busy_cycles,170
+corrector,cell_area_um2,3191.93
+corrector,core_area_um2,7343.96
+corrector,die_area_um2,9373.22
+corrector,excepted_endpoints,0
+corrector,exceptions,4
+corrector,hold_slack_ns,0.009513
+corrector,period_ns,0.8888
+corrector,power_mw,26.5125
+corrector,setup_slack_ns,0.040517
+corrector,synth_cells,19252
+corrector,timed_endpoints,12154
+corrector,wire_length_um,101317
+greenfinch_dpc,bench_latency_cycles,12
+greenfinch_dpc,bench_latency_spread_cycles,0
+greenfinch_dpc,bench_samples_per_cycle,8
+greenfinch_dpc,bench_update_busy_cycles,170
+greenfinch_dpc,cell_area_um2,5913.31
+greenfinch_dpc,core_area_um2,112876
+greenfinch_dpc,die_area_um2,114345
+greenfinch_dpc,excepted_endpoints,442
+greenfinch_dpc,exceptions,17
+greenfinch_dpc,hold_slack_ns,0.011154
+greenfinch_dpc,max_delays_ns,13.3888
+greenfinch_dpc,period_ns,0.8888
+greenfinch_dpc,power_mw,40.3962
+greenfinch_dpc,setup_slack_ns,0.037813
+greenfinch_dpc,synth_cells,32212
+greenfinch_dpc,timed_endpoints,32666
+greenfinch_dpc,wire_length_um,550928
