@@ -314,11 +314,24 @@ SS_LIBS = $(call kit_libs,SS)
 check-placed: place-corrector
 	$(call check_placed,$(corrector_RESULTS)/3_5_place_dp.odb,$(corrector_RESULTS)/3_place.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 
+# The same gate on a broken copy of the SDC must fail
+PLACED_BAD := build/placed_bad
+check-placed-bad: place-corrector
+	mkdir -p $(PLACED_BAD)
+	grep -v create_clock $(corrector_RESULTS)/3_place.sdc > $(PLACED_BAD)/broken.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(PLACED_BAD)/broken.sdc
+	if $(call check_placed,$(corrector_RESULTS)/3_5_place_dp.odb,$(PLACED_BAD)/broken.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef) > $(PLACED_BAD)/gate.log 2>&1; then \
+	  echo "check-placed-bad: the gate passed a broken SDC"; exit 1; \
+	fi
+	grep -q "CHECK FAIL constraint matches nothing" $(PLACED_BAD)/gate.log
+	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)/gate.log
+	@echo "check-placed-bad: the gate failed as it should"
+
 # Continuous integration: unit benches, both levels' function checks, and
 # the partition's flow to placement with its gates, equivalence and the
 # early sign-off runs. Every part runs, and the target fails if any did.
 CI := build/ci
-.PHONY: check check-units check-function check-layout check-placed
+.PHONY: check check-units check-function check-layout check-placed check-placed-bad
 
 check-units:
 	python3 tests/unit/corrector/run.py
@@ -339,6 +352,7 @@ check-function:
 check-layout: place-corrector
 	status=0; \
 	$(MAKE) --no-print-directory check-placed || status=1; \
+	$(MAKE) --no-print-directory check-placed-bad || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv-corrector || status=1; \
 	signoff run signoff/corrector.toml --early $(corrector_RESULTS)/3_5_place_dp.def --out $(CI)/corrector-early || status=1; \
