@@ -335,3 +335,21 @@ tree and hold buffers of 280 um2, and the two SRAMs of 1,404 um2 give
 margins and three channels of about 10 um in height, 385.6 um in all, and
 is 296.6 um wide for the specification's aspect ratio of 1.3, which leaves
 the spine about 82 um wide instead of the planned 55 um.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 893ae36, the last that changed ``rtl/``. Later
+changes to it are made as ECOs on the routed database, with any RTL change
+kept as a patch.
+
+The outline follows from the routed areas of the first full pass. The
+routed partition holds 4,629 um2 of cells, taps and SRAMs in its core of
+104.0 x 86.1 um (51.7%). At the specification's 54% the same content needs
+a core of 8,573 um2, which at the height that the SRAM stack fixes (86.1 um)
+is 99.6 um wide, and the partition's die about 101.8 x 88.3 um. The top's
+height is four such partitions, three 10 um channels and the margins,
+385.6 um, and its width for the aspect ratio of 1.3 is 296.6 um, so the die
+stays 296.6 x 385.6 um, 114,370 um2 (the sign-off command measures the
+routed top at 114,345 um2). The narrower partitions widen the spine by
+about 9 um. This die area can join the limits as a goal.

@@ -21,7 +21,15 @@ sign-off command once it ran and from the flow's placement report before.
      - overflow
      - DRC
      - area (um2)
-   * - partition, from the placement flow
+   * - ``synthesis_1``
+     - synthesized
+     - -172.7 (ideal, before repair)
+     -
+     -
+     -
+     -
+     - 2,808
+   * - ``placement_1``, partition
      - placed
      - -3.6
      - -3.6
@@ -61,7 +69,7 @@ sign-off command once it ran and from the flow's placement report before.
      - 0
      - 0
      - 3,192
-   * - top, from the placement flow
+   * - ``placement_1``, top
      - placed
      - -19.5
      - -95.6
