@@ -76,7 +76,7 @@ comma := ,
 
 # $(call equiv_check,DIR) runs in the real folder, inputs one level down;
 # only exit 0 is a pass.
-equiv_check = cd $(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; \
+equiv_check = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; \
   status=$$?; grep Verdict equiv.out; exit $$status
 
 # Gate on a placed database: constraints matching nothing, unconstrained
