@@ -344,6 +344,7 @@ check-units:
 	python3 tests/reset_check/run.py --build build/reset_check
 
 check-function:
+	rm -rf $(CI)/corrector-function $(CI)/greenfinch_dpc-function
 	status=0; \
 	signoff run signoff/corrector.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector-function || status=1; \
 	signoff run signoff/greenfinch_dpc.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc-function || status=1; \
@@ -355,6 +356,7 @@ check-layout: place-corrector
 	$(MAKE) --no-print-directory check-placed-bad || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv-corrector || status=1; \
+	rm -rf $(CI)/corrector-early $(CI)/greenfinch_dpc-early; \
 	signoff run signoff/corrector.toml --early $(corrector_RESULTS)/3_5_place_dp.def --out $(CI)/corrector-early || status=1; \
 	$(MAKE) --no-print-directory synth-top || status=1; \
 	signoff run signoff/greenfinch_dpc.toml --early $(TOP_SYNTH)/greenfinch_dpc.v --out $(CI)/greenfinch_dpc-early || status=1; \

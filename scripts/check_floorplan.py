@@ -205,6 +205,8 @@ def main():
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--pin-edge", default="east", help="the edge that faces the spine")
     parser.add_argument("--keepout", type=float, default=2.0, help="um kept free beside each macro's pin edge")
+    parser.add_argument("--stack-gap", type=float, default=1.0,
+                        help="um allowed between stacked macros for metal spacing; it must hold no cell")
     parser.add_argument("--top-layer", default="M6")
     args = parser.parse_args()
 
@@ -286,10 +288,17 @@ def main():
               "%s: %.1f um beside its pins %s, %d cells inside" % (
                   name, args.keepout, "blocked" if covered(keepout, design["blockages"]) else "not blocked",
                   len(intruders)))
+    # Stacked macros leave no pocket: at most a spacing gap between them, and
+    # no cell in it
     stack = sorted(box(component, cells) for component in macros.values())
     for lower, upper in zip(stack, stack[1:]):
-        check("macro stack", lower[3] <= upper[1] + 0.001 and upper[1] - lower[3] < 0.01,
-              "gap of %.2f um between stacked macros" % (upper[1] - lower[3]))
+        gap = upper[1] - lower[3]
+        pocket = (max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1])
+        inside = [other for other, part in design["components"].items()
+                  if other not in macros and part[1] != "UNPLACED" and part[0] in cells
+                  and gap > 0.001 and overlaps(box(part, cells), pocket)]
+        check("macro stack", -0.001 <= gap <= args.stack_gap and not inside,
+              "gap of %.2f um between stacked macros (at most %.1f), %d cells in it" % (gap, args.stack_gap, len(inside)))
 
     # Scan chains
     chains, misses = trace_chains(design, cells)
