@@ -125,3 +125,19 @@ sign-off command once it ran and from the flow's placement report before.
      - 0
      - 0
      - 5,911
+   * - ``signoff_final_1``, partition
+     - GDS, whole sign-off (PASS)
+     - +40.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,192
+   * - ``signoff_final_1``, top
+     - GDS, whole sign-off (FAIL: levels only)
+     - +34.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,911

@@ -19,16 +19,16 @@ greenfinch_dpc,bench_latency_cycles,12
 greenfinch_dpc,bench_latency_spread_cycles,0
 greenfinch_dpc,bench_samples_per_cycle,8
 greenfinch_dpc,bench_update_busy_cycles,170
-greenfinch_dpc,cell_area_um2,5913.31
+greenfinch_dpc,cell_area_um2,5911.07
 greenfinch_dpc,core_area_um2,112876
 greenfinch_dpc,die_area_um2,114345
 greenfinch_dpc,excepted_endpoints,442
 greenfinch_dpc,exceptions,17
-greenfinch_dpc,hold_slack_ns,0.011154
+greenfinch_dpc,hold_slack_ns,0.007786
 greenfinch_dpc,max_delays_ns,13.3888
 greenfinch_dpc,period_ns,0.8888
-greenfinch_dpc,power_mw,40.3962
-greenfinch_dpc,setup_slack_ns,0.037813
+greenfinch_dpc,power_mw,40.3776
+greenfinch_dpc,setup_slack_ns,0.034784
 greenfinch_dpc,synth_cells,32212
 greenfinch_dpc,timed_endpoints,32666
-greenfinch_dpc,wire_length_um,550928
+greenfinch_dpc,wire_length_um,550460
