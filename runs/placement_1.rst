@@ -43,3 +43,6 @@ The current flow's top placement is 7 ps past the trial's 44 ps allowance.
 It changed with the denser M8 and M9 straps of ``top_grid_1``, which take
 routing resources over the spine. We did not deepen the engine's pipeline
 for it, because the routed design meets timing with margin.
+
+The pictures of the first placements are ``doc/images/corrector_placed.png``
+and ``doc/images/greenfinch_dpc_placed.png``, drawn from the placed DEFs.
