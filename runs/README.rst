@@ -141,3 +141,11 @@ sign-off command once it ran and from the flow's placement report before.
      - 0
      - 0
      - 5,911
+   * - ``signoff_final_1``, top, second run
+     - GDS, whole sign-off (PASS)
+     - +34.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,911

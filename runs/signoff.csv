@@ -27,7 +27,7 @@ greenfinch_dpc,exceptions,17
 greenfinch_dpc,hold_slack_ns,0.007786
 greenfinch_dpc,max_delays_ns,13.3888
 greenfinch_dpc,period_ns,0.8888
-greenfinch_dpc,power_mw,40.3776
+greenfinch_dpc,power_mw,252.477
 greenfinch_dpc,setup_slack_ns,0.034784
 greenfinch_dpc,synth_cells,32212
 greenfinch_dpc,timed_endpoints,32666

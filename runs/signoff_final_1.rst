@@ -26,6 +26,15 @@ Run alone afterwards on the same GDS, ``levels`` passes::
 
     PASS  levels       1 of 1 items passed, 7 s
 
+A second whole run of the top, started after the partition's had ended,
+passed every check::
+
+    SIGNOFF PASS greenfinch_dpc: 29 passed; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Its power figure (252.5 mW) counts each partition with its own run's power,
+which the first run, without a finished partition report, left out.
+
 .. list-table::
    :header-rows: 1
 
