@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the partition's die at 54% utilization after routing
+[[goal]]
+figure = "die_area_um2"
+max = 9000.0

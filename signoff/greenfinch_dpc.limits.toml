@@ -90,3 +90,8 @@ max = 0
 [[goal]]
 figure = "bench_update_busy_cycles"
 max = 256
+
+# Outline at RTL freeze: four partitions per side at 54%, channels and an aspect of 1.3
+[[goal]]
+figure = "die_area_um2"
+max = 114400.0
