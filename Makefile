@@ -6,12 +6,9 @@ BUILD := build/flow
 
 include tools/tools.mk
 
-# Cells the layout must not use, on make's command line because the
-# platform sets its own list after reading the design's config.mk. RVT is
-# for the flops alone, which synthesis has already placed, so repair can't
-# trade datapath LVT for RVT. Flops keep a scan twin, and the kit's smallest
-# cells congest routing.
-LAYOUT_VARIABLES := DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DFFHQN*_75t_L DFFHQN*_75t_SL *_ASAP7_75t_R'
+include flow/layout.mk
+-include flow/reports.mk
+-include flow/images.mk
 
 .PHONY: synth-corrector place-corrector route-corrector equiv-corrector early-corrector check-floorplan
 .PHONY: synth-top place-top route-top early-top views-corrector views-top
@@ -21,7 +18,9 @@ LAYOUT_VARIABLES := DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: FORCE
 
 # A stage is redone when the hash of its inputs changes, not their dates, so
-# every stamp rule is forced and its recipe compares the hash.
+# every stamp rule is forced and its recipe compares the hash. The layout's
+# settings live in flow/layout.mk, which the hashes cover, so new targets in
+# this file don't redo the layout.
 # $(call stage,STAMP,INPUT_FILES,COMMANDS)
 define stage
 	@mkdir -p $(dir $(1))
@@ -70,7 +69,7 @@ LAYOUT_SCRIPTS := $(addprefix flow/scripts/,dont_use.tcl scan_swap.tcl scan_stit
 define import_rule
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
-$(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_SCRIPTS) Makefile tools/tools.mk tools/layout_settings.tcl
+$(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_SCRIPTS) flow/layout.mk tools/tools.mk tools/layout_settings.tcl
 
 $(BUILD)/$(1)/stamps/1_synth: $(2) FORCE
 	$$(call stage,$$@,$(2) $(3) $$($(1)_FLOW_FILES), \
@@ -174,7 +173,7 @@ kit_libs = $(foreach vt,RVT LVT SLVT, \
 # views of each corner go with that corner's session
 define views_rule
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/stamps/6_final FORCE
-	$$(call stage,$$@,$(BUILD)/$(1)/final/$(1).odb $(2) $(3) $(4) $(5) flow/scripts/write_views.tcl Makefile tools/tools.mk, \
+	$$(call stage,$$@,$(BUILD)/$(1)/final/$(1).odb $(2) $(3) $(4) $(5) flow/scripts/write_views.tcl flow/layout.mk tools/tools.mk, \
 	  mkdir -p $(BUILD)/$(1)/views && \
 	  grep -v -e set_driving_cell -e set_timing_derate $(2) > $(BUILD)/$(1)/views/$(1).views.sdc && \
 	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,SS) $(3),$(BUILD)/$(1)/views/$(1)_ss.lib,$(BUILD)/$(1)/views/$(1).lef) && \

@@ -21,11 +21,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# The core is 1926 sites by 319 rows (104.0 x 86.1 um), sized for 54%
+# The core is 1844 sites by 319 rows (99.6 x 86.1 um), sized for 54%
 # utilization after routing. The die adds 1.08 um all round, so the M6
 # straps stop short of the pins.
-export CORE_AREA = 1.08 1.08 105.084 87.21
-export DIE_AREA = 0 0 106.164 88.29
+export CORE_AREA = 1.08 1.08 100.656 87.21
+export DIE_AREA = 0 0 101.736 88.29
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/corrector/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
