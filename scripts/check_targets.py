@@ -50,13 +50,13 @@ def die_area(path):
     return [int(value) / units for value in values]
 
 
-def report(name, value, unit, low, high):
+def report(name, value, unit, low, high, bounds=None):
     missed = (low is not None and value < low) or (high is not None and value > high)
-    if low is not None and high is not None:
+    if bounds is None and low is not None and high is not None:
         bounds = f"{low:g} to {high:g}"
-    elif high is not None:
+    elif bounds is None and high is not None:
         bounds = f"at most {high:g}"
-    else:
+    elif bounds is None:
         bounds = f"at least {low:g}"
     print(f"{name}: {value:.2f}{unit} (target {bounds}{unit}) {'MISS' if missed else 'ok'}")
     return 1 if missed else 0
@@ -75,7 +75,9 @@ def utilization(args):
             return 1
         used += cells[master]["width"] * cells[master]["height"]
     percent = 100 * used / ((x2 - x1) * (y2 - y1))
-    return report("partition utilization", percent, "%", args.min, args.max)
+    bounds = f"{args.target:g} +/- {args.tolerance:g}"
+    return report("partition utilization", percent, "%", args.target - args.tolerance,
+                  args.target + args.tolerance, bounds)
 
 
 def slvt(args):
@@ -133,8 +135,8 @@ def main():
     check.add_argument("--def", dest="def_file", required=True)
     check.add_argument("--config", required=True)
     check.add_argument("--lef", action="append", required=True)
-    check.add_argument("--min", type=float, default=50.0)
-    check.add_argument("--max", type=float, default=54.0)
+    check.add_argument("--target", type=float, default=54.0)
+    check.add_argument("--tolerance", type=float, default=0.3)
 
     check = commands.add_parser("slvt", help="share of SLVT cells over both levels")
     check.add_argument("--top-def", required=True)

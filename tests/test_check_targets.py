@@ -19,7 +19,7 @@ def test_utilization_fails():
     run = check("utilization", "--def", str(CASE / "partition.def"), "--config", str(CASE / "config.mk"),
                 "--lef", str(CASE / "cells.lef"))
     assert run.returncode == 1
-    assert "partition utilization: 64.04% (target 50 to 54%) MISS" in run.stdout
+    assert "partition utilization: 64.04% (target 54 +/- 0.3%) MISS" in run.stdout
 
 
 def test_slvt_share_fails():
