@@ -22,13 +22,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
 
 # Floorplan
-# Two columns of four partitions (106.2 x 88.3 um) with 10.1 um channels
-# and an 82.1 um spine make a core of 5452 sites by 1420 rows
+# Two columns of four partitions (101.7 x 88.3 um) with 10.1 um channels
+# and a 90.9 um spine make a core of 5452 sites by 1420 rows
 # (294.4 x 383.4 um). The die adds 1.08 um all round, 1.30 times as tall as
-# wide.
+# wide. The port fields at the spine's two ends stay 82.1 um wide, as they
+# were before the partitions were narrowed to the frozen outline.
 export CORE_AREA = 1.08 1.08 295.488 384.48
 export DIE_AREA = 0 0 296.568 385.56
-export SPINE_WIDTH = 82.08
+export PIN_FIELD_WIDTH = 82.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/greenfinch_dpc/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

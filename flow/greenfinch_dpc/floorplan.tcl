@@ -6,9 +6,9 @@ set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]
 set die_bottom [expr {[$die yMin] / double($dbu)}]
 set spine_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set spine_width $::env(SPINE_WIDTH)
-set spine_left [expr {$spine_middle - $spine_width / 2}]
-set spine_right [expr {$spine_middle + $spine_width / 2}]
+set field_width $::env(PIN_FIELD_WIDTH)
+set spine_left [expr {$spine_middle - $field_width / 2}]
+set spine_right [expr {$spine_middle + $field_width / 2}]
 
 # Bits of a bus stay together, least significant bit first
 proc bus_bits {block name} {
