@@ -62,7 +62,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc/cts_finish.tcl
 export PARTITION_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
-export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D
+export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D \
+  u_ahb.early*/D
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export RESET_DELAY_STAGES = 4
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL

@@ -32,9 +32,11 @@ foreach inst [$block getInsts] {
 # pins and on the AHB answer synchronizer's clear, and those checks count
 # the tester's edge against the 75 ps hclk uncertainty. Flat timing missed
 # removal by up to 94 ps at SS and 80 ps at FF, then hold at the answer
-# synchronizer by 29 ps at FF, and hold repair does not take removal
-# checks. A fixed chain of delay cells in front of each of those pins gives
-# about 120 ps at FF. The functional bound on the resets is a whole period.
+# synchronizer by 29 ps at FF, and at the AHB slave's two flops that keep a
+# transfer met while its reset releases by 4.5 ps at FF. Hold repair does
+# not take removal checks, and the flow's constraints hold scan_mode low.
+# A fixed chain of delay cells in front of each of those pins gives about
+# 120 ps at FF. The functional bound on the resets is a whole period.
 set chains {}
 foreach inst [$block getInsts] {
   foreach target $::env(RESET_DELAY_PINS) {
