@@ -8,7 +8,7 @@ include tools/tools.mk
 
 include flow/layout.mk
 -include flow/reports.mk
--include flow/images.mk
+include flow/images.mk
 
 .PHONY: synth-corrector place-corrector route-corrector equiv-corrector early-corrector check-floorplan
 .PHONY: synth-top place-top route-top early-top views-corrector views-top
@@ -60,8 +60,9 @@ LAYOUT_EXTRA_4_1_cts := do-4_cts
 LAYOUT_EXTRA_5_3_fillcell := do-5_route do-5_route.sdc
 LAYOUT_EXTRA_6_1_fill := do-6_1_fill.sdc do-6_final.sdc
 
-# Shared hook scripts of the layout, which every stage's hash covers. Other
-# files in flow/scripts (checks, pictures) don't redo the layout.
+# Shared hook scripts of the layout, which every stage's hash covers with
+# the level's constraints, since each stage reads them again. Other files in
+# flow/scripts (checks, pictures) don't redo the layout.
 LAYOUT_SCRIPTS := $(addprefix flow/scripts/,dont_use.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl \
   report_placement.tcl cts_prepare.tcl cts_repair.tcl upper_layer_rc.tcl write_def.tcl)
 
@@ -69,7 +70,8 @@ LAYOUT_SCRIPTS := $(addprefix flow/scripts/,dont_use.tcl scan_swap.tcl scan_stit
 define import_rule
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
-$(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_SCRIPTS) flow/layout.mk tools/tools.mk tools/layout_settings.tcl
+$(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_SCRIPTS) $(3) flow/layout.mk tools/tools.mk \
+  tools/layout_settings.tcl
 
 $(BUILD)/$(1)/stamps/1_synth: $(2) FORCE
 	$$(call stage,$$@,$(2) $(3) $$($(1)_FLOW_FILES), \
@@ -266,29 +268,64 @@ signoff: route-corrector views-corrector route-top
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	exit $$status
 
-# Hand-off views of both levels, collected in build/handoff
+# Hand-off views of both levels, collected in build/handoff. Each entry is
+# VIEW:LEVEL:FILE. The partition's SDC is its budget, which a
+# re-implementation must meet.
 HANDOFF := build/handoff
 LEVELS := corrector greenfinch_dpc
+HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
+  gds:$(level):$(BUILD)/$(level)/final/$(level).gds \
+  lef:$(level):$(BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,ss tt ff,liberty:$(level):$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
+  netlist:$(level):$(BUILD)/$(level)/final/$(level).v \
+  spef:$(level):$(BUILD)/$(level)/final/$(level).spef \
+  sdc:$(level):constraints/$(level).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
+handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
 
 gds: route-corrector route-top
-	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) $(HANDOFF)
+	mkdir -p $(HANDOFF) && cp $(call handoff_files,gds) $(HANDOFF)
 
 netlist: route-corrector route-top
-	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v) $(HANDOFF)
+	mkdir -p $(HANDOFF) && cp $(call handoff_files,netlist) $(HANDOFF)
 
 spef: route-corrector route-top
-	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef) $(HANDOFF)
+	mkdir -p $(HANDOFF) && cp $(call handoff_files,spef) $(HANDOFF)
 
 lef: views-corrector views-top
-	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(HANDOFF)
+	mkdir -p $(HANDOFF) && cp $(call handoff_files,lef) $(HANDOFF)
 
 liberty: views-corrector views-top
-	mkdir -p $(HANDOFF) && cp $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/views/$(level)_$(corner).lib)) $(HANDOFF)
+	mkdir -p $(HANDOFF) && cp $(call handoff_files,liberty) $(HANDOFF)
 
 sdc:
-	mkdir -p $(HANDOFF) && cp constraints/*.sdc $(HANDOFF)
+	mkdir -p $(HANDOFF) && cp $(call handoff_files,sdc) $(HANDOFF)
 
-handoff: gds lef liberty netlist spef sdc
+# The folder is written afresh, so no file of an earlier hand-off stays.
+# The manifest fails when a GDS is not the one that the level's last
+# sign-off report judged. HANDOFF_UNJUDGED=1 writes it all the same, with
+# those files marked.
+HANDOFF_RUNS := $(foreach level,$(LEVELS),--stamp $(level) $(BUILD)/$(level)/stamps/6_final \
+  --stamp $(level) $(BUILD)/$(level)/stamps/views \
+  $(foreach log,6_1_merge 6_report,--log $(level) $(BUILD)/$(level)/orfs/logs/asap7/$(level)/base/$(log).log))
+
+handoff: route-corrector route-top views-corrector views-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(foreach view,$(HANDOFF_VIEWS),$(word 3,$(subst :, ,$(view)))) $(HANDOFF)
+	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(addprefix --view ,$(HANDOFF_VIEWS)) \
+	  $(foreach level,$(LEVELS),--signoff signoff/$(level).toml) $(HANDOFF_RUNS) \
+	  $(addprefix --typical-only ,$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)) $(if $(HANDOFF_UNJUDGED),--allow-unjudged)
+
+# Generated tables of the integration notes, from the routed levels, a flat
+# clock run of their own and the last sign-off reports
+.PHONY: integration-tables
+integration-tables: route-corrector route-top views-corrector views-top
+	python3 scripts/pin_map.py --def $(TOP_FINAL)/greenfinch_dpc.def --stamp $(BUILD)/greenfinch_dpc/stamps/6_final \
+	  --doc doc/integration.rst
+	python3 scripts/integration_tables.py $(FLAT_INPUTS) --sdc constraints/greenfinch_dpc.func.sdc \
+	  --stamp $(BUILD)/greenfinch_dpc/stamps/6_final \
+	  --top-lef $(BUILD)/greenfinch_dpc/views/greenfinch_dpc.lef --block-lef $(CORRECTOR_VIEWS)/corrector.lef \
+	  $(foreach level,$(LEVELS),--signoff signoff/$(level).toml) --scan-build $(SCAN_BUILD)/trace \
+	  --off-chain 'u_*rst_sync.stages*' --doc doc/integration.rst
 
 # Scan shift through every chain of both routed levels, and the four-state
 # reset check of the top's RTL. Only the reset synchronizers' flops may stay
@@ -340,6 +377,7 @@ check-units:
 	python3 tests/test_check_targets.py
 	python3 tests/test_flat_sta.py
 	python3 tests/test_scan_shift.py
+	python3 tests/test_handoff_manifest.py
 	python3 tests/reset_check/run.py --build build/reset_check
 
 check-function:
