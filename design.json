@@ -85,7 +85,8 @@
       "+test=stale",
       "+test=long_trip",
       "+test=quiet",
-      "+test=engine"
+      "+test=engine",
+      "+test=directed +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

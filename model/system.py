@@ -1,38 +1,42 @@
 """Clock-level prediction of a bench run: stream, outputs, loopback, slots and updates.
 
-A run's outcome depends on two things that the documents leave to the RTL:
-the clock on which the first slot starts after rst_n, and the clock inside
-the bench's AHB write on which CTRL changes. Every prediction is therefore
-made for a range of both, and runs that lead to the same decisions are
-merged into one scenario. The bench keeps every scenario that the outputs
-agree with.
+The slot grid and the update's edges follow the documents exactly (see
+model/timing.py), and every CTRL write of a run is given as a window of
+edges K in which the bench must have it taken. A window that holds the
+last edge K that some slot follows would leave two outcomes, so it is
+refused, and a run has exactly one predicted outcome.
 """
 
 import bisect
 from dataclasses import dataclass, field
 
-from model import rls
+from model import rls, timing
 from model.corrector import OUT_DELAY, PHASES, correct, window_of, window_valid
 from model.loopback import INSTANT_CLOCKS, SWAP_GUARD_INSTANTS, usable
 from model.stimulus import mix32, random_code
 
-SLOT_CLOCKS = 256
+SLOT_CLOCKS = timing.SLOT_CLOCKS
 PLAN_ZERO, PLAN_RANDOM, PLAN_TONE, PLAN_INVALID, PLAN_DIRECTED, PLAN_GAPS = range(6)
 
-# Clocks from an error's arrival at the south port to the slot that can use it
+# The documents do not give the edge from which a slot sees an error
+# registered at the south port. The model takes errors registered on S - 2
+# or earlier, and refuses a run in which an error of a slot's phase is
+# registered on S - 8 to S - 1, so that any delay up to seven clocks gives
+# the same outcome.
 ARRIVAL_TO_SLOT = 2
-# A swap is taken to reach words sampled by N from this many clocks after it
-SWAP_TO_WORD = -4
+ARRIVAL_UNSURE = 8
 
 
 class Stream:
     """The words the bench drives, as the design takes them (invalid words as zeros)."""
 
-    def __init__(self, plan, tone=(), directed=(), forced_invalid=()):
+    def __init__(self, plan, tone=(), directed=(), forced_invalid=(), taken_from=0):
         self.plan = sorted(plan)
         self.tone = list(tone)
         self.directed = list(directed)
         self.forced_invalid = set(forced_invalid)
+        # Words sampled before the first edge taken after rst_n are dropped
+        self.taken_from = taken_from
         self.cache = {}
 
     def word(self, cycle: int):
@@ -63,7 +67,7 @@ class Stream:
             elif kind == PLAN_GAPS:
                 valid = mix32(cycle ^ 0x5EED0000 ^ arg0) % 8 != 0
                 codes = [random_code(cycle, p, arg0, arg1) for p in range(PHASES)]
-        if cycle in self.forced_invalid:
+        if cycle in self.forced_invalid or cycle < self.taken_from:
             valid = False
         if not valid:
             codes = [0] * PHASES
@@ -73,7 +77,12 @@ class Stream:
 
 @dataclass
 class Run:
-    """What the bench does in one run, in clocks counted from the start of simulation."""
+    """What the bench does in one run, in clocks counted from the start of simulation.
+
+    release is the clock of edge 0 after rst_n. The CTRL writes are taken on
+    an edge K from enable_cycle to enable_cycle + land_max, and likewise for
+    disable_cycle.
+    """
     num_terms: int
     stream: Stream
     dac: object
@@ -86,9 +95,16 @@ class Run:
     land_max: int
     full_delivery: int
     initial_sets: dict = field(default_factory=dict)
-    first_slot_range: tuple = (110, 230)
-    landing_step: int = 8
-    update_clocks: int = 180
+
+    def strobe_phase(self) -> int:
+        """STROBE_PHASE that the alignment procedure finds: strobes on the words the receiver samples."""
+        return timing.strobe_phase_for(self.release, self.receiver.base - OUT_DELAY)
+
+    def slot_start(self, j: int) -> int:
+        return self.release + timing.slot_start(j)
+
+    def update_edge(self, start: int, offset: int) -> int:
+        return timing.update_edge(start, offset, self.strobe_phase())
 
 
 @dataclass
@@ -101,11 +117,14 @@ class Outcome:
 
 
 class Prediction:
-    def __init__(self, run: Run, first_slot: int, enable_landing: int, disable_landing: int):
+    def __init__(self, run: Run):
         self.run = run
-        self.first_slot = run.release + first_slot
-        self.enable_landing = enable_landing
-        self.disable_landing = disable_landing
+        for first in (run.enable_cycle, run.disable_cycle):
+            for j in range(run.end_cycle // SLOT_CLOCKS + 1):
+                start = run.slot_start(j)
+                if timing.slot_follows(first, start) != timing.slot_follows(first + run.land_max, start):
+                    raise ValueError(f"a CTRL write taken from {first} to {first + run.land_max} "
+                                     f"may or may not reach the slot on {start}")
 
     # Timing only: which error and window each slot takes
     def decisions(self):
@@ -125,17 +144,19 @@ class Prediction:
         result = []
         slot = 0
         while True:
-            start = self.first_slot + SLOT_CLOCKS * slot
+            start = run.slot_start(slot)
             if start > run.end_cycle - SLOT_CLOCKS:
                 break
             phase = slot % PHASES
             slot += 1
-            if start > self.enable_landing and not any(enabled) and start <= self.disable_landing:
+            following_enable = timing.slot_follows(run.enable_cycle, start)
+            following_disable = timing.slot_follows(run.disable_cycle, start)
+            if following_enable and not any(enabled) and not following_disable:
                 for p in range(PHASES):
                     if run.enable_mask >> p & 1:
                         enabled[p] = True
                         seed_pending[p] = True
-            if start > self.disable_landing:
+            if following_disable:
                 enabled = [False] * PHASES
             if not enabled[phase]:
                 continue
@@ -145,6 +166,9 @@ class Prediction:
                 continue
 
             # Newest error that arrived in time for this slot
+            near = [a for a in arrival_times[phase] if start - ARRIVAL_UNSURE <= a < start]
+            if near:
+                raise ValueError(f"an error of phase {phase} arrives on {near[0]}, too near its slot on {start}")
             position = bisect.bisect_right(arrival_times[phase], start - ARRIVAL_TO_SLOT)
             kept = arrivals[phase][position - 1] if position > 0 else None
             newest = self.instant_of(start) - 1
@@ -162,7 +186,8 @@ class Prediction:
                 result.append(("idle", phase, start))
                 continue
             result.append(("update", phase, start, kept[1]))
-            swap_instant[phase] = self.instant_of(start + run.update_clocks) + SWAP_GUARD_INSTANTS
+            swap = run.update_edge(start, timing.UPDATE_END)
+            swap_instant[phase] = self.instant_of(swap) + SWAP_GUARD_INSTANTS
         return tuple(result)
 
     # Instants in the receiver's numbering, since the alignment maps the two
@@ -243,59 +268,15 @@ def evaluate(run: Run, decisions, cache):
         keys[phase] = key
         updates[phase] += 1
         used.append((phase, out_cycle, error, tuple(window)))
-        history[phase].append((start + run.update_clocks + SWAP_TO_WORD, list(coefs)))
+        first_word = run.update_edge(start, timing.FIRST_NEW_WORD)
+        history[phase].append((first_word, list(coefs)))
         if coefs != sets[phase][-1][1]:
-            sets[phase].append((start, list(coefs)))
+            sets[phase].append((first_word, list(coefs)))
     return Outcome(sets, updates, idles, decisions, used)
 
 
 def predict(run: Run):
-    """Every distinct outcome over the range of first-slot clocks and CTRL landings.
-
-    A landing window shorter than a slot holds at most one slot start, so
-    its two ends give both possible outcomes.
-    """
-    low, high = run.first_slot_range
-    seen = {}
-    for first_slot in range(low, high + 1):
-        for enable_offset in (0, run.land_max):
-            for disable_offset in (0, run.land_max):
-                prediction = Prediction(run, first_slot, run.enable_cycle + enable_offset,
-                                        run.disable_cycle + disable_offset)
-                decisions = prediction.decisions()
-                key = tuple((d[0], d[1], d[3] if len(d) > 3 else 0) for d in decisions)
-                starts = [d[2] for d in decisions]
-                if key not in seen:
-                    seen[key] = (first_slot, decisions, [[t, t] for t in starts])
-                else:
-                    for bounds, t in zip(seen[key][2], starts):
-                        bounds[0] = min(bounds[0], t)
-                        bounds[1] = max(bounds[1], t)
-
-    cache = {}
-    merged = {}
-    for key, (first_slot, decisions, bounds) in seen.items():
-        outcome = evaluate(run, decisions, cache)
-        ranges = [[[0, 0] for _ in phase_sets] for phase_sets in outcome.sets]
-        for p in range(PHASES):
-            for decision, bound in zip(decisions, bounds):
-                if decision[0] == "update" and decision[1] == p:
-                    start = decision[2]
-                    for index, (set_start, _) in enumerate(outcome.sets[p]):
-                        if set_start == start:
-                            ranges[p][index] = list(bound)
-        signature = (tuple(tuple(tuple(c) for _, c in s) for s in outcome.sets),
-                     tuple(outcome.updates), tuple(outcome.idles))
-        if signature not in merged:
-            merged[signature] = (first_slot, outcome, ranges)
-        else:
-            old = merged[signature][2]
-            for p in range(PHASES):
-                for index in range(len(old[p])):
-                    if ranges[p][index] != [0, 0]:
-                        if old[p][index] == [0, 0]:
-                            old[p][index] = ranges[p][index]
-                        else:
-                            old[p][index][0] = min(old[p][index][0], ranges[p][index][0])
-                            old[p][index][1] = max(old[p][index][1], ranges[p][index][1])
-    return list(merged.values())
+    """The one outcome of a run: coefficient sets with the first word each corrects, and counts."""
+    decisions = Prediction(run).decisions()
+    outcome = evaluate(run, decisions, {})
+    return outcome

@@ -11,6 +11,55 @@ typedef enum int {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_result_t;
 int ahb_transfers = 0;
 int ahb_longest = 0;
 
+// Edge times in ps and hclk edge count, for the access timing rules of the
+// interface document
+longint clk_edge_ps = 0;
+longint clk_period_ps = 0;
+longint hclk_edge_ps = 0;
+longint hclk_period_ps = 0;
+int unsigned hclk_count = 0;
+
+// Inside an expression $realtime is taken as whole units by Verilator, so
+// it is copied into a real first; the cast rounds to the nearest ps
+function automatic longint now_ps();
+  real now_ns;
+  now_ns = $realtime;
+  return longint'(now_ns * 1000.0);
+endfunction
+
+always @(posedge clk) begin
+  if (clk_edge_ps != 0) clk_period_ps = now_ps() - clk_edge_ps;
+  clk_edge_ps = now_ps();
+end
+
+always @(posedge hclk) begin
+  if (hclk_edge_ps != 0) hclk_period_ps = now_ps() - hclk_edge_ps;
+  hclk_edge_ps = now_ps();
+  hclk_count++;
+end
+
+// The bench's cycle count after the nth clk rising edge strictly after a
+// time, called on a falling edge of clk or hclk
+function automatic int unsigned clk_edge_after(input longint time_ps, input int n);
+  longint ahead;
+  ahead = (time_ps - clk_edge_ps) / clk_period_ps + 1;
+  return cycle + int'(ahead) + n - 1;
+endfunction
+
+// Edge K of a transfer whose address phase is driven from this falling edge
+// of hclk, or from the one that many hclk cycles later. A0 is the next
+// rising edge. A1 is A0 + 1, or H + 4 after the edge H that answered the
+// last transfer if that is later. K is the third clk edge after A1.
+int unsigned answer_hclk = 0;
+int unsigned transfer_edge_k = 0;
+
+function automatic int unsigned edge_k_from_here(input int later);
+  int unsigned a1;
+  a1 = hclk_count + 2 + later;
+  if (answer_hclk + 4 > a1) a1 = answer_hclk + 4;
+  return clk_edge_after(hclk_edge_ps + longint'(a1 - hclk_count) * hclk_period_ps, 3);
+endfunction
+
 task automatic ahb_idle_bus();
   hsel = 1'b0;
   htrans = HTRANS_IDLE;
@@ -54,6 +103,7 @@ initial forever begin
   end
 
   // Address phase
+  transfer_edge_k = edge_k_from_here(0);
   hsel = 1'b1;
   htrans = HTRANS_NONSEQ;
   haddr = request_address;
@@ -66,6 +116,11 @@ initial forever begin
   ahb_idle_bus();
   hwdata = request_write ? request_wdata : $urandom;
   waited = 0;
+  while (!hreadyout && !hresp && hresetn && waited <= AHB_TIMEOUT) begin
+    @(negedge hclk);
+    waited++;
+  end
+  answer_hclk = hclk_count;
   while (!hreadyout && hresetn && waited <= AHB_TIMEOUT) begin
     @(negedge hclk);
     waited++;

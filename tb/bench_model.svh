@@ -136,7 +136,10 @@ function automatic void stream_word(input int unsigned c, output logic [PHASES*C
   end
 endfunction
 
-// Rings of what went in and came out, indexed by clock
+// Rings of what went in and came out, indexed by clock. A word sampled
+// before taken_from is dropped by the design and recorded as invalid.
+int unsigned taken_from = NEVER;
+
 logic [PHASES*CODE_BITS-1:0] ring_in_code [RING];
 bit ring_in_valid [RING];
 int ring_directed [RING];
@@ -156,7 +159,7 @@ always @(negedge clk) begin
   in_code = codes;
   in_valid = valid;
   ring_in_code[(cycle + 1) % RING] = codes;
-  ring_in_valid[(cycle + 1) % RING] = valid;
+  ring_in_valid[(cycle + 1) % RING] = valid && cycle + 1 >= taken_from;
   ring_directed[(cycle + 1) % RING] = directed;
 end
 
@@ -170,6 +173,7 @@ int unsigned judge_from = NEVER;
 int unsigned quiet_from = NEVER;
 int unsigned quiet_to = 0;
 bit directed_check = 1'b0;
+bit phase_held [PHASES] = '{default: 1'b0};
 int unsigned words_checked = 0;
 int unsigned samples_checked = 0;
 int unsigned valid_words_out = 0;
@@ -210,6 +214,7 @@ task automatic check_word(input int unsigned c0);
     codes[PHASES + p] = in_code_at(c0, p);
   end
   for (int p = 0; p < PHASES; p++) begin
+    if (phase_held[p]) continue;
     observed = Kernel::code_of(out_code, p);
     Kernel::terms(codes[PHASES + p], codes[PHASES + p - 1], codes[PHASES + p - 2], codes[PHASES + p - 3], t);
     check_sample(c0, p, t, observed);
@@ -238,6 +243,9 @@ bit pend_valid [RING];
 int pend_error [RING];
 int pend_tag [RING];
 int unsigned arrivals = 0;
+// Errors the bench sends itself, by the clock on whose falling edge they are driven
+int injected_tag [int unsigned];
+int injected_error [int unsigned];
 int last_arrival_tag = -1;
 longint error_magnitude [PHASES];
 longint error_samples [PHASES];
@@ -305,6 +313,13 @@ task automatic receiver_step(input int unsigned c);
     last_arrival_tag = tag;
     error_magnitude[phase] += (pend_error[c % RING] < 0) ? -pend_error[c % RING] : pend_error[c % RING];
     error_samples[phase]++;
+  end else if (injected_tag.exists(c)) begin
+    lb_valid = 1'b1;
+    lb_error = injected_error.exists(c) ? injected_error[c] : 16'h0155;
+    lb_tag = injected_tag[c];
+    lb_phase = injected_tag[c] % PHASES;
+    injected_tag.delete(c);
+    injected_error.delete(c);
   end else begin
     lb_valid = 1'b0;
     lb_error = $urandom;
@@ -322,59 +337,70 @@ always @(negedge clk) begin
   receiver_step(cycle);
 end
 
+// Edges of the specification and the interface document, counted from edge
+// 0, the first clk edge that samples rst_n high. K is the edge on which the
+// crossing takes an access and S the first edge of a slot. The first word
+// and loopback error taken after the release are those of edge 3, or of
+// edge 1 with the synchronizers bypassed in test mode.
+localparam int FIRST_TAKEN_EDGE = 3;
+localparam int READY_EDGE = 11;
+localparam int INIT_DONE_EDGE = 130;
+localparam int FIRST_SLOT_EDGE = 133;
+localparam int STATUS_COPY = 1;
+localparam int CTRL_TO_SLOT = 5;
+localparam int STROBE_PHASE_EFFECT = 5;
+localparam int UPDATE_END = 170;
+localparam int FIRST_NEW_WORD = 169;
+localparam int BANK_SELECT = 173;
+localparam int PARTITION_EFFECT = 6;
+localparam int BANK_REFUSED_LAST = 168;
+localparam int COLLIDING_STROBE_PHASE = 2;
+
 // Resets
 int unsigned release_cycle = 0;
 int clk_resets = 0;
+
+task automatic assert_clk_reset();
+  rst_n = 1'b0;
+  taken_from = NEVER;
+  judge_from = NEVER;
+  quiet_from = cycle + 2;
+  quiet_to = NEVER;
+endtask
+
+// Called on the falling edge that raises rst_n
+task automatic clk_reset_released();
+  release_cycle = cycle + 1;
+  taken_from = release_cycle + (scan_mode ? FIRST_TAKEN_EDGE - 2 : FIRST_TAKEN_EDGE);
+  quiet_to = taken_from - 1 + OUT_DELAY;
+  judge_from = taken_from;
+  clk_resets++;
+  Sets::reset();
+endtask
 
 // rst_n falls part way into a clock and rises on a falling edge
 task automatic clk_reset(input int low_cycles, input real offset_ns);
   @(negedge clk);
   #(offset_ns);
-  rst_n = 1'b0;
-  judge_from = NEVER;
-  quiet_from = cycle + 2;
-  quiet_to = NEVER;
+  assert_clk_reset();
   wait_cycles(low_cycles);
-  release_clk_reset();
-endtask
-
-task automatic release_clk_reset();
   @(negedge clk);
   rst_n = 1'b1;
-  release_cycle = cycle + 1;
-  quiet_to = release_cycle + OUT_DELAY;
-  judge_from = release_cycle + 5;
-  clk_resets++;
-  Sets::reset();
+  clk_reset_released();
 endtask
 
 task automatic release_at(input int unsigned target);
   while (cycle + 1 < target) @(negedge clk);
   rst_n = 1'b1;
-  release_cycle = cycle + 1;
-  quiet_to = release_cycle + OUT_DELAY;
-  judge_from = release_cycle + 5;
-  clk_resets++;
-  Sets::reset();
-endtask
-
-task automatic ahb_reset(input int low_cycles, input real offset_ns);
-  @(negedge hclk);
-  #(offset_ns);
-  hresetn = 1'b0;
-  ahb_idle_bus();
-  wait_hclk(low_cycles);
-  @(negedge hclk);
-  hresetn = 1'b1;
+  clk_reset_released();
 endtask
 
 // Power-on: both resets low from time zero, since a netlist starts from random state
 task automatic power_on(input int unsigned release_target);
-  rst_n = 1'b0;
+  assert_clk_reset();
   hresetn = 1'b0;
   ahb_idle_bus();
   quiet_from = 3;
-  quiet_to = NEVER;
   wait_hclk(4);
   @(negedge hclk);
   hresetn = 1'b1;
@@ -390,6 +416,8 @@ task automatic wait_init_done();
   end
   fail("INIT_DONE never rose");
 endtask
+
+int aligned_strobe = 0;
 
 // Alignment procedure of the specification. The receiver's returns are held
 // while LB_LAST and LB_INSTANT are read, because this receiver sends an
@@ -429,6 +457,7 @@ task automatic align_procedure();
   if (int'(last[11:0]) != last_arrival_tag)
     fail($sformatf("LB_LAST tag %0d, the receiver sent %0d", last[11:0], last_arrival_tag));
   offset = (int'(instant[11:0]) - 1 - (delay - 1) / 16 - int'(last[11:0])) & 4095;
+  aligned_strobe = strobe;
   reg_write(ALIGN, (strobe << 16) | offset);
   rx_hold = 1'b0;
   $display("bench: aligned at cycle %0d, strobe phase %0d, tag offset %0d", cycle, strobe, offset);

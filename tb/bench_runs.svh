@@ -64,76 +64,37 @@ task automatic loads_from_case();
   end
 endtask
 
-// Every update swaps at the same clock of its slot, so the swaps that the
-// outputs show must sit on the 256-clock slot grid. A swap is known to lie
-// between the last word only the old set explains and the first word only
-// the new one explains; the narrowest such window is the reference. Two
-// clocks are allowed for a history read that meets a window store.
-function automatic bit slot_grid_kept(input int s);
-  int unsigned reference;
-  int unsigned best_width;
-  int unsigned width;
-  bit near;
-  int offset;
-
-  best_width = NEVER;
-  for (int p = 0; p < PHASES; p++)
-    for (int m = 1; m <= Sets::index[s][p]; m++)
-      if (Sets::slot_first[s][p][m] != 0 && Sets::last_old[s][p][m] != 0) begin
-        width = Sets::seen[s][p][m] - Sets::last_old[s][p][m];
-        if (width < best_width) begin
-          best_width = width;
-          reference = Sets::seen[s][p][m];
-        end
-      end
-  if (best_width == NEVER) return 1'b1;
-  if (best_width > 4) $display("bench: the sharpest swap is only known to %0d words", best_width);
-
-  for (int p = 0; p < PHASES; p++)
-    for (int m = 1; m <= Sets::index[s][p]; m++) begin
-      if (Sets::slot_first[s][p][m] == 0 || Sets::last_old[s][p][m] == 0) continue;
-      near = 1'b0;
-      for (int unsigned t = Sets::last_old[s][p][m] + 1; t <= Sets::seen[s][p][m]; t++) begin
-        offset = int'(t - reference) % 256;
-        if (offset > 128) offset -= 256;
-        if (offset < -128) offset += 256;
-        if (offset <= 2 + int'(best_width) && offset >= -2 - int'(best_width)) near = 1'b1;
-      end
-      if (!near) begin
-        fail($sformatf("phase %0d update %0d swapped between words %0d and %0d, off the slot grid of word %0d",
-                       p, m, Sets::last_old[s][p][m], Sets::seen[s][p][m], reference));
-        return 1'b0;
-      end
-    end
-  return 1'b1;
-endfunction
-
-// A scenario stands when it stepped through all its sets, each swap inside
-// the slots that it predicts; scenarios that differ only in the last slot
-// before the CTRL write both stay alive until here
+// The model predicts one outcome, with the first word that each update's
+// coefficients correct. That word must lie after the last word that only
+// the old set explains, and no later than the first that only the new one
+// explains.
 task automatic check_scenarios_complete();
-  int standing;
   bit complete;
-  standing = 0;
-  for (int s = 0; s < Sets::scenarios; s++) begin
-    if (!Sets::alive[s]) continue;
-    complete = 1'b1;
-    for (int p = 0; p < PHASES; p++) begin
-      if (Sets::index[s][p] != Sets::count[s][p] - 1) complete = 1'b0;
-      for (int m = 1; m <= Sets::index[s][p]; m++)
-        if (Sets::slot_first[s][p][m] != 0 && (Sets::seen[s][p][m] < Sets::slot_first[s][p][m] ||
-                                               Sets::seen[s][p][m] > Sets::slot_last[s][p][m] + 256)) begin
-          fail($sformatf("phase %0d update %0d reached the output with word %0d, its slot starts at %0d to %0d",
-                         p, m, Sets::seen[s][p][m], Sets::slot_first[s][p][m], Sets::slot_last[s][p][m]));
-          complete = 1'b0;
-        end
+  complete = 1'b1;
+  if (!Sets::alive[0]) complete = 1'b0;
+  for (int p = 0; p < PHASES && complete; p++) begin
+    if (Sets::index[0][p] != Sets::count[0][p] - 1) begin
+      fail($sformatf("phase %0d showed %0d of its %0d predicted sets", p, Sets::index[0][p] + 1, Sets::count[0][p]));
+      complete = 1'b0;
     end
-    if (complete && !slot_grid_kept(s)) complete = 1'b0;
-    if (complete) standing++;
-    else Sets::alive[s] = 1'b0;
+    for (int m = 1; m <= Sets::index[0][p]; m++)
+      if (Sets::slot_first[0][p][m] != 0 && (Sets::seen[0][p][m] < Sets::slot_first[0][p][m] ||
+                                             Sets::last_old[0][p][m] >= Sets::slot_first[0][p][m])) begin
+        fail($sformatf("phase %0d update %0d first corrected word %0d, seen between words %0d and %0d",
+                       p, m, Sets::slot_first[0][p][m], Sets::last_old[0][p][m], Sets::seen[0][p][m]));
+        complete = 1'b0;
+      end
   end
-  if (standing == 0) fail("no predicted scenario matched the outputs to the end");
-  else $display("bench: %0d of %0d scenarios match", standing, Sets::scenarios);
+  if (!complete) Sets::alive[0] = 1'b0;
+  else $display("bench: every predicted update reached the output on its predicted word");
+endtask
+
+// The crossing must take a CTRL write inside the window of edges K that the
+// model was given
+task automatic check_ctrl_taken(input int unsigned from_cycle);
+  if (transfer_edge_k < from_cycle || transfer_edge_k > from_cycle + CaseFile::param(PARAM_LAND_MAX))
+    fail($sformatf("CTRL write taken on clock %0d, the model allows %0d to %0d", transfer_edge_k, from_cycle,
+                   from_cycle + CaseFile::param(PARAM_LAND_MAX)));
 endtask
 
 task automatic check_counts();
@@ -154,12 +115,16 @@ task automatic check_counts();
   end
 endtask
 
-// Access whose address phase meets the (gap + 1)th hclk edge after hresetn
-// rises. A master may start no transfer before the second edge, so the
-// earliest address phase is driven after that edge and meets the third.
-task automatic hreset_then_access(input int low_cycles, input int gap, input bit write, input logic [31:0] address,
-                                  input logic [31:0] wdata, output logic [31:0] rdata, output ahb_result_t result);
+// hresetn pulse, then an access whose address phase meets rising edge
+// first_edge of hclk, counted from the first edge that samples hresetn high.
+// The slave must take it, hold hreadyout low until it is out of reset and
+// then do the transfer.
+task automatic hreset_then_access(input int low_cycles, input int first_edge, input bit write,
+                                  input logic [31:0] address, input logic [31:0] wdata,
+                                  output logic [31:0] rdata, output ahb_result_t result);
   int waited;
+  string kind;
+  kind = write ? "write" : "read";
   @(negedge hclk);
   #(0.4);
   hresetn = 1'b0;
@@ -170,7 +135,8 @@ task automatic hreset_then_access(input int low_cycles, input int gap, input bit
   end
   @(negedge hclk);
   hresetn = 1'b1;
-  wait_hclk(gap);
+  wait_hclk(first_edge - 1);
+  if (hreadyout !== 1'b1) fail($sformatf("hreadyout low before edge %0d after hresetn", first_edge));
   hsel = 1'b1;
   htrans = HTRANS_NONSEQ;
   haddr = address;
@@ -179,6 +145,9 @@ task automatic hreset_then_access(input int low_cycles, input int gap, input bit
   @(negedge hclk);
   ahb_idle_bus();
   hwdata = wdata;
+  if (hreadyout !== 1'b0)
+    fail($sformatf("%s of %h on edge %0d after hresetn: hreadyout high in the first cycle of its data phase",
+                   kind, address, first_edge));
   waited = 0;
   while (!hreadyout && waited < AHB_TIMEOUT) begin
     @(negedge hclk);
@@ -187,6 +156,31 @@ task automatic hreset_then_access(input int low_cycles, input int gap, input bit
   if (waited >= AHB_TIMEOUT) fail("first transfer after hresetn never ended");
   rdata = hrdata;
   result = hresp ? AHB_ERROR : AHB_OKAY;
+endtask
+
+// The clk domain stays ready through hresetn, so the access on edge 1 or 2
+// must be done and answered OKAY: a write must read back, a read must give
+// the register's value
+task automatic hreset_access_done(input int low_cycles, input int first_edge, input bit write,
+                                  input logic [31:0] address, input logic [31:0] value, input logic [31:0] mask,
+                                  input string when);
+  logic [31:0] rdata;
+  ahb_result_t result;
+  string kind;
+  kind = write ? "write" : "read";
+  hreset_then_access(low_cycles, first_edge, write, address, value, rdata, result);
+  if (result != AHB_OKAY)
+    fail($sformatf("%s of %h on edge %0d after hresetn (%s) ended with %s", kind, address, first_edge, when,
+                   result.name()));
+  if (write) begin
+    reg_read(address, rdata);
+    if ((rdata & mask) !== (value & mask))
+      fail($sformatf("write of %h to %h on edge %0d after hresetn (%s) answered %s, reads back %h", value, address,
+                     first_edge, when, result.name(), rdata));
+  end else if ((rdata & mask) !== (value & mask)) begin
+    fail($sformatf("read of %h on edge %0d after hresetn (%s) answered %s with %h, the register holds %h", address,
+                   first_edge, when, result.name(), rdata, value));
+  end
 endtask
 
 // The first access after a reset may be refused, but an OKAY must be right
@@ -201,9 +195,6 @@ int unsigned figure_words_start;
 
 task automatic run_scenario_case(input string name, input bit measure, input bit settle);
   logic [31:0] value;
-  logic [31:0] info;
-  ahb_result_t result;
-  int unsigned issued;
   int latency [PHASES];
   int worst;
   int best;
@@ -238,9 +229,11 @@ task automatic run_scenario_case(input string name, input bit measure, input bit
             Kernel::code_of(ring_in_code[CaseFile::param(PARAM_MARKER_CYCLE) % RING], p))
           latency[p] = d + 1;
       if (latency[p] < 0) fail($sformatf("marker of phase %0d never came out", p));
+      $display("latency phase %0d: %0d clocks", p, latency[p]);
       if (latency[p] > worst) worst = latency[p];
       if (latency[p] < best) best = latency[p];
     end
+    $display("latency worst: %0d clocks, spread %0d clocks", worst, worst - best);
     $display("FIGURE latency_cycles %0d", worst);
     $display("FIGURE latency_spread_cycles %0d", worst - best);
     if (worst != LATENCY || best != LATENCY)
@@ -259,10 +252,8 @@ task automatic run_scenario_case(input string name, input bit measure, input bit
 
   // Adaptation on
   wait_until(CaseFile::param(PARAM_ENABLE_CYCLE));
-  issued = cycle;
   reg_write(CTRL, CaseFile::param(PARAM_ENABLE_MASK));
-  if (cycle - issued > CaseFile::param(PARAM_LAND_MAX))
-    fail($sformatf("CTRL write took %0d clocks, the plan allows %0d", cycle - issued, CaseFile::param(PARAM_LAND_MAX)));
+  check_ctrl_taken(CaseFile::param(PARAM_ENABLE_CYCLE));
   figure_window_start = cycle;
   figure_words_start = valid_words_out;
   for (int p = 0; p < PHASES; p++) begin
@@ -273,9 +264,7 @@ task automatic run_scenario_case(input string name, input bit measure, input bit
   // hresetn alone while the engine works
   if (CaseFile::param(PARAM_HRESET_CYCLE) != 0) begin
     wait_until(CaseFile::param(PARAM_HRESET_CYCLE));
-    hreset_then_access(2, 2, 1'b0, INFO, 32'h0, info, result);
-    first_access_info("hresetn", info, result);
-    expect_read(INFO, 32'hFFFF, {8'd1, 8'(NUM_TERMS)});
+    hreset_access_done(2, 1, 1'b0, INFO, {8'd1, 8'(NUM_TERMS)}, 32'hFFFF, "during adaptation");
   end
 
   if (settle) begin
@@ -289,10 +278,8 @@ task automatic run_scenario_case(input string name, input bit measure, input bit
   end
 
   wait_until(CaseFile::param(PARAM_DISABLE_CYCLE));
-  issued = cycle;
   reg_write(CTRL, 32'h0);
-  if (cycle - issued > CaseFile::param(PARAM_LAND_MAX))
-    fail($sformatf("CTRL write took %0d clocks, the plan allows %0d", cycle - issued, CaseFile::param(PARAM_LAND_MAX)));
+  check_ctrl_taken(CaseFile::param(PARAM_DISABLE_CYCLE));
   if (measure)
     $display("FIGURE samples_per_cycle %0.2f",
              8.0 * real'(valid_words_out - figure_words_start) / real'(cycle - figure_window_start));
@@ -313,7 +300,7 @@ task automatic run_scenario_case(input string name, input bit measure, input bit
   check_counts();
   reg_read(UPDATE_CYCLES, value);
   if (measure) $display("FIGURE update_busy_cycles %0d", value[8:0]);
-  if (value[8:0] == 0 || value[8:0] > 256) fail($sformatf("UPDATE_CYCLES %0d", value[8:0]));
+  expect_read(UPDATE_CYCLES, 32'hFFFF_FFFF, UPDATE_END + (aligned_strobe == COLLIDING_STROBE_PHASE));
   reg_read(STATUS, value);
   if (value[1] || value[15:8] != 0) fail($sformatf("STATUS %h after adaptation stopped", value));
   $display("bench: %0d words and %0d samples checked, %0d errors returned", words_checked, samples_checked, arrivals);
@@ -713,10 +700,7 @@ task automatic counter_after_release(input bit test_mode, output int counter);
   scan_mode = test_mode;
   @(negedge clk);
   #(0.2);
-  rst_n = 1'b0;
-  judge_from = NEVER;
-  quiet_from = cycle + 2;
-  quiet_to = NEVER;
+  assert_clk_reset();
   target = cycle + 4;
   while ((target - rx_base) % 16 != 7) target++;
   release_at(target);
@@ -729,11 +713,9 @@ task automatic counter_after_release(input bit test_mode, output int counter);
 endtask
 
 // With scan_mode high both reset synchronizers are bypassed, so the clock
-// phase counter starts two clocks earlier and the AHB slave takes a transfer
-// on the first hclk edge after hresetn rises
+// phase counter starts two clocks earlier. The AHB slave takes a transfer on
+// the first hclk edge after hresetn rises in either mode.
 task automatic test_mode_resets();
-  logic [31:0] value;
-  ahb_result_t result;
   int normal;
   int bypassed;
 
@@ -742,9 +724,7 @@ task automatic test_mode_resets();
   if (((bypassed - normal) & 15) != 2)
     fail($sformatf("clock phase counter %0d after a release in test mode, %0d in functional mode", bypassed, normal));
   wait_init_done();
-  hreset_then_access(1, 0, 1'b1, coef_next_address(5, 2), 32'h0000_0155, value, result);
-  if (result != AHB_OKAY) fail($sformatf("write on the first hclk edge after hresetn in test mode ended with %s", result.name()));
-  expect_read(coef_next_address(5, 2), 32'hFFFF_FFFF, 32'h0000_0155);
+  hreset_access_done(1, 1, 1'b1, coef_next_address(5, 2), 32'h0000_0155, 32'hFFFF_FFFF, "test mode");
   scan_mode = 1'b0;
   $display("bench: clock phase counter %0d in functional mode, %0d in test mode", normal, bypassed);
 endtask
@@ -788,9 +768,22 @@ task automatic run_handshake();
     expect_read(ALIGN, 32'hFFFF_FFFF, 32'h0002_0000 | step);
   end
 
-  // hresetn pulses while a read is in the clk domain; the next transfer is a
-  // write, in the first cycle the interface allows or two cycles later
-  for (int step = 0; step < 60; step++) begin
+  // hresetn alone, with the AHB bus idle: a write and a read on edge 1 and on edge 2
+  reg_write(coef_next_address(0, 2), 32'hFFFF_A5A5);
+  for (int first_edge = 1; first_edge <= 2; first_edge++) begin
+    hreset_access_done(first_edge, first_edge, 1'b1, coef_next_address(0, 1), 32'h0000_0300 + first_edge,
+                       32'hFFFF_FFFF, "bus idle");
+    hreset_access_done(first_edge, first_edge, 1'b0, coef_next_address(0, 2), 32'hFFFF_A5A5, 32'hFFFF_FFFF,
+                       "bus idle");
+  end
+
+  // hresetn pulses while a read is in the clk domain, stepped across it; the
+  // next transfer is a write or a read on edge 1 or edge 2
+  for (int step = 0; step < 64; step++) begin
+    bit write;
+    int first_edge;
+    write = (step % 2) == 0;
+    first_edge = 1 + (step / 2) % 2;
     reg_write(coef_next_address(0, 0), 32'h0000_1000 + step);
     flight_done = 1'b0;
     fork
@@ -800,18 +793,40 @@ task automatic run_handshake();
       end
     join_none
     @(posedge hsel);
-    wait_hclk(step / 2);
-    hreset_then_access(1, (step % 2) ? 4 : 2, 1'b1, coef_next_address(0, 1), 32'h0000_0200 + step, value, result);
+    wait_hclk(step / 4);
+    if (write)
+      hreset_access_done(1, first_edge, 1'b1, coef_next_address(0, 1), 32'h0000_0200 + step, 32'hFFFF_FFFF,
+                         $sformatf("read in flight, step %0d", step));
+    else
+      hreset_access_done(1, first_edge, 1'b0, coef_next_address(0, 0), 32'h0000_1000 + step, 32'hFFFF_FFFF,
+                         $sformatf("read in flight, step %0d", step));
     wait (flight_done);
     if (flight_result == AHB_OKAY && flight_data != 32'h0000_1000 + step)
       fail($sformatf("read before hresetn returned %h", flight_data));
-    if (result != AHB_OKAY)
-      fail($sformatf("write %0d hclk after hresetn ended with %s", (step % 2) ? 4 : 2, result.name()));
-    reg_read(coef_next_address(0, 1), value);
-    if (value != 32'h0000_0200 + step)
-      fail($sformatf("write %0d hclk after hresetn was answered OKAY but not done (reads %h)", (step % 2) ? 4 : 2, value));
   end
   $display("bench: %0d clk resets, %0d words and %0d samples checked", clk_resets, words_checked, samples_checked);
+endtask
+
+// The update of a phase that the last CTRL write enabled: its seed slot is
+// the first of the phase that follows the write and its update slot comes
+// 2,048 clocks later. The checker is given the first word it corrects.
+task automatic expect_update_word(input int phase);
+  int edge_k;
+  int j;
+  edge_k = int'(transfer_edge_k - release_cycle);
+  j = 0;
+  while (FIRST_SLOT_EDGE + 256 * j < edge_k + CTRL_TO_SLOT || j % PHASES != phase) j++;
+  Sets::slot_first[0][phase][Sets::count[0][phase] - 1] = release_cycle + FIRST_SLOT_EDGE + 256 * (j + PHASES) +
+                                                         FIRST_NEW_WORD + (aligned_strobe == COLLIDING_STROBE_PHASE);
+endtask
+
+task automatic check_update_word(input int phase);
+  int m;
+  m = Sets::count[0][phase] - 1;
+  if (Sets::index[0][phase] == m && Sets::slot_first[0][phase][m] != 0 &&
+      (Sets::seen[0][phase][m] < Sets::slot_first[0][phase][m] || Sets::last_old[0][phase][m] >= Sets::slot_first[0][phase][m]))
+    fail($sformatf("phase %0d: the update's first corrected word is %0d, seen between words %0d and %0d", phase,
+                   Sets::slot_first[0][phase][m], Sets::last_old[0][phase][m], Sets::seen[0][phase][m]));
 endtask
 
 // Trials of one update each, after rst_n alone, with the receiver running on
@@ -826,7 +841,6 @@ task automatic run_trials(input string name, input int first, input int last);
   logic [31:0] value;
   ahb_result_t result;
   int probe;
-  int unsigned issued;
   bit expect_update;
 
   load_case(name);
@@ -861,10 +875,7 @@ task automatic run_trials(input string name, input int first, input int last);
 
     // rst_n alone, in mid-traffic
     #(0.05 * (trial % 8));
-    rst_n = 1'b0;
-    judge_from = NEVER;
-    quiet_from = cycle + 2;
-    quiet_to = NEVER;
+    assert_clk_reset();
     release_at(trial_word(trial, 0));
     mirror_reset();
     if (expect_update) begin
@@ -882,9 +893,9 @@ task automatic run_trials(input string name, input int first, input int last);
       fail($sformatf("trial %0d: alignment ended at %0d, the marker arrives at %0d", trial, cycle, trial_word(trial, 8)));
 
     wait_until(trial_word(trial, 4));
-    issued = cycle;
     reg_write(CTRL, 32'h1 << probe);
-    if (cycle - issued > CaseFile::param(PARAM_LAND_MAX)) fail($sformatf("trial %0d: CTRL write took %0d clocks", trial, cycle - issued));
+    check_ctrl_taken(trial_word(trial, 4));
+    if (expect_update) expect_update_word(probe);
 
     wait_until(trial_word(trial, 6));
     reg_read(count_address(probe), value);
@@ -892,6 +903,7 @@ task automatic run_trials(input string name, input int first, input int last);
       fail($sformatf("trial %0d (release phase %0d, phase %0d): COUNT %0d updates %0d idles, expected %0d update",
                      trial, (trial_word(trial, 0) - rx_base) & 15, probe, value[15:0], value[31:16], expect_update));
     if (!Sets::settled(probe)) fail($sformatf("trial %0d: phase %0d never switched to the predicted coefficients", trial, probe));
+    check_update_word(probe);
     if (expect_update) expect_read(coef_live_address(probe, 0), 32'hFFFF_FFFF, 32'(trial_word(trial, 10)));
     reg_write(CTRL, 32'h0);
     $display("bench: trial %0d done, release phase %0d, phase %0d, %s", trial, (trial_word(trial, 0) - rx_base) & 15,
@@ -985,7 +997,6 @@ task automatic run_engine();
   int other;
   int entries;
   int used;
-  int unsigned issued;
 
   load_case("engine");
   receiver_from_case();
@@ -1027,20 +1038,20 @@ task automatic run_engine();
   // phases are too old by the time they are enabled
   rx_mask = 8'h00;
   wait_until(trial_word(0, 4));
-  issued = cycle;
   reg_write(CTRL, 32'h1 << probe);
-  if (cycle - issued > CaseFile::param(PARAM_LAND_MAX)) fail($sformatf("CTRL write took %0d clocks", cycle - issued));
+  check_ctrl_taken(trial_word(0, 4));
+  expect_update_word(probe);
   traffic_during_seeds(other);
 
   // The update: counts, both banks and the engine state
   wait_until(trial_word(0, 6));
   expect_read(count_address(probe), 32'hFFFF_FFFF, 32'h1);
   if (!Sets::settled(probe)) fail($sformatf("phase %0d never switched to the predicted coefficients", probe));
+  check_update_word(probe);
   for (int k = 0; k < MAX_TERMS; k++) mirror[probe][1 - mirror_active[probe]][k] = updated[k];
   mirror_active[probe] = 1 - mirror_active[probe];
   check_banks(probe);
-  reg_read(UPDATE_CYCLES, value);
-  if (value[8:0] == 0 || value[8:0] > 256 || value[31:9] != 0) fail($sformatf("UPDATE_CYCLES reads %h", value));
+  expect_read(UPDATE_CYCLES, 32'hFFFF_FFFF, UPDATE_END + (aligned_strobe == COLLIDING_STROBE_PHASE));
   reg_write(CTRL, 32'h0);
   wait_engine_idle();
   check_engine_window(probe, 2, "after the update");

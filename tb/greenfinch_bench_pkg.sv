@@ -152,6 +152,8 @@ package greenfinch_bench_pkg;
         coef[s][phase][count[s][phase]] = coefs;
         slot_first[s][phase][count[s][phase]] = 0;
         slot_last[s][phase][count[s][phase]] = 0;
+        seen[s][phase][count[s][phase]] = 0;
+        last_old[s][phase][count[s][phase]] = 0;
         count[s][phase]++;
       end
     endfunction

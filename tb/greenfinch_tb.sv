@@ -174,6 +174,7 @@ module greenfinch_tb;
   `include "ahb_master.svh"
   `include "bench_model.svh"
   `include "bench_runs.svh"
+  `include "bench_directed.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -191,6 +192,7 @@ module greenfinch_tb;
       "long_trip": run_long_trip();
       "quiet":     run_quiet();
       "engine":    run_engine();
+      "directed":  run_directed();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

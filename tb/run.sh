@@ -30,8 +30,9 @@ declare -A runs=(
   [long_trip]="+test=long_trip"
   [quiet]="+test=quiet"
   [engine]="+test=engine"
+  [directed]="+test=directed +seed=4"
 )
-order=(workload extremes capture registers handshake align_low align_high stale long_trip quiet engine)
+order=(workload extremes capture registers handshake align_low align_high stale long_trip quiet engine directed)
 selected=("$@")
 [[ ${#selected[@]} -eq 0 ]] && selected=("${order[@]}")
 period_ns=0.8888

@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model import fp24, rls  # noqa: E402
+from model import fp24, rls, timing  # noqa: E402
 from model.corrector import (OUT_DELAY, PHASES, Partition, correct_word, num_terms_from_package,  # noqa: E402
                              window_of, window_valid)
 from model.loopback import INSTANT_CLOCKS, MAX_AGE, Dac, Receiver  # noqa: E402
@@ -24,12 +24,11 @@ PARAM_NAMES = ["release", "rx_base", "rx_first_tag", "round_trip", "enable_cycle
                "disable_cycle", "end_cycle", "land_max", "hreset_cycle", "marker_cycle",
                "full_delivery", "load_cycle"]
 TRIAL_WORDS = 24
-MAX_SCENARIOS = 32
 MAX_SETS = 32
 
-# Timing the bench's AHB writes can take, and where the first slot can start
-LAND_MAX = 150
-FIRST_SLOT_RANGE = (110, 230)
+# Edges K after the clock on which the bench starts a CTRL write, within
+# which the crossing must take it
+LAND_MAX = 40
 
 
 class CaseFile:
@@ -80,20 +79,16 @@ def directed_words(directed, expected):
     return words
 
 
-def scenario_words(results):
-    if len(results) > MAX_SCENARIOS:
-        raise SystemExit(f"{len(results)} scenarios, the bench holds {MAX_SCENARIOS}")
-    words = [len(results)]
-    for first_slot, outcome, ranges in results:
-        words.append(first_slot)
-        for p in range(PHASES):
-            if len(outcome.sets[p]) > MAX_SETS:
-                raise SystemExit(f"{len(outcome.sets[p])} sets in phase {p}, the bench holds {MAX_SETS}")
-            words.append(len(outcome.sets[p]))
-            for (_, coefs), (low, high) in zip(outcome.sets[p], ranges[p]):
-                words += [low, high] + list(coefs)
-        for p in range(PHASES):
-            words += [outcome.updates[p], outcome.idles[p]]
+def scenario_words(outcome):
+    words = [1, 0]
+    for p in range(PHASES):
+        if len(outcome.sets[p]) > MAX_SETS:
+            raise SystemExit(f"{len(outcome.sets[p])} sets in phase {p}, the bench holds {MAX_SETS}")
+        words.append(len(outcome.sets[p]))
+        for first_word, coefs in outcome.sets[p]:
+            words += [first_word, first_word] + list(coefs)
+    for p in range(PHASES):
+        words += [outcome.updates[p], outcome.idles[p]]
     return words
 
 
@@ -105,13 +100,11 @@ def loads_words(initial_sets):
     return words
 
 
-def describe(name, results):
-    print(f"{name}: {len(results)} scenario(s)")
-    for first_slot, outcome, _ in results[:3]:
-        print(f"  first slot +{first_slot}: updates {outcome.updates} idles {outcome.idles}")
-        if outcome.used:
-            errors = [abs(e) for _, _, e, _ in outcome.used]
-            print(f"  used errors: first {errors[:8]} last {errors[-8:]}")
+def describe(name, outcome):
+    print(f"{name}: updates {outcome.updates} idles {outcome.idles}")
+    if outcome.used:
+        errors = [abs(e) for _, _, e, _ in outcome.used]
+        print(f"  used errors: first {errors[:8]} last {errors[-8:]}")
 
 
 # Scenario runs
@@ -126,14 +119,13 @@ def workload_run(num_terms):
     dac = Dac(gain=[-900, 700, -500, 1200, -1300, 400, 800, -600],
               square=[300, -200, 150, 0, 250, -300, 100, 200],
               neighbour=[120, -80, 200, -150, 60, 90, -110, 140])
-    receiver = Receiver(base=29, first_tag=4000, round_trip=300)
+    receiver = Receiver(base=21, first_tag=4000, round_trip=300)
     initial = {p: [-400 + 90 * p, 0, 0, 0, 150 if p % 2 else 0] + [0] * (num_terms - 5) for p in range(PHASES)}
     enable = 4300
     disable = enable + 5 * 8 * SLOT_CLOCKS + 100
     run = Run(num_terms=num_terms, stream=Stream(plan, directed=directed), dac=dac, receiver=receiver,
               release=release, enable_cycle=enable, enable_mask=0xFF, disable_cycle=disable,
-              end_cycle=disable + 700, land_max=LAND_MAX, full_delivery=4100, initial_sets=initial,
-              first_slot_range=FIRST_SLOT_RANGE)
+              end_cycle=disable + 700, land_max=LAND_MAX, full_delivery=4100, initial_sets=initial)
     params = dict(release=release, rx_base=receiver.base, rx_first_tag=receiver.first_tag,
                   round_trip=receiver.round_trip, enable_cycle=enable, enable_mask=0xFF,
                   disable_cycle=disable, end_cycle=run.end_cycle, land_max=LAND_MAX,
@@ -149,12 +141,12 @@ def long_trip_run(num_terms):
     plan = [(0, PLAN_RANDOM, salt, 1), (2000, PLAN_TONE, 0, 0)]
     dac = Dac(gain=[-1500, 1100, -700, 1300, -900, 600, 1000, -1200],
               square=[0] * PHASES, neighbour=[0] * PHASES)
-    receiver = Receiver(base=21, first_tag=100, round_trip=2000)
+    receiver = Receiver(base=17, first_tag=100, round_trip=2000)
     enable = 4900
-    disable = enable + 11 * 8 * SLOT_CLOCKS + 100
+    disable = enable + 11 * 8 * SLOT_CLOCKS + 150
     run = Run(num_terms=num_terms, stream=Stream(plan, tone=table), dac=dac, receiver=receiver, release=release,
               enable_cycle=enable, enable_mask=0xFF, disable_cycle=disable, end_cycle=disable + 700,
-              land_max=LAND_MAX, full_delivery=4700, first_slot_range=FIRST_SLOT_RANGE)
+              land_max=LAND_MAX, full_delivery=4700)
     params = dict(release=release, rx_base=receiver.base, rx_first_tag=receiver.first_tag,
                   round_trip=receiver.round_trip, enable_cycle=enable, enable_mask=0xFF,
                   disable_cycle=disable, end_cycle=run.end_cycle, land_max=LAND_MAX,
@@ -179,8 +171,7 @@ def quiet_run(num_terms):
     disable = tone + 3 * 8 * SLOT_CLOCKS + 100
     run = Run(num_terms=num_terms, stream=Stream(plan, tone=table), dac=dac, receiver=receiver,
               release=release, enable_cycle=enable, enable_mask=0xFF, disable_cycle=disable,
-              end_cycle=disable + 700, land_max=LAND_MAX, full_delivery=4100,
-              first_slot_range=FIRST_SLOT_RANGE)
+              end_cycle=disable + 700, land_max=LAND_MAX, full_delivery=4100)
     params = dict(release=release, rx_base=receiver.base, rx_first_tag=receiver.first_tag,
                   round_trip=receiver.round_trip, enable_cycle=enable, enable_mask=0xFF,
                   disable_cycle=disable, end_cycle=run.end_cycle, land_max=LAND_MAX,
@@ -190,20 +181,21 @@ def quiet_run(num_terms):
 
 def scenario_case(name, builder, num_terms, command, out_dir):
     run, params, directed, table = builder(num_terms)
-    results = predict(run)
-    describe(name, results)
+    run.stream.taken_from = run.release + timing.FIRST_TAKEN_EDGE
+    outcome = predict(run)
+    describe(name, outcome)
     case = CaseFile(num_terms)
     case.params(**params)
     case.add(SECTION_PLAN, plan_words(run.stream.plan))
     case.add(SECTION_DAC, dac_words(run.dac))
-    case.add(SECTION_SCENARIOS, scenario_words(results))
+    case.add(SECTION_SCENARIOS, scenario_words(outcome))
     if directed:
         case.add(SECTION_DIRECTED, directed_words(directed, [[0] * PHASES] * len(directed)))
     if table:
         case.add(SECTION_TONE, [len(table)] + table)
     if run.initial_sets:
         case.add(SECTION_LOADS, loads_words(run.initial_sets))
-    return case.write(out_dir / f"{name}.hex", command), results
+    return case.write(out_dir / f"{name}.hex", command), outcome
 
 
 # Directed full-scale words
@@ -274,42 +266,34 @@ ENABLE_AFTER_RELEASE = 1150
 TRIAL_ROUND_TRIP = 100
 
 
-def first_probe_slot(release, phase, landing_end, low, high):
-    """Earliest and latest first slot of a phase after the landing, over the range."""
-    starts = []
-    for first in range(low, high + 1):
-        slot = 0
-        while True:
-            start = release + first + SLOT_CLOCKS * slot
-            if slot % PHASES == phase and start > landing_end:
-                starts.append(start)
-                break
-            slot += 1
-    return min(starts), max(starts)
+def first_probe_slot(release, phase, enable):
+    """First slot of a phase that follows a CTRL write taken at the end of its window."""
+    j = 0
+    while not (j % PHASES == phase and timing.slot_follows(enable + LAND_MAX, release + timing.slot_start(j))):
+        j += 1
+    return release + timing.slot_start(j)
 
 
-def landing_clear(release, phase, enable, low, high):
-    for first in range(low, high + 1):
-        for slot in range(64):
-            start = release + first + SLOT_CLOCKS * slot
-            if slot % PHASES == phase and enable - 2 <= start <= enable + LAND_MAX + 2:
-                return False
+def landing_clear(release, phase, enable):
+    """Whether every edge K of the window gives the same first slot of the phase."""
+    for j in range(64):
+        start = release + timing.slot_start(j)
+        if j % PHASES == phase and timing.slot_follows(enable, start) != timing.slot_follows(enable + LAND_MAX, start):
+            return False
     return True
 
 
 def trial_record(num_terms, stream, dac, receiver, release, phase, enable, marker_after, marker_delay,
-                 invalid_before_marker, low, high, ages=None, marker_word=None, seed_coefs=None, error=None):
+                 invalid_before_marker, ages=None, marker_word=None, seed_coefs=None, error=None):
     """One trial: the marker instant, the expected outcome and the coefficients it must give.
 
     With ages given as (lowest, highest), the marker is moved on until its
-    age at the update slot lies in that range for every first slot that the
-    range allows. marker_word ({code index: code}) overrides codes of the
+    age at the update slot lies in that range. marker_word ({code index: code}) overrides codes of the
     word at the marker's strobe, seed_coefs are the active coefficients that
     the seed reads, and error replaces the DAC's error of the marker. The
     engine state after the trial is returned with the record.
     """
-    seed_low, seed_high = first_probe_slot(release, phase, enable + LAND_MAX, low, high)
-    update_low, update_high = seed_low + PHASES * SLOT_CLOCKS, seed_high + PHASES * SLOT_CLOCKS
+    update_low = update_high = first_probe_slot(release, phase, enable) + PHASES * SLOT_CLOCKS
 
     def age_at(cycle, strobe):
         return (cycle - 1 - strobe) // INSTANT_CLOCKS
@@ -352,7 +336,7 @@ def trial_record(num_terms, stream, dac, receiver, release, phase, enable, marke
         error = dac.error(phase, out_now, out_before, word)
 
     # The age must be clear of 255 by two instants, whatever the first slot
-    fresh = (arrival + 4 < update_low and age_at(arrival, strobe) < MAX_AGE - 2
+    fresh = (arrival + 8 < update_low and age_at(arrival, strobe) < MAX_AGE - 2
              and age_at(update_high, strobe) < MAX_AGE - 2)
     stale = age_at(arrival, strobe) >= MAX_AGE + 1 or age_at(update_low, strobe) >= MAX_AGE + 1
     if not (fresh or stale):
@@ -371,7 +355,6 @@ def trial_record(num_terms, stream, dac, receiver, release, phase, enable, marke
 
 
 def trials_case(name, num_terms, command, out_dir):
-    low, high = FIRST_SLOT_RANGE
     salt = 41 if name.startswith("align") else 43
     plan = [(0, PLAN_RANDOM, salt, 1)]
     stream = Stream(plan)
@@ -388,7 +371,7 @@ def trials_case(name, num_terms, command, out_dir):
 
     def probe_for(release, enable, choices):
         for phase in choices:
-            if landing_clear(release, phase, enable, low, high):
+            if landing_clear(release, phase, enable):
                 return phase
         raise SystemExit("no probe phase has a clear landing")
 
@@ -399,7 +382,7 @@ def trials_case(name, num_terms, command, out_dir):
             enable = release + ENABLE_AFTER_RELEASE
             phase = probe_for(release, enable, [5, 6, 7, 0, 1])
             record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                          release + ALIGN_BUDGET, 0, False, low, high)
+                                          release + ALIGN_BUDGET, 0, False)
             records.append(record)
             cursor = end + 500
     else:
@@ -409,7 +392,7 @@ def trials_case(name, num_terms, command, out_dir):
             enable = release + ENABLE_AFTER_RELEASE
             phase = probe_for(release, enable, choices)
             record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                          release + ALIGN_BUDGET, 0, True, low, high)
+                                          release + ALIGN_BUDGET, 0, True)
             records.append(record)
             cursor = end + 500
 
@@ -419,7 +402,7 @@ def trials_case(name, num_terms, command, out_dir):
         phase = probe_for(release, enable, [5, 6, 7, 0, 1, 2, 3, 4])
         delay = 256 * INSTANT_CLOCKS + 8 - receiver.round_trip
         record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                      release + ALIGN_BUDGET, delay, False, low, high)
+                                      release + ALIGN_BUDGET, delay, False)
         records.append(record)
         cursor = end + 500
 
@@ -430,7 +413,7 @@ def trials_case(name, num_terms, command, out_dir):
             enable = release + ENABLE_AFTER_RELEASE + 2300
             phase = probe_for(release, enable, [5, 6, 7, 0, 1, 2, 3, 4])
             record, end, _ = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                          release + ALIGN_BUDGET, 0, False, low, high, ages=ages)
+                                          release + ALIGN_BUDGET, 0, False, ages=ages)
             records.append(record)
             cursor = end + 500
 
@@ -459,7 +442,6 @@ def engine_case(num_terms, command, out_dir):
     off-diagonal values are still zero. The error drives w[0] past 0.5, so
     coefficient 0 saturates at +32767.
     """
-    low, high = FIRST_SLOT_RANGE
     salt = 47
     plan = [(0, PLAN_RANDOM, salt, 1)]
     stream = Stream(plan)
@@ -467,12 +449,12 @@ def engine_case(num_terms, command, out_dir):
     receiver = Receiver(base=24, first_tag=1000, round_trip=TRIAL_ROUND_TRIP)
     release = 200 - (200 - receiver.base) % INSTANT_CLOCKS + 5
     enable = release + ENGINE_LOAD_BUDGET
-    phase = next(p for p in (6, 5, 7, 4, 3) if landing_clear(release, p, enable, low, high))
+    phase = next(p for p in (6, 5, 7, 4, 3) if landing_clear(release, p, enable))
     seed_coefs = [32767, -20000, 12000, -9000, 30000, 0, 0, -25000, 8000, 0, 0, 0, 0, 0][:num_terms]
     marker_error = 300
     window = {phase: -8192, phase - 1: 0, phase - 2: 5000, phase - 3: -3000}
     record, end, state = trial_record(num_terms, stream, dac, receiver, release, phase, enable,
-                                      enable - 200, 0, False, low, high, ages=(40, 120), marker_word=window,
+                                      enable - 200, 0, False, ages=(40, 120), marker_word=window,
                                       seed_coefs=seed_coefs, error=marker_error)
     if not record[5]:
         raise SystemExit("engine: the marker would not give an update")
