@@ -1,10 +1,12 @@
 // AHB-Lite slave on hclk. Every transfer crosses into the clk domain through
-// a request level, with address, write flag and write data held under it.
-// A request is raised only while the clk side reports idle and its
-// acknowledge is low, and it stays up until the clk side answers it or
-// reports not ready, even through hresetn. So the clk side never meets a
-// request that was cut short, and an old answer can never complete a new
-// transfer.
+// a request level, with address, write flag and write data held under it,
+// and a request is raised only while the clk side reports idle and its
+// acknowledge is low. The request stays up until the clk side answers it or
+// reports not ready, even through hresetn, so the clk side never meets a
+// request that was cut short and an old answer never completes a new
+// transfer. A transfer whose address phase meets one of the two hclk edges
+// on which the reset synchronizer is still releasing is held, with
+// hreadyout low, and started once the slave is out of reset.
 module ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -69,22 +71,44 @@ module ahb_slave (
 
   // Address phase
   slave_state_t state;
+  logic         early;
+  logic         early_held;
   logic         accepting;
   logic         transfer;
-  logic         refused;
+  logic         unsupported;
   logic [15:2]  pending_addr;
   logic         pending_write;
+  logic         pending_unsupported;
 
-  assign accepting = (state == SLAVE_IDLE) || (state == SLAVE_ERROR_SECOND);
+  assign accepting = ((state == SLAVE_IDLE) || (state == SLAVE_ERROR_SECOND)) && !early && !early_held;
   assign transfer = accepting && hsel && hready && htrans[1];
-  assign refused = (hsize != 3'b010) || (haddr[1:0] != 2'b00) || !ready_s;
+  assign unsupported = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
 
   always_ff @(posedge hclk) begin
     if (transfer) begin
       pending_addr <= haddr[15:2];
       pending_write <= hwrite;
+      pending_unsupported <= unsupported;
     end
   end
+
+  // Transfers met during the reset release
+  // hrst_n is still low on the first two edges on which hresetn is high, and
+  // a master released by hresetn may start on either. We keep such a
+  // transfer in these flops and start it once hrst_n is high. They need no
+  // reset, because the master is idle in reset and two edges clear them.
+  logic held;
+  logic start;
+  logic refused;
+
+  always_ff @(posedge hclk) begin
+    early <= transfer && !hrst_n;
+    early_held <= early && !hrst_n;
+  end
+
+  assign held = hrst_n && (early || early_held);
+  assign start = transfer || held;
+  assign refused = !ready_s || (held ? pending_unsupported : unsupported);
 
   // Request level
   logic raise;
@@ -112,7 +136,7 @@ module ahb_slave (
     end else begin
       case (state)
         SLAVE_IDLE, SLAVE_ERROR_SECOND: begin
-          if (transfer) begin
+          if (start) begin
             state <= refused ? SLAVE_ERROR_FIRST : SLAVE_WAIT_IDLE;
           end else begin
             state <= SLAVE_IDLE;

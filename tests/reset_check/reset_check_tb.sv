@@ -156,8 +156,9 @@ module reset_check_tb;
   end
 
   // One AHB read, address phase then data phase
-  task automatic ahb_read(logic [31:0] address);
-    @(posedge hclk);
+  // With at_once set, the address phase starts now and meets the next edge.
+  task automatic ahb_read(logic [31:0] address, bit at_once = 0);
+    if (!at_once) @(posedge hclk);
     hsel <= 1'b1;
     haddr <= address;
     htrans <= 2'b10;
@@ -209,11 +210,11 @@ module reset_check_tb;
     #1.71 hresetn = 1'b1;
 
     // A first AHB read, traffic on the sample path and a read after init
-    // The slave leaves reset on the second hclk edge after hresetn rises
+    // The first read's address phase meets the first hclk edge after
+    // hresetn rises, while the slave's own reset is still releasing.
     fork
       begin
-        repeat (3) @(posedge hclk);
-        ahb_read(32'h0000_0000);
+        ahb_read(32'h0000_0000, 1);
       end
       begin
         repeat (20) @(posedge clk);

@@ -18,6 +18,8 @@ module tb_crossing;
     void'($urandom(seed));
     clk_half = int'($urandom_range(400, 6000));
     hclk_half = int'($urandom_range(400, 6000));
+    void'($value$plusargs("clk_half=%d", clk_half));
+    void'($value$plusargs("hclk_half=%d", hclk_half));
     $display("seed %0d: clk period %0d ps, hclk period %0d ps", seed, 2 * clk_half, 2 * hclk_half);
   end
 
@@ -93,10 +95,12 @@ module tb_crossing;
   int error_count = 0;
   int aborted = 0;
   int resets_injected = 0;
+  int window_cases = 0;
   int last_read_sequence = 0;
   logic [31:0] next_data = 32'h1000_0000;
   logic [31:0] written_data [$];
   bit          written_okay [$];
+  logic [31:0] dropped_data [$];
   bit          master_abort = 1'b0;
 
   task automatic fail(input string text);
@@ -105,16 +109,18 @@ module tb_crossing;
   endtask
 
   // Protocol monitor: two-cycle ERROR, zero-wait OKAY for IDLE, hreadyout
-  // high in reset. Outputs are sampled at the falling edge, halfway through
-  // the cycle that the next rising edge ends.
+  // high in reset unless a transfer was taken on one of the last two edges.
+  // Outputs are sampled at the falling edge, halfway through the cycle that
+  // the next rising edge ends.
   logic previous_ready = 1'b1;
   logic previous_resp = 1'b0;
   logic idle_phase = 1'b0;
   logic reset_held = 1'b0;
+  int   edges_since_taken = 2;
 
   always @(negedge hclk) begin
     if (reset_held) begin
-      if (!hreadyout) fail("hreadyout low in reset");
+      if (!hreadyout && edges_since_taken >= 2) fail("hreadyout low in reset");
     end else if (ahb_rst_n) begin
       if (hresp && hreadyout && !(previous_resp && !previous_ready)) begin
         fail("ERROR response without its first cycle");
@@ -135,6 +141,11 @@ module tb_crossing;
   always @(posedge hclk) begin
     reset_held <= !ahb_rst_n;
     idle_phase <= ahb_rst_n && previous_ready && !(hsel && htrans[1]);
+    if (previous_ready && hsel && htrans[1]) begin
+      edges_since_taken <= 0;
+    end else if (edges_since_taken < 2) begin
+      edges_since_taken <= edges_since_taken + 1;
+    end
   end
 
   // One AHB transfer, address phase after the edge that ends the previous one
@@ -290,15 +301,310 @@ module tb_crossing;
     repeat (3) random_access(1'b1);
   endtask
 
+  // Transfers at the reset release
+  // Edge 1 is the first rising edge of hclk that samples hresetn high. The
+  // slave's synchronizer still holds it in reset on edges 1 and 2, and a
+  // master released by hresetn may start a transfer on either.
+  int release_edge = 0;
+  int hresetn_falls = 0;
+  int first_done [1:2] = '{1000, 1000};
+  int last_done [1:2] = '{0, 0};
+
+  always @(posedge hresetn) begin
+    release_edge = 0;
+  end
+
+  always @(negedge hresetn) begin
+    hresetn_falls++;
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn) release_edge++;
+  end
+
+  task automatic assert_hresetn();
+    hresetn = 1'b0;
+    master_abort = 1'b1;
+  endtask
+
+  // Released at a random point of the cycle after a rising edge
+  task automatic release_hresetn();
+    #(int'($urandom_range(2, 2 * hclk_half - 2)));
+    hresetn = 1'b1;
+    master_abort = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+  endtask
+
+  // One transfer started now. hreadyout changes only just after a rising
+  // edge, so the level read 1 ps after an edge is the one the next edge
+  // samples. Edges are numbered from the last release of hresetn.
+  task automatic window_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                                 output int taken_edge, output int done_edge, output bit okay,
+                                 output logic [31:0] data, output logic [31:0] value,
+                                 output bit was_aborted);
+    int falls;
+    falls = hresetn_falls;
+    value = next_data;
+    next_data = next_data + 1;
+    okay = 1'b0;
+    data = '0;
+    was_aborted = 1'b0;
+    taken_edge = 0;
+    done_edge = 0;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = {16'hBEEF, address};
+    hwrite = write;
+    hsize = size;
+    while (!hreadyout) begin
+      @(posedge hclk);
+      #1;
+    end
+    taken_edge = release_edge + 1;
+    @(posedge hclk);
+    #1;
+    hsel = ($urandom_range(0, 1) == 1);
+    htrans = 2'b00;
+    haddr = {16'h0, address};
+    hwdata = value;
+    transfers++;
+    forever begin
+      if (hresetn_falls != falls) begin
+        was_aborted = 1'b1;
+        aborted++;
+        return;
+      end
+      if (hreadyout) break;
+      @(posedge hclk);
+      #1;
+    end
+    done_edge = release_edge + 1;
+    okay = !hresp;
+    data = hrdata;
+    if (write) begin
+      written_data.push_back(value);
+      written_okay.push_back(okay);
+    end
+    if (okay) okay_count++; else error_count++;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+  endtask
+
+  function automatic string direction(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // A good transfer done once: OKAY, a write counted once by the hub, a read
+  // with its own address and a new sequence number
+  task automatic check_done(input string name, input bit write, input logic [15:0] address,
+                            input bit okay, input logic [31:0] data, input logic [31:0] value);
+    int count;
+    if (!okay) begin
+      fail($sformatf("%s: ERROR where OKAY was due", name));
+      return;
+    end
+    if (write) begin
+      count = u_hub.write_count.exists(value) ? u_hub.write_count[value] : 0;
+      if (count != 1) fail($sformatf("%s: write %h answered OKAY and done %0d times", name, value, count));
+    end else begin
+      if (data[31:24] != address[9:2] || data[23:16] != 8'h5A) begin
+        fail($sformatf("%s: read of %h returned %h", name, address, data));
+      end else if (int'(data[15:0]) <= last_read_sequence) begin
+        fail($sformatf("%s: read of %h returned old sequence %0d", name, address, data[15:0]));
+      end
+      last_read_sequence = int'(data[15:0]);
+    end
+  endtask
+
+  // Scenario: hresetn with the bus idle or in mid-traffic, then a transfer
+  // whose address phase meets edge 1 or 2
+  task automatic window_scenario(input int edge_number, input bit write, input bit traffic);
+    bit dummy;
+    bit okay;
+    bit was_aborted;
+    int step;
+    int taken_edge;
+    int done_edge;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] address;
+    string name;
+
+    wait (u_ahb.ready_s && u_ahb.idle_s && !cross_req);
+    @(posedge hclk);
+
+    // Traffic: hresetn at a handshake step of a write, or just after it ends
+    step = int'($urandom_range(1, 5));
+    if (!traffic) begin
+      #(int'($urandom_range(1, 2 * hclk_half - 1)));
+      assert_hresetn();
+    end else if (step == 5) begin
+      access(1'b1, 16'h0100 + 16'(4 * window_cases), 3'b010, 1'b0, dummy);
+      #(int'($urandom_range(1, 2 * hclk_half - 1)));
+      assert_hresetn();
+    end else begin
+      fork
+        access(1'b1, 16'h0100 + 16'(4 * window_cases), 3'b010, 1'b0, dummy);
+        begin
+          wait_step(step);
+          #(int'($urandom_range(1, 2 * hclk_half - 1)));
+          assert_hresetn();
+        end
+      join
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    repeat (int'($urandom_range(1, 3))) @(posedge hclk);
+    release_hresetn();
+
+    if (edge_number == 2) begin
+      @(posedge hclk);
+    end
+    #1;
+    address = 16'h0180 + 16'(4 * window_cases);
+    window_transfer(write, address, 3'b010, taken_edge, done_edge, okay, data, value, was_aborted);
+
+    name = $sformatf("%s at edge %0d", direction(write), edge_number);
+    if (traffic) name = $sformatf("%s after traffic (step %0d)", name, step);
+    $display("- %s: taken at edge %0d, done at edge %0d", name, taken_edge, done_edge);
+    if (taken_edge != edge_number) fail($sformatf("%s: taken at edge %0d", name, taken_edge));
+    if (was_aborted) fail($sformatf("%s: aborted", name));
+    if (done_edge <= 3) fail($sformatf("%s: done at edge %0d, before the slave left reset", name, done_edge));
+    check_done(name, write, address, okay, data, value);
+    if (!traffic) begin
+      if (done_edge < first_done[edge_number]) first_done[edge_number] = done_edge;
+      if (done_edge > last_done[edge_number]) last_done[edge_number] = done_edge;
+    end
+    window_cases++;
+
+    access(1'b0, 16'h0040, 3'b010, 1'b0, dummy);
+  endtask
+
+  // Scenario: a transfer held at the release is met by hresetn again before
+  // the slave starts it on edge 3. Its master is reset too, so it must be
+  // dropped, and the transfer after the second release must be done once.
+  // The second pulse is either shorter than a cycle or one to two cycles.
+  task automatic window_again_scenario(input int edge_number, input bit write);
+    bit dummy;
+    bit okay;
+    bit was_aborted;
+    bit short_pulse;
+    int offset;
+    int taken_edge;
+    int done_edge;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] held_value;
+    logic [15:0] address;
+    string name;
+
+    wait (u_ahb.ready_s && u_ahb.idle_s && !cross_req);
+    @(posedge hclk);
+    #(int'($urandom_range(1, 2 * hclk_half - 1)));
+    assert_hresetn();
+    repeat (int'($urandom_range(1, 2))) @(posedge hclk);
+    release_hresetn();
+
+    if (edge_number == 2) begin
+      @(posedge hclk);
+    end
+    #1;
+    short_pulse = ($urandom_range(0, 1) == 1);
+    fork
+      window_transfer(write, 16'h01C0, 3'b010, taken_edge, done_edge, okay, data, held_value, was_aborted);
+      begin
+        @(posedge hclk);
+        if (short_pulse) begin
+          offset = int'($urandom_range(2, 2 * hclk_half - 3));
+          #(offset);
+          assert_hresetn();
+          #(int'($urandom_range(1, 2 * hclk_half - 2 - offset)));
+          hresetn = 1'b1;
+          master_abort = 1'b0;
+        end else begin
+          #(int'($urandom_range(2, (3 - edge_number) * 2 * hclk_half - 2)));
+          assert_hresetn();
+          repeat (int'($urandom_range(1, 2))) @(posedge hclk);
+          release_hresetn();
+        end
+      end
+    join
+    if (taken_edge != edge_number) fail($sformatf("held transfer at edge %0d taken at edge %0d", edge_number, taken_edge));
+    if (!was_aborted) fail($sformatf("held transfer at edge %0d finished although hresetn came first", edge_number));
+    if (write) dropped_data.push_back(held_value);
+    hsel = 1'b0;
+    htrans = 2'b00;
+
+    #1;
+    address = 16'h01D0 + 16'(4 * window_cases);
+    window_transfer(write, address, 3'b010, taken_edge, done_edge, okay, data, value, was_aborted);
+    name = $sformatf("%s after hresetn again from edge %0d", direction(write), edge_number);
+    if (short_pulse) name = {name, ", pulse shorter than a cycle"};
+    $display("- %s: taken at edge %0d, done at edge %0d", name, taken_edge, done_edge);
+    if (was_aborted) fail($sformatf("%s: aborted", name));
+    if (done_edge <= 3) fail($sformatf("%s: done at edge %0d, before the slave left reset", name, done_edge));
+    check_done(name, write, address, okay, data, value);
+    window_cases++;
+
+    access(1'b0, 16'h0040, 3'b010, 1'b0, dummy);
+  endtask
+
+  // Scenario: a transfer on edge 1 or 2 that must be refused, because of its
+  // size, its alignment, or a clk reset that came with hresetn
+  task automatic window_refused_scenario(input int edge_number, input bit write, input int cause);
+    bit dummy;
+    bit okay;
+    bit was_aborted;
+    int taken_edge;
+    int done_edge;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] address;
+    logic [2:0] size;
+    string name;
+
+    wait (u_ahb.ready_s && u_ahb.idle_s && !cross_req);
+    @(posedge hclk);
+    #(int'($urandom_range(1, 2 * hclk_half - 1)));
+    assert_hresetn();
+    if (cause == 2) rst_n = 1'b0;
+    repeat (int'($urandom_range(1, 3))) @(posedge hclk);
+    release_hresetn();
+    rst_n = 1'b1;
+
+    if (edge_number == 2) begin
+      @(posedge hclk);
+    end
+    #1;
+    address = 16'h0200 + 16'(4 * window_cases);
+    size = 3'b010;
+    if (cause == 0) size = 3'b001;
+    if (cause == 1) address[1:0] = 2'b10;
+    window_transfer(write, address, size, taken_edge, done_edge, okay, data, value, was_aborted);
+    name = $sformatf("%s at edge %0d refused (cause %0d)", direction(write), edge_number, cause);
+    $display("- %s: taken at edge %0d, done at edge %0d", name, taken_edge, done_edge);
+    if (taken_edge != edge_number) fail($sformatf("%s: taken at edge %0d", name, taken_edge));
+    if (was_aborted) fail($sformatf("%s: aborted", name));
+    if (done_edge <= 4) fail($sformatf("%s: done at edge %0d, before the slave left reset", name, done_edge));
+    if (okay) fail($sformatf("%s: OKAY where ERROR was due", name));
+    if (write) dropped_data.push_back(value);
+    window_cases++;
+
+    access(1'b0, 16'h0040, 3'b010, 1'b0, dummy);
+  endtask
+
   // Optional trace of the handshake
   bit trace;
   initial trace = $test$plusargs("trace");
 
-  always @(u_ahb.state or cross_req or u_ahb.ack_s or u_ahb.ready_s or u_ahb.idle_s or u_cross.state
+  always @(hreadyout or u_ahb.state or cross_req or u_ahb.ack_s or u_ahb.ready_s or u_ahb.idle_s or u_cross.state
            or cross_ack or cross_ready or cross_idle or rst_n or hresetn or ahb_rst_n or clk_rst_n) begin
     if (trace) begin
-      $display("%0t: slave %0d req %b ack_s %b ready_s %b idle_s %b | cross %0d ack %b ready %b idle %b | rst_n %b/%b hresetn %b/%b",
-               $time, u_ahb.state, cross_req, u_ahb.ack_s, u_ahb.ready_s, u_ahb.idle_s, u_cross.state,
+      $display("%0t: hreadyout %b slave %0d req %b ack_s %b ready_s %b idle_s %b | cross %0d ack %b ready %b idle %b | rst_n %b/%b hresetn %b/%b",
+               $time, hreadyout, u_ahb.state, cross_req, u_ahb.ack_s, u_ahb.ready_s, u_ahb.idle_s, u_cross.state,
                cross_ack, cross_ready, cross_idle, rst_n, clk_rst_n, hresetn, ahb_rst_n);
     end
   end
@@ -328,6 +634,17 @@ module tb_crossing;
       reset_scenario(step, 1'b0);
     end
 
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        window_scenario(edge_number, kind[0], kind[1]);
+      end
+      window_again_scenario(edge_number, 1'b1);
+      window_again_scenario(edge_number, 1'b0);
+      for (int cause = 0; cause < 3; cause++) begin
+        window_refused_scenario(edge_number, cause != 1, cause);
+      end
+    end
+
     repeat (40) random_access(1'b1);
 
     // Every write done at most once, and exactly once when it got OKAY
@@ -337,10 +654,15 @@ module tb_crossing;
       if (count > 1) fail($sformatf("write %h done %0d times", written_data[i], count));
       if (written_okay[i] && count != 1) fail($sformatf("write %h answered OKAY but done %0d times", written_data[i], count));
     end
+    foreach (dropped_data[i]) begin
+      if (u_hub.write_count.exists(dropped_data[i])) fail($sformatf("write %h done although it was dropped or refused", dropped_data[i]));
+    end
     if (u_hub.requests_while_busy != 0) fail("hub saw a request while busy");
 
     $display("transfers %0d: OKAY %0d, ERROR %0d, abandoned in hresetn %0d", transfers, okay_count, error_count, aborted);
     $display("resets injected at a handshake step: %0d of 16", resets_injected);
+    $display("transfers at the reset release: %0d; alone, done at edges %0d to %0d from edge 1 and %0d to %0d from edge 2",
+             window_cases, first_done[1], last_done[1], first_done[2], last_done[2]);
     if (resets_injected < 12) fail("too few handshake steps reached");
     if (errors == 0) begin
       $display("BENCH PASS");
