@@ -182,3 +182,53 @@ Second review
        ``hist_code_ok`` reply bit.
      - ``stale`` run: phases 0 to 2 idle on a window that reaches an
        invalid word, phase 3 updates
+
+After the first full pass
+-------------------------
+
+These cases were found by checking the first full pass against the
+requirements on resets and against the verification document's list of
+open points. The first is a functional defect, and it is the one change
+made to the RTL after its freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - An AHB transfer whose address phase met the first or second
+       ``hclk`` edge after ``hresetn`` rose was answered OKAY and lost,
+       because the slave's state was still held by its reset
+       synchronizer. The interface document asked the master to wait for
+       the third edge instead.
+     - high
+     - Two flops without reset keep a transfer taken on either edge, the
+       slave holds ``hreadyout`` low through its data phase and starts
+       the transfer once it is out of reset. The interface document gives
+       the release clock by clock.
+     - ``handshake`` run, which failed on the earlier RTL; the spine's
+       unit bench; the four-state reset check's first read
+   * - T2
+     - The specification left open the clock of the first slot after
+       INIT_DONE, the clock on which a CTRL write takes effect, the
+       STATUS phase field, the exact INSTANT values and the first words
+       taken after ``rst_n``, so the bench enumerated a range of slot
+       grids and a shifted grid would have passed.
+     - medium
+     - The interface document counts every register effect from the
+       clock on which the crossing takes the request, and the release of
+       ``rst_n`` from its first sampled edge. The specification fixes the
+       slot grid.
+     - ``directed`` run
+   * - T3
+     - A BANK write meeting the engine's swap of the same phase, and a
+       CTRL write on a slot's first clock, had no stated outcome.
+     - medium
+     - The outcome of each stands in the interface document's table of
+       requests that meet.
+     - ``directed`` run

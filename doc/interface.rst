@@ -231,6 +231,38 @@ A transfer ends with ERROR, and has no effect, when:
 
 ``haddr[31:16]`` is ignored.
 
+Access timing. The register rules below count ``clk`` edges from edge K,
+the edge on which the ``clk`` side of the crossing takes a transfer's
+request. Let A0 be the ``hclk`` rising edge that samples the address
+phase. The slave raises the request on the next ``hclk`` rising edge, A1,
+if the ``clk`` side has reported idle since the previous transfer that the
+slave sent across. Otherwise it waits for that report, which the ``clk``
+side gives on the fourth ``clk`` edge after the ``hclk`` edge H that
+answers the previous transfer (after H, ``hreadyout`` is high for an OKAY
+or ``hresp`` is high for an ERROR), and which the ``hclk`` side can use
+from the third ``hclk`` edge after that. At the nominal clocks A1 is
+therefore the later of A0 + 1 and H + 4. K is the third ``clk`` rising
+edge after A1, where a ``clk`` edge at the same instant as A1 is not
+counted. A transfer that the slave refuses itself raises no request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - what happens
+   * - K
+     - the crossing takes the request
+   * - K + 3
+     - The register hub serves the access. A global register is written,
+       or read as it stands before this edge, and an access to a
+       partition or to the engine state is checked against its refusal
+       rules and sent on. An access that meets a seed read of the engine
+       (a read of the seeded phase's active bank through the hub) waits
+       until that read has been answered, and every later edge of these
+       rules moves with it.
+   * - K + 6
+     - a write of COEF_NEXT, BANK or CAPTURE takes effect in the partition
+
 Address map
 -----------
 
@@ -307,7 +339,22 @@ the engine resets P's factor and loads P's weights from P's active
 coefficient bank, so coefficients loaded over AHB are the starting point.
 A write that sets any ADAPT_EN bit while ALIGN_SET or INIT_DONE is low ends
 with ERROR and changes nothing. Clearing ADAPT_EN[P] during P's update lets
-that update finish, including its swap.
+that update finish, including its swap. A write changes ADAPT_EN on edge
+K + 3 (see Access timing). A slot that starts on edge S acts on ADAPT_EN
+as it stood after edge S - 2, so it follows every write whose request was
+taken on edge S - 5 or earlier and none taken later. The table under
+Where requests meet gives both outcomes.
+
+STATUS. ALIGN_SET is read as it stands. The other fields are copies and
+show the state after edge K + 1 of the read, so INIT_DONE, which rises on
+edge 130 (see Resets), is read as 1 from K = 129 on. The phase field
+[6:4] is zero until slot 1 and then holds the phase of the slot in
+progress, which changes one edge before the slot starts (slots are defined
+in the specification, section Slots). A read returns
+``floor((K - 131) / 256) mod 8`` for K of 131 or more, and zero before.
+SEED_PENDING[P] rises on edge K + 5 of the CTRL write that sets
+ADAPT_EN[P] and falls on the first edge of the slot that seeds P. It never
+rises when that slot starts on edge K + 5 itself.
 
 ALIGN. Writing it sets ALIGN_SET, which ``rst_n`` clears. TAG_OFFSET is
 added to ``lb_tag`` (modulo 4096) to give the aligned tag. STROBE_PHASE
@@ -316,8 +363,10 @@ falls on each clock at which the clock phase counter equals STROBE_PHASE.
 Software finds both from LB_LAST and LB_INSTANT, as the specification shows under
 Loopback alignment.
 
-INSTANT. The clock phase counter counts clocks modulo 16 from the end of
-``rst_n``. The instant counter counts history strobes modulo 4096.
+INSTANT. A read returns both counters as they stood after edge K + 1. The
+counters are defined in the specification, section History strobe. For
+example, with STROBE_PHASE at zero since the reset, a read whose request
+is taken on edge 204 returns clock phase 11 and instant 13.
 
 Engine state window
 ~~~~~~~~~~~~~~~~~~~
@@ -366,13 +415,17 @@ as word addresses ``reg_addr`` = offset[11:2].
 Here k runs from 0 to ``NUM_TERMS`` - 1. COEF_NEXT and COEF_LIVE for k at
 or above ``NUM_TERMS`` read zero and ignore writes.
 
-Writes to COEF_NEXT[k] and BANK of partition P end with ERROR while
-ADAPT_EN[P] is set or a slot is seeding or updating phase P (from the
-slot's first clock to the engine's last write). So the engine and AHB
-never meet on a bank. A swap, from the engine or from BANK, takes effect
-between two samples: every sample is corrected with all old or all new
-coefficients. A read of COEF_NEXT while the engine writes the same bank
-returns the old or the new value; the order is free.
+Writes to COEF_NEXT[k] and BANK of partition P end with ERROR when, on
+edge K + 3, ADAPT_EN[P] is set or a slot of phase P was busy after edge
+K + 1. A slot is busy from its first edge S until its seed ends, its
+history entry idles it, or its update ends on edge S + 170 (see the
+specification, section Slots). So the engine and AHB never write a bank
+together, and a swap from BANK never falls on the engine's swap or next to
+it. A swap, from the engine or from BANK, takes effect between two
+samples: every sample is corrected with all old or all new coefficients.
+A read of COEF_NEXT or COEF_LIVE returns the coefficient as it stood after
+edge K + 5, so a read that meets an engine write of the same coefficient
+gets the new value only if the write came on edge K + 5 or earlier.
 
 CAPTURE. Writing 1 to bit 0 clears DONE, sets BUSY and records the next 512
 consecutive samples of phase P, valid or not, as pairs of the input code
@@ -492,9 +545,10 @@ dropped, but the spine never sends one then.
 Coefficients. ``coef_we`` writes ``coef_data`` into coefficient
 ``coef_addr`` of the inactive bank. ``coef_swap`` makes the inactive bank
 active for the next sample at R4, where the coefficient products start. A
-BANK write and ``coef_swap`` on the same clock swap once. The engine does
-not write and swap on the same clock, and the spine refuses register
-writes to the inactive bank while the engine may write it.
+BANK write and ``coef_swap`` registered at R1 on the same clock swap once,
+and on different clocks each of them swaps. The engine does not write and
+swap on the same clock, and the spine refuses register writes to the
+inactive bank while the engine may write it.
 
 Resets
 ------
@@ -516,30 +570,79 @@ port, than in functional mode.
      - what happens
    * - ``rst_n`` alone
      - The sample pipeline, coefficients, capture, loopback alignment,
-       engine and global registers reset. ``out_valid`` stays low until 12
-       clocks after the first valid word that follows. ``in_valid`` and
-       ``lb_valid`` are ignored during reset. Adaptation is off until
-       software writes ALIGN and sets ADAPT_EN again. The engine clears
-       its four memories in 128 clocks, after which INIT_DONE rises. An AHB
-       transfer that meets the reset, or comes before the ``clk`` side has
-       reported ready again, ends with ERROR. A write that was under way
-       when the reset came may or may not have been done.
+       engine and global registers reset. ``in_valid`` and ``lb_valid``
+       are ignored during reset, and ``out_valid`` stays low until the
+       first valid word taken after it leaves (see the release table
+       below).
+       Adaptation is off until software writes ALIGN and sets ADAPT_EN
+       again. An AHB transfer that meets the reset, or comes before the
+       ``clk`` side has reported ready again, ends with the two-cycle
+       ERROR. A write that was under way when the reset came may or may
+       not have been done.
    * - ``hresetn`` alone
-     - The AHB slave goes idle with ``hreadyout`` high. The ``clk`` domain
-       goes on correcting and adapting. A request already raised to the
-       ``clk`` domain stays up until the ``clk`` side answers it or
-       reports not ready, and that answer is dropped, so an access under
-       way there finishes exactly once. The slave raises no new request
-       until the ``clk`` side reports idle, so a stale answer can never
-       complete a new transfer. The first transfer after the reset waits
-       for that report, and then proceeds normally. The slave leaves
-       reset on the second ``hclk`` edge after ``hresetn`` rises, because
-       its reset synchronizer has two stages, so a master's first address
-       phase may meet the third rising edge of ``hclk`` at the earliest.
-       A transfer that breaks this rule is lost although it is answered
-       OKAY.
+     - The AHB slave goes idle. While ``hresetn`` is low the master must
+       keep the bus idle, as AHB requires, and ``hreadyout`` stays high.
+       The ``clk`` domain goes on correcting and adapting. A request
+       already raised to the ``clk`` domain stays up until the ``clk``
+       side answers it or reports not ready, and that answer is dropped,
+       so an access under way there finishes exactly once. The slave
+       raises no new request until the ``clk`` side reports idle, so a
+       stale answer can never complete a new transfer, and the first
+       transfer after the reset waits for that report. See the release of
+       ``hresetn`` below.
    * - both
      - Both of the above.
+
+Release of ``rst_n``. We count ``clk`` rising edges from edge 0, the first
+rising edge at which ``rst_n`` is sampled high. When ``rst_n`` rises
+between two rising edges, edge 0 is the next rising edge, wherever the
+release falls in the cycle. A testbench should therefore change ``rst_n``
+away from the rising edge (on the falling edge, for example), because a
+change on the rising edge itself is a race that simulators order
+differently. In silicon a release inside the synchronizer flop's recovery
+window can be taken one edge later. With ``scan_mode`` low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - what happens
+   * - 0
+     - ``rst_n`` is first sampled high
+   * - 3
+     - The ``in_code`` and ``in_valid`` sampled on edge 3 are the first
+       word taken, which is corrected and leaves on ``out_code`` from edge
+       14 (see Sample path). Every word sampled before edge 3 is dropped,
+       and ``out_valid`` stays low until the first word taken with
+       ``in_valid`` high leaves. The first loopback error taken is also
+       the one sampled on edge 3, and LB_LAST records it.
+   * - 11
+     - The ``clk`` side reports ready. A request that was raised before
+       the reset and is still up delays this to the third ``clk`` edge
+       after the request falls, if that comes later.
+   * - 130
+     - The engine has swept its four memories (edges 3 to 130), and
+       INIT_DONE rises.
+
+An AHB transfer whose address phase falls in the first ``hclk`` cycle
+after ``rst_n`` rises ends with the two-cycle ERROR, because the ``clk``
+side still reports not ready. The ``hclk`` side sees the ready level of
+edge 11 through its two-flop synchronizer, so every address phase sampled
+on or before the second rising edge of ``hclk`` after ``clk`` edge 11 ends
+with ERROR, and transfers from the third such edge on are served. An
+``hclk`` edge at the same instant as ``clk`` edge 11 is not counted. This
+holds when ``rst_n`` was low for at least three ``hclk`` cycles, which lets
+the ``hclk`` side see the not-ready level before the release.
+
+Release of ``hresetn``. We count ``hclk`` rising edges from edge 1, the
+first rising edge at which ``hresetn`` is sampled high. The slave's reset
+synchronizer releases the slave on edge 2. A transfer whose address phase
+meets edge 1 or edge 2 is taken all the same. The slave holds
+``hreadyout`` low through its data phase until it is out of reset, and the
+transfer is then done as any other: it ends OKAY once it is done, or with
+the two-cycle ERROR if it is refused (a size other than a word, an
+unaligned address, or the ``clk`` side not ready). With ``scan_mode``
+high the synchronizer is bypassed, and the slave is out of reset on edge 1.
 
 Crossing handshake
 ~~~~~~~~~~~~~~~~~~
@@ -577,8 +680,18 @@ Where requests meet
      - outcome
    * - engine and AHB on a coefficient bank
      - AHB writes and swaps of phase P are refused (ERROR) while ADAPT_EN[P]
-       is set or P is being updated; reads are always served, in free order
-       with engine writes
+       is set or a slot of P is busy. Reads are always served, and return
+       the bank as it stood after edge K + 5.
+   * - BANK write of phase P and the engine's swap for P
+     - They never meet on one clock or on neighbouring clocks. A BANK write
+       can come near the engine's swap only when ADAPT_EN[P] has been
+       cleared during P's update. It ends with ERROR when its request is
+       taken on edge S + 168 or earlier (S being the slot's first edge).
+       Taken on S + 169 or later, it swaps on K + 6, at least two clocks
+       after the engine's swap on S + 173. Both swaps then take effect,
+       in that order, so the bank that was active before the update is
+       active again and the update's coefficients are left in COEF_NEXT.
+       With STROBE_PHASE = 2 every S-based edge is one later.
    * - capture and AHB read of the capture memory
      - the read ends with ERROR while BUSY
    * - AHB read of the engine state and an update
@@ -587,5 +700,12 @@ Where requests meet
      - the store goes first, the read answers one clock later
    * - two errors for one phase before its slot
      - the newer is kept
-   * - CTRL write and a slot start on the same clock
-     - the slot sees the value before the write
+   * - CTRL write and a slot start
+     - A slot starting on edge S follows a CTRL write taken on K = S - 5
+       or earlier. For a write taken on S - 4 or later, including one
+       whose new value is written on the slot's first edge (K = S - 3),
+       the slot acts on the old value. Setting ADAPT_EN[P] then leaves
+       P's slot S doing nothing, and P is seeded at its next slot,
+       S + 2048. Clearing ADAPT_EN[P] then lets slot S seed, update or
+       idle as if it were still set, and an update finishes with its
+       swap.

@@ -94,12 +94,22 @@ History strobe
 --------------
 
 A clock phase counter counts clocks modulo 16 from the end of ``rst_n``.
-On each clock at which it equals ALIGN.STROBE_PHASE, the word sampled by N
-carries a history strobe with address ``i mod 256``, where ``i`` is the
-instant counter, and the instant counter then increments. Every partition
-stores its window of that word. The entry of instant ``i`` therefore holds
-the window of the word that leaves on ``out_code`` 12 clocks after the
-strobe.
+It is zero during the reset and increments on every edge from edge 3
+(edges counted as in the interface document, section Resets), so it holds
+``(k - 2) mod 16`` after edge k. A history strobe falls on every edge from
+edge 3 on at which the counter held ALIGN.STROBE_PHASE just before the
+edge. The word that N samples on that edge carries the strobe with address
+``i mod 256``, where ``i`` is the instant counter, and the instant counter
+then increments, modulo 4096. Every partition stores its window of that
+word. The entry of instant ``i`` therefore holds the window of the word
+that leaves on ``out_code`` 12 clocks after the strobe.
+
+The instant counter is zero after the reset. With STROBE_PHASE at its
+reset value of zero the strobes fall on edges 3, 19, 35 and so on, and the
+counter holds ``floor((k - 3) / 16) + 1`` after edge k. A new STROBE_PHASE,
+which the register hub writes on edge K + 3 of its access (see the
+interface document, section AHB-Lite slave), governs the strobes from edge
+K + 5.
 
 Loopback alignment
 ------------------
@@ -166,22 +176,50 @@ word's instant is LB_INSTANT - 3.
 Slots
 -----
 
-After INIT_DONE the slot control divides time into 256-clock slots. Slot
-``j`` serves phase ``j mod 8``, so each phase gets a slot every 2,048
-clocks. A slot starts only while the engine is idle, so a long seed (up to about
-650 clocks at ``NUM_TERMS`` = 14 with slow register answers) delays the
-following slots instead of overlapping them. At the first clock of a slot
-of phase P:
+After the engine's reset sweep the slot control divides time into
+256-clock slots. Slot ``j`` serves phase ``j mod 8``, so each phase gets a
+slot every 2,048 clocks. With ``clk`` edges counted from the release of
+``rst_n`` as in the interface document (section Resets), slot ``j``
+starts on edge ``S = 133 + 256 j``, three edges after INIT_DONE rises. The
+grid never moves. On edge S the slot control acts on the state it held
+just before the edge. For a slot of phase P:
 
 * with ADAPT_EN[P] low, the slot does nothing,
+* with the engine still busy from an earlier slot, the slot idles, and
+  COUNT[P]'s idle count increments,
 * with a seed pending, the engine seeds P (see the adaptation document),
 * with P's error usable, the slot reads P's history entry at ``a mod 256``,
 * otherwise the slot idles, and COUNT[P]'s idle count increments.
 
+A seed takes up to about 650 clocks at ``NUM_TERMS`` = 14 with slow
+register answers, so it can leave the next two slots idle. A seed that
+such a slot should have started stays pending for the phase's next slot.
+
 A history entry whose ``hist_code_ok`` is low, or whose four codes are all
 zero (so every term is zero), also idles the slot. Otherwise the engine
 forms the terms, updates the factor and the weights, writes the K new
-coefficients into P's inactive bank and swaps, all within the slot.
+coefficients into P's inactive bank and swaps, all within the slot, on the
+edges below. When the history read meets a store on the memory port, every
+edge from S + 8 on comes one clock later. Because slots and strobes keep a
+fixed distance, that happens on every slot when STROBE_PHASE is 2 and on
+none otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - S
+     - the history read is sent to partition P
+   * - S + 8
+     - the engine takes the update (``cmd_update``)
+   * - S + 159 + k
+     - coefficient k is written into P's inactive bank
+   * - S + 170
+     - the update ends, having taken 170 clocks for UPDATE_CYCLES
+   * - S + 173
+     - P's bank select changes, so the first word corrected with the new
+       coefficients is the one that N samples on edge S + 169
 
 Clocking
 --------
@@ -339,9 +377,13 @@ the spine about 82 um wide instead of the planned 55 um.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 893ae36, the last that changed ``rtl/``. Later
-changes to it are made as ECOs on the routed database, with any RTL change
-kept as a patch.
+The RTL was frozen at commit 893ae36. One functional defect was fixed in
+the RTL after that, at its cause, because a bench run failed on it: the AHB
+slave lost a transfer met during its reset release (design review, T1). The
+fix touches the spine's AHB slave alone, and the partition's RTL is
+unchanged since the freeze. The RTL now stands frozen at commit a14ef0a.
+Later changes to it are made as ECOs on the routed database, with any RTL
+change kept as a patch.
 
 The outline follows from the routed areas of the first full pass. The
 routed partition holds 4,629 um2 of cells, taps and SRAMs in its core of
@@ -352,4 +394,14 @@ height is four such partitions, three 10 um channels and the margins,
 385.6 um, and its width for the aspect ratio of 1.3 is 296.6 um, so the die
 stays 296.6 x 385.6 um, 114,370 um2 (the sign-off command measures the
 routed top at 114,345 um2). The narrower partitions widen the spine by
-about 9 um. This die area can join the limits as a goal.
+about 9 um. Both die areas stand in the limits as goals, at most 9,000 um2
+for the partition and 114,400 um2 for the top.
+
+The routed partition is held at 54.0% utilization within 0.3 points. One
+column of sites moves the figure by 0.03 points, and the routed cell area
+of one netlist moved by about 3 um2 (0.04 points) between runs of the first
+pass, while a round of hold repair of 100 buffers adds about 9 um2 (0.1
+points). So 0.3 points leaves room for the run-to-run spread and a repair
+round, and still fails an outline more than about ten site columns (0.5 um)
+off its derived width. At this outline the routed partition reaches 53.97%
+(run record outline_1).
