@@ -7,7 +7,7 @@ BUILD := build/flow
 include tools/tools.mk
 
 include flow/layout.mk
--include flow/reports.mk
+include flow/reports.mk
 include flow/images.mk
 
 .PHONY: synth-corrector place-corrector route-corrector equiv-corrector early-corrector check-floorplan
@@ -251,11 +251,13 @@ check-targets: route-corrector route-top
 
 # Sign-off: the command at each level, then the project's own checks. Every
 # part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes options to the command (--release for a release).
+SIGNOFF_FLAGS ?=
 signoff-corrector: route-corrector
-	signoff run signoff/corrector.toml --out build/signoff/corrector
+	signoff run signoff/corrector.toml --out build/signoff/corrector $(SIGNOFF_FLAGS)
 
 signoff-top: route-top views-corrector
-	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc
+	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
 signoff: route-corrector views-corrector route-top
 	status=0; \
@@ -378,6 +380,7 @@ check-units:
 	python3 tests/test_flat_sta.py
 	python3 tests/test_scan_shift.py
 	python3 tests/test_handoff_manifest.py
+	python3 tests/test_bus_plan.py
 	python3 tests/reset_check/run.py --build build/reset_check
 
 check-function:

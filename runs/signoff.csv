@@ -3,9 +3,9 @@ corrector,bench_latency_cycles,12
 corrector,bench_latency_spread_cycles,0
 corrector,bench_samples_per_cycle,8
 corrector,bench_update_busy_cycles,170
-corrector,cell_area_um2,3191.93
-corrector,core_area_um2,7343.96
-corrector,die_area_um2,9373.22
+corrector,cell_area_um2,3191.56
+corrector,core_area_um2,6962.58
+corrector,die_area_um2,8982.27
 corrector,excepted_endpoints,0
 corrector,exceptions,4
 corrector,hold_slack_ns,0.009513
@@ -19,7 +19,7 @@ greenfinch_dpc,bench_latency_cycles,12
 greenfinch_dpc,bench_latency_spread_cycles,0
 greenfinch_dpc,bench_samples_per_cycle,8
 greenfinch_dpc,bench_update_busy_cycles,170
-greenfinch_dpc,cell_area_um2,5911.07
+greenfinch_dpc,cell_area_um2,5859.08
 greenfinch_dpc,core_area_um2,112876
 greenfinch_dpc,die_area_um2,114345
 greenfinch_dpc,excepted_endpoints,442
@@ -29,6 +29,6 @@ greenfinch_dpc,max_delays_ns,13.3888
 greenfinch_dpc,period_ns,0.8888
 greenfinch_dpc,power_mw,252.477
 greenfinch_dpc,setup_slack_ns,0.034784
-greenfinch_dpc,synth_cells,32212
+greenfinch_dpc,synth_cells,32139
 greenfinch_dpc,timed_endpoints,32666
-greenfinch_dpc,wire_length_um,550460
+greenfinch_dpc,wire_length_um,537850
