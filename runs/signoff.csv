@@ -22,7 +22,7 @@ greenfinch_dpc,bench_update_busy_cycles,170
 greenfinch_dpc,cell_area_um2,5859.08
 greenfinch_dpc,core_area_um2,112876
 greenfinch_dpc,die_area_um2,114345
-greenfinch_dpc,excepted_endpoints,442
+greenfinch_dpc,excepted_endpoints,444
 greenfinch_dpc,exceptions,17
 greenfinch_dpc,hold_slack_ns,0.007786
 greenfinch_dpc,max_delays_ns,13.3888

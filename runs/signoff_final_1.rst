@@ -49,7 +49,7 @@ which the first run, without a finished partition report, left out.
      - +7.8
    * - static IR drop, worst rail (%)
      - 0.49
-     - 1.28
+     - 1.82 (second run; 1.28 in the first)
    * - power, workload at TT (mW)
      - 26.5
      - 40.4 (spine; each partition by its own run)
@@ -65,3 +65,10 @@ flat-clock check-targets scan-shift reset-check``) all passed: flat setup
 +24.4 ps and hold +7.5 ps, insertion 368.5 ps, skew 34.5 ps, partition
 utilization 51.7%, SLVT 7.2%, widest channel 10.2 um, aspect 1.30, 37 of
 37 scan chains, and no unknown control output after reset.
+
+Correction. This record first gave the top's IR drop as 1.28%, the figure
+of the first top run, which had no finished partition report and so left
+the partitions' power out of the top's grid. The passing second run, with
+each partition at its own run's 26.5 mW, reads 1.82% on VDD (1.79% on VSS)
+in its report.json, still inside the top's 2.3% share. The table now gives
+both.
