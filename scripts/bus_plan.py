@@ -708,7 +708,7 @@ RECORDS = {
     "BUS": re.compile(r"BUS (\S+) (max|min) (-?[\d.]+) (\S+) (\S+)$"),
     "CROSS": re.compile(r"CROSS (\S+) (max|min) (-?[\d.]+) (\S+)$"),
     "CLOCK": re.compile(r"CLOCK (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (\d+)$"),
-    "ENDPOINT": re.compile(r"ENDPOINT (\S+) (max|min) (-?[\d.]+|none)$"),
+    "ENDPOINT": re.compile(r"ENDPOINT (\S+) (max|min) (-?[\d.]+|none|untimed)$"),
     "MEAN": re.compile(r"MEAN (-?[\d.]+) (-?[\d.]+)$"),
     "NOPATH": re.compile(r"NOPATH (\S+) (max|min)$"),
     "END": re.compile(r"END (\d+)$"),
@@ -738,7 +738,7 @@ def read_records(log):
                 found["CLOCK"][values[0]] = {"pin_late": float(values[1]), "pin_early": float(values[2]),
                                              "mean": float(values[3]), "registers": int(values[4])}
             elif word == "ENDPOINT":
-                found["ENDPOINT"][values[:2]] = None if values[2] == "none" else float(values[2])
+                found["ENDPOINT"][values[:2]] = values[2] if values[2] in ("none", "untimed") else float(values[2])
             elif word == "MEAN":
                 found["MEAN"] = {"all": float(values[0]), "spine": float(values[1])}
             elif word == "NOPATH":
@@ -998,7 +998,9 @@ def table(headers, rows, widths=None):
 
 
 def ps(value):
-    return "n/a" if value is None else f"{value:.1f}"
+    if value == "untimed":
+        return "no clock"
+    return "n/a" if value is None or value == "none" else f"{value:.1f}"
 
 
 def layers_text(wire):
@@ -1444,10 +1446,15 @@ def write_summary(results, path, command, top_def):
                 if f"{endpoint} {check}" not in timed:
                     raise PlanError(f"the bus timing did not time the sign-off's endpoint {endpoint}; run it again")
                 flat = timed[f"{endpoint} {check}"]
-                difference = None if flat is None else flat - slack * 1000
+                if flat == "none":
+                    raise PlanError(f"flat timing has no pin {endpoint}, which the sign-off names")
+                if flat == "untimed":
+                    rows.append([mode, CORNERS[corner], kind.replace("_", " "), f"``{endpoint}``", ps(slack * 1000),
+                                 "no clock", "n/a", "yes"])
+                    continue
+                difference = flat - slack * 1000
                 rows.append([mode, CORNERS[corner], kind.replace("_", " "), f"``{endpoint}``", ps(slack * 1000), ps(flat),
-                             "n/a" if difference is None else f"{difference:+.1f}",
-                             "yes" if difference is not None and abs(difference) > 5 else ""])
+                             f"{difference:+.1f}", "yes" if abs(difference) > 5 else ""])
         lines += ["The sign-off names the worst endpoint of every kind of check. Flat, the same endpoints have:", ""]
         lines += table(["mode", "corner", "check", "endpoint", "sign-off (ps)", "flat (ps)", "difference", "over 5 ps"], rows)
         lines += ["The sign-off's typical corner and its pulse width and minimum period checks have no flat "

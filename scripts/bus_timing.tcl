@@ -135,7 +135,13 @@ foreach {name check} $endpoints {
     puts "ENDPOINT $name $check none"
     continue
   }
-  puts [format "ENDPOINT %s %s %.2f" $name $check [get_property $pin slack_$check]]
+  # A pin that no clock reaches in this session has an infinite slack
+  set slack [get_property $pin slack_$check]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    puts "ENDPOINT $name $check untimed"
+    continue
+  }
+  puts [format "ENDPOINT %s %s %.2f" $name $check $slack]
 }
 
 puts "END $missing"
