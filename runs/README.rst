@@ -149,3 +149,36 @@ sign-off command once it ran and from the flow's placement report before.
      - 0
      - 0
      - 5,911
+   * - ``outline_1``, partition
+     - GDS at the frozen outline, timing-only sign-off
+     - +35.9
+     - 0
+     - +9.5
+     - 1 track
+     - 0
+     - 3,192
+   * - ``outline_1``, top
+     - GDS around the narrower partitions, timing-only sign-off
+     - +35.6
+     - 0
+     - +10.1
+     - 2 tracks
+     - 0
+     - 5,859
+   * - ``clean_signoff_1``
+     - clean checkout, make signoff with --release (partition PASS, top
+       FAIL: record only)
+     - +35.6
+     - 0
+     - +10.1
+     - 2 tracks
+     - 0
+     - 5,859
+   * - ``release_1``
+     - clean checkout, make signoff with --release (PASS at both levels)
+     - +35.6
+     - 0
+     - +10.1
+     - 2 tracks
+     - 0
+     - 5,859
