@@ -84,3 +84,8 @@ equiv_check = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > equiv.o
 # $(call check_placed,ODB,SDC,LIBS,LEFS)
 check_placed = CHECK_DB=$(abspath $(1)) CHECK_SDC=$(abspath $(2)) CHECK_LIBS="$(3)" CHECK_LEFS="$(4)" \
   $(PNR_EXE) -exit -no_init -no_splash flow/scripts/check_placed.tcl
+
+# A script of OpenROAD commands, run by the place-and-route tool with the
+# caller's environment
+# $(call layout_script,SCRIPT,LOG)
+layout_script = $(PNR_EXE) -exit -no_init -no_splash -log $(abspath $(2)) $(1) > $(abspath $(2)).out 2>&1
