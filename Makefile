@@ -223,8 +223,93 @@ views-top: $(BUILD)/greenfinch_dpc/stamps/views
 early-top: place-top
 	signoff run signoff/greenfinch_dpc.toml --early $(greenfinch_dpc_RESULTS)/3_5_place_dp.def
 
-# Project checks across both levels, on the routed layouts
+# Release 1.1: a functional ECO on the routed top of release 1.0
+# The frozen sources stay as they are, so the steps above still rebuild
+# release 1.0. The patches apply to a copy, which the resynthesis, the
+# bench and the ECO's sign-off read. The ECO script edits the routed
+# database of release 1.0, read with its sign-off parasitics.
+ECO := build/eco
+ECO_PATCHES := eco/hreadyout_reset.patch eco/error_edge.patch
+ECO_SCRIPT := eco/release_1_1.tcl
+ECO_COPY := rtl tb tests/reset_check tests/cases model sim
+ECO_SOURCE := $(ECO)/source
+ECO_DESIGN := $(ECO)/greenfinch_dpc.json
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_SYNTH := $(ECO)/synth
+ECO_START := $(BUILD)/greenfinch_dpc/final
+ECO_START_SIGNOFF := build/signoff/greenfinch_dpc-parasitics
+ECO_WORK := $(BUILD)/greenfinch_dpc_eco/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/greenfinch_dpc/base
+ECO_FINAL := $(BUILD)/greenfinch_dpc_eco/final
+ECO_VIEWS := $(BUILD)/greenfinch_dpc_eco/views
+ECO_STAMPS := $(BUILD)/greenfinch_dpc_eco/stamps
+ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+.PHONY: eco-source synth-eco route-eco views-eco signoff-eco
+
+$(ECO)/stamps/source: FORCE
+	$(call stage,$@,$(ECO_PATCHES) scripts/eco_source.py design.json $$(find $(ECO_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --copy ,$(ECO_COPY)) \
+	    $(addprefix --patch ,$(ECO_PATCHES)) --design design.json --design-out $(ECO_DESIGN))
+
+$(ECO)/stamps/synth: $(ECO)/stamps/source $(BUILD)/corrector/stamps/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(ECO)/stamps/source $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector.lef \
+	    $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(ECO_SYNTH) && \
+	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(ECO_SYNTH),$(TOP_MACROS),$(ECO_TOP_RTL)))
+
+# Parasitics of the release 1.0 top as its sign-off extracts them
+$(ECO)/stamps/start_parasitics: $(BUILD)/greenfinch_dpc/stamps/6_final $(BUILD)/corrector/stamps/views FORCE
+	$(call stage,$@,$(ECO_START)/greenfinch_dpc.def signoff/greenfinch_dpc.toml, \
+	  signoff run signoff/greenfinch_dpc.toml --only parasitics --out $(ECO_START_SIGNOFF))
+
+# The ECO script writes the filled database, and the stock flow's final
+# report and GDS merge finish it as for any routed level
+$(ECO_STAMPS)/6_final: $(ECO)/stamps/start_parasitics FORCE
+	$(call stage,$@,$(ECO_START)/greenfinch_dpc.odb $(ECO_START)/greenfinch_dpc.sdc $(ECO_SCRIPT) \
+	    $(ECO_START_SIGNOFF)/parasitics/SS.spef $(ECO_START_SIGNOFF)/parasitics/FF.spef $(greenfinch_dpc_FLOW_FILES), \
+	  rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) && \
+	  ECO_START_DB=$(abspath $(ECO_START))/greenfinch_dpc.odb ECO_SDC=$(abspath $(ECO_START))/greenfinch_dpc.sdc \
+	  ECO_SLOW_LIBS="$(call kit_libs,SS) $(TOP_MACRO_LIB) $(abspath $(CORRECTOR_VIEWS))/corrector_ss.lib" \
+	  ECO_FAST_LIBS="$(call kit_libs,FF) $(TOP_MACRO_LIB) $(abspath $(CORRECTOR_VIEWS))/corrector_ff.lib" \
+	  ECO_SLOW_SPEF=$(abspath $(ECO_START_SIGNOFF))/parasitics/SS.spef ECO_FAST_SPEF=$(abspath $(ECO_START_SIGNOFF))/parasitics/FF.spef \
+	  ECO_REPORTS=$(abspath $(ECO_RESULTS))/eco ECO_OUT_DB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+	  FILL_CELLS="$(ECO_FILL_CELLS)" NUM_CORES=$(TOOL_THREADS) \
+	  $(call layout_script,$(ECO_SCRIPT),$(ECO_RESULTS)/eco.log) && \
+	  cp $(ECO_START)/greenfinch_dpc.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(ECO_START)/greenfinch_dpc.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(call layout_step,flow/greenfinch_dpc/config.mk,$(ECO_WORK),$(TOP_SYNTH)/greenfinch_dpc.v,do-6_report do-gds) && \
+	  mkdir -p $(ECO_FINAL) && \
+	  for kind in odb def v sdc spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/greenfinch_dpc.$$kind || exit 1; done)
+
+$(ECO_STAMPS)/image_routed: $(ECO_STAMPS)/6_final FORCE
+	$(call stage,$@,$(ECO_FINAL)/greenfinch_dpc.def flow/scripts/save_image.py, \
+	  IMAGE_LEFS="$(KIT_LEFS) $(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_VIEWS))/corrector.lef" \
+	  IMAGE_DEF=$(ECO_FINAL)/greenfinch_dpc.def IMAGE_PNG=$(abspath $(BUILD)/greenfinch_dpc_eco/greenfinch_dpc_eco_routed.png) \
+	  IMAGE_WIDTH=560 IMAGE_HEIGHT=720 klayout -zz -r flow/scripts/save_image.py)
+
+$(ECO_STAMPS)/views: $(ECO_STAMPS)/6_final FORCE
+	$(call stage,$@,$(ECO_FINAL)/greenfinch_dpc.odb $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector_tt.lib \
+	    $(CORRECTOR_VIEWS)/corrector_ff.lib flow/scripts/write_views.tcl flow/layout.mk tools/tools.mk, \
+	  mkdir -p $(ECO_VIEWS) && \
+	  grep -v -e set_driving_cell -e set_timing_derate $(TOP_SDC) > $(ECO_VIEWS)/greenfinch_dpc.views.sdc && \
+	  $(call write_views,$(ECO_FINAL)/greenfinch_dpc.odb,$(ECO_VIEWS)/greenfinch_dpc.views.sdc,$(call kit_libs,SS) $(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ss.lib,$(ECO_VIEWS)/greenfinch_dpc_ss.lib,$(ECO_VIEWS)/greenfinch_dpc.lef) && \
+	  $(call write_views,$(ECO_FINAL)/greenfinch_dpc.odb,$(ECO_VIEWS)/greenfinch_dpc.views.sdc,$(call kit_libs,TT) $(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_tt.lib,$(ECO_VIEWS)/greenfinch_dpc_tt.lib) && \
+	  $(call write_views,$(ECO_FINAL)/greenfinch_dpc.odb,$(ECO_VIEWS)/greenfinch_dpc.views.sdc,$(call kit_libs,FF) $(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ff.lib,$(ECO_VIEWS)/greenfinch_dpc_ff.lib))
+
+eco-source: $(ECO)/stamps/source
+synth-eco: $(ECO)/stamps/synth
+route-eco: $(ECO_STAMPS)/6_final $(ECO_STAMPS)/image_routed
+views-eco: $(ECO_STAMPS)/views
+
+signoff-eco: route-eco synth-eco views-corrector
+	signoff run signoff/greenfinch_dpc_eco.toml --out build/signoff/greenfinch_dpc_eco $(SIGNOFF_FLAGS)
+
+# Project checks across both levels, on the routed layouts. They take the
+# release 1.1 top (the ECO); CHECKED_TOP=$(BUILD)/greenfinch_dpc/final
+# takes the release 1.0 top instead.
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
+CHECKED_TOP ?= $(ECO_FINAL)
 CORRECTOR_FINAL := $(BUILD)/corrector/final
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := --top-netlist $(TOP_FINAL)/greenfinch_dpc.v --top-spef $(TOP_FINAL)/greenfinch_dpc.spef \
@@ -241,16 +326,19 @@ flat-clock: route-corrector route-top
 STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
 
-check-targets: route-corrector route-top
+check-targets: route-corrector route-eco
 	status=0; \
 	python3 scripts/check_targets.py utilization --def $(CORRECTOR_FINAL)/corrector.def --config flow/corrector/config.mk \
 	  $(STD_LEFS) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef || status=1; \
-	python3 scripts/check_targets.py slvt --top-def $(TOP_FINAL)/greenfinch_dpc.def --block-def $(CORRECTOR_FINAL)/corrector.def || status=1; \
-	python3 scripts/check_targets.py floorplan --def $(TOP_FINAL)/greenfinch_dpc.def --lef $(CORRECTOR_VIEWS)/corrector.lef || status=1; \
+	python3 scripts/check_targets.py slvt --top-def $(CHECKED_TOP)/greenfinch_dpc.def --block-def $(CORRECTOR_FINAL)/corrector.def || status=1; \
+	python3 scripts/check_targets.py floorplan --def $(CHECKED_TOP)/greenfinch_dpc.def --lef $(CORRECTOR_VIEWS)/corrector.lef || status=1; \
 	exit $$status
 
-# Sign-off: the command at each level, then the project's own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did.
+# Sign-off of release 1.1: release 1.0 rebuilt, the ECO on its top, the
+# command on the partition and on the ECO top, then the project's own
+# checks on the ECO top. Every part runs even when an earlier one fails,
+# and the target fails if any did. signoff-top signs off the release 1.0
+# top on its own.
 # SIGNOFF_FLAGS passes options to the command (--release for a release).
 SIGNOFF_FLAGS ?=
 signoff-corrector: route-corrector
@@ -259,10 +347,10 @@ signoff-corrector: route-corrector
 signoff-top: route-top views-corrector
 	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
-signoff: route-corrector views-corrector route-top
+signoff: route-corrector views-corrector route-top route-eco synth-eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-corrector || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-clock || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
@@ -274,29 +362,36 @@ signoff: route-corrector views-corrector route-top
 # VIEW:LEVEL:FILE. The partition's SDC is its budget, which a
 # re-implementation must meet.
 HANDOFF := build/handoff
+# The top's views are release 1.1's, from the ECO.
 LEVELS := corrector greenfinch_dpc
+LEVEL_FINAL.corrector := $(BUILD)/corrector/final
+LEVEL_VIEWS.corrector := $(BUILD)/corrector/views
+LEVEL_SIGNOFF.corrector := signoff/corrector.toml
+LEVEL_FINAL.greenfinch_dpc := $(ECO_FINAL)
+LEVEL_VIEWS.greenfinch_dpc := $(ECO_VIEWS)
+LEVEL_SIGNOFF.greenfinch_dpc := signoff/greenfinch_dpc_eco.toml
 HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
-  gds:$(level):$(BUILD)/$(level)/final/$(level).gds \
-  lef:$(level):$(BUILD)/$(level)/views/$(level).lef \
-  $(foreach corner,ss tt ff,liberty:$(level):$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
-  netlist:$(level):$(BUILD)/$(level)/final/$(level).v \
-  spef:$(level):$(BUILD)/$(level)/final/$(level).spef \
+  gds:$(level):$(LEVEL_FINAL.$(level))/$(level).gds \
+  lef:$(level):$(LEVEL_VIEWS.$(level))/$(level).lef \
+  $(foreach corner,ss tt ff,liberty:$(level):$(LEVEL_VIEWS.$(level))/$(level)_$(corner).lib) \
+  netlist:$(level):$(LEVEL_FINAL.$(level))/$(level).v \
+  spef:$(level):$(LEVEL_FINAL.$(level))/$(level).spef \
   sdc:$(level):constraints/$(level).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
 
-gds: route-corrector route-top
+gds: route-corrector route-eco
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,gds) $(HANDOFF)
 
-netlist: route-corrector route-top
+netlist: route-corrector route-eco
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,netlist) $(HANDOFF)
 
-spef: route-corrector route-top
+spef: route-corrector route-eco
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,spef) $(HANDOFF)
 
-lef: views-corrector views-top
+lef: views-corrector views-eco
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,lef) $(HANDOFF)
 
-liberty: views-corrector views-top
+liberty: views-corrector views-eco
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,liberty) $(HANDOFF)
 
 sdc:
@@ -306,27 +401,29 @@ sdc:
 # The manifest fails when a GDS is not the one that the level's last
 # sign-off report judged. HANDOFF_UNJUDGED=1 writes it all the same, with
 # those files marked.
-HANDOFF_RUNS := $(foreach level,$(LEVELS),--stamp $(level) $(BUILD)/$(level)/stamps/6_final \
-  --stamp $(level) $(BUILD)/$(level)/stamps/views \
-  $(foreach log,6_1_merge 6_report,--log $(level) $(BUILD)/$(level)/orfs/logs/asap7/$(level)/base/$(log).log))
+HANDOFF_RUNS := --stamp corrector $(BUILD)/corrector/stamps/6_final --stamp corrector $(BUILD)/corrector/stamps/views \
+  $(foreach log,6_1_merge 6_report,--log corrector $(BUILD)/corrector/orfs/logs/asap7/corrector/base/$(log).log) \
+  --stamp greenfinch_dpc $(ECO_STAMPS)/6_final --stamp greenfinch_dpc $(ECO_STAMPS)/views \
+  --log greenfinch_dpc $(ECO_RESULTS)/eco.log \
+  $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(ECO_WORK)/logs/asap7/greenfinch_dpc/base/$(log).log)
 
-handoff: route-corrector route-top views-corrector views-top
+handoff: route-corrector route-eco views-corrector views-eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(foreach view,$(HANDOFF_VIEWS),$(word 3,$(subst :, ,$(view)))) $(HANDOFF)
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(addprefix --view ,$(HANDOFF_VIEWS)) \
-	  $(foreach level,$(LEVELS),--signoff signoff/$(level).toml) $(HANDOFF_RUNS) \
+	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) $(HANDOFF_RUNS) \
 	  $(addprefix --typical-only ,$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)) $(if $(HANDOFF_UNJUDGED),--allow-unjudged)
 
 # Generated tables of the integration notes, from the routed levels, a flat
 # clock run of their own and the last sign-off reports
 .PHONY: integration-tables
-integration-tables: route-corrector route-top views-corrector views-top
-	python3 scripts/pin_map.py --def $(TOP_FINAL)/greenfinch_dpc.def --stamp $(BUILD)/greenfinch_dpc/stamps/6_final \
+integration-tables: route-corrector route-eco views-corrector views-eco
+	python3 scripts/pin_map.py --def $(ECO_FINAL)/greenfinch_dpc.def --stamp $(ECO_STAMPS)/6_final \
 	  --doc doc/integration.rst
 	python3 scripts/integration_tables.py $(FLAT_INPUTS) --sdc constraints/greenfinch_dpc.func.sdc \
-	  --stamp $(BUILD)/greenfinch_dpc/stamps/6_final \
-	  --top-lef $(BUILD)/greenfinch_dpc/views/greenfinch_dpc.lef --block-lef $(CORRECTOR_VIEWS)/corrector.lef \
-	  $(foreach level,$(LEVELS),--signoff signoff/$(level).toml) --scan-build $(SCAN_BUILD)/trace \
+	  --stamp $(ECO_STAMPS)/6_final \
+	  --top-lef $(ECO_VIEWS)/greenfinch_dpc.lef --block-lef $(CORRECTOR_VIEWS)/corrector.lef \
+	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) --scan-build $(SCAN_BUILD)/trace \
 	  --off-chain 'u_*rst_sync.stages*' --doc doc/integration.rst
 
 # Scan shift through every chain of both routed levels, and the four-state
@@ -335,16 +432,16 @@ integration-tables: route-corrector route-top views-corrector views-top
 .PHONY: scan-shift reset-check
 SCAN_BUILD := build/scan
 
-scan-shift: route-corrector route-top
+scan-shift: route-corrector route-eco
 	status=0; \
 	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
 	  --flow-home $(FLOW_HOME) || status=1; \
-	python3 scripts/scan_shift.py --netlist $(TOP_FINAL)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
+	python3 scripts/scan_shift.py --netlist $(CHECKED_TOP)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
 	  --off-chain 'u_*rst_sync.stages*' --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
 	exit $$status
 
-reset-check:
-	python3 tests/reset_check/run.py --build build/reset_check
+reset-check: eco-source
+	SIM_RESET_CHECK=$(abspath tools/sim_reset_check.sh) python3 $(ECO_SOURCE)/tests/reset_check/run.py --build build/reset_check_eco
 
 # Gate on the placed partition: no constraint that matches nothing, no
 # unconstrained endpoint, no illegal macro and no supply pin on no net
@@ -365,11 +462,12 @@ check-placed-bad: place-corrector
 	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)/gate.log
 	@echo "check-placed-bad: the gate failed as it should"
 
-# Continuous integration: unit benches, both levels' function checks, and
-# the partition's flow to placement with its gates, equivalence and the
-# early sign-off runs. Every part runs, and the target fails if any did.
+# Continuous integration: unit benches, both levels' function checks, the
+# partition's flow to placement with its gates, equivalence and the early
+# sign-off runs, and the ECO's bench. Every part runs, and the target fails
+# if any did.
 CI := build/ci
-.PHONY: check check-units check-function check-layout check-placed check-placed-bad
+.PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco
 
 check-units:
 	python3 tests/unit/corrector/run.py
@@ -381,6 +479,7 @@ check-units:
 	python3 tests/test_scan_shift.py
 	python3 tests/test_handoff_manifest.py
 	python3 tests/test_bus_plan.py
+	python3 tests/test_eco_source.py
 	python3 tests/reset_check/run.py --build build/reset_check
 
 check-function:
@@ -402,9 +501,14 @@ check-layout: place-corrector
 	signoff run signoff/greenfinch_dpc.toml --early $(TOP_SYNTH)/greenfinch_dpc.v --out $(CI)/greenfinch_dpc-early || status=1; \
 	exit $$status
 
+# The ECO's bench on the patched copy of the sources
+check-eco: eco-source
+	rm -rf $(CI)/greenfinch_dpc_eco-function
+	signoff run signoff/greenfinch_dpc_eco.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_eco-function
+
 check:
 	passed=0; failed=0; \
-	for part in check-units check-layout check-function; do \
+	for part in check-units check-layout check-function check-eco; do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: $$part failed"; fi; \
 	done; \
 	echo "check: $$passed passed, $$failed failed"; \

@@ -1,0 +1,243 @@
+# Release 1.1: functional ECO on the routed top of release 1.0
+#
+# Two edits follow the patched RTL. The AHB slave's hreadyout becomes
+# accepting OR NOT hresetn, one OR gate in front of the hreadyout output
+# buffer, fed by the inverter that already stands behind the hresetn input
+# buffer. The loopback alignment's candidate_usable register takes AND
+# with a 12-bit compare of the kept tag (the candidate_tag registers' D
+# inputs) against the tested one (their outputs). The layout has no spare
+# cells, so the new gates are placed in the rows: the fill under each is
+# taken out, every other cell stays locked, and only the touched nets are
+# routed again, on all layers.
+
+# Design with the sign-off parasitics
+set_thread_count $::env(NUM_CORES)
+define_corners ss ff
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner ss $::env(ECO_SLOW_SPEF)
+read_spef -corner ff $::env(ECO_FAST_SPEF)
+
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Slack of the release 1.0 top
+foreach corner {ss ff} {
+  foreach check {max min} {
+    puts "ECO before $corner $check"
+    report_checks -path_delay $check -corner $corner -format end
+  }
+}
+report_checks -to [get_ports hreadyout] -corner ss -path_delay max > $reports/hreadyout_before.txt
+report_checks -to [get_pins {u_align.candidate_usable*/D u_align.candidate_tag*/D}] -corner ss -path_delay max \
+  -group_path_count 13 -format end > $reports/candidate_before.txt
+
+# Fill under a new cell
+# Places CELL on the nearest sites to REFERENCE, within 15 um, that hold
+# only fill, and takes that fill out. New cells count as taken.
+set removed_fill {}
+
+proc place_beside {name reference} {
+  global block dbu site_width removed_fill
+  set master [[$block findInst $name] getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set anchor [[$block findInst $reference] getBBox]
+  set reach [expr {15 * $dbu}]
+
+  set near {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {$inst ne [$block findInst $name] && abs([$box xMin] - [$anchor xMin]) < $reach
+        && abs([$box yMin] - [$anchor yMin]) < $reach && [$inst isPlaced]} {
+      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$inst getMaster] getType] $inst]
+    }
+  }
+
+  set candidates {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - [$anchor yMin]) > 8 * $height} {
+      continue
+    }
+    for {set x [$row_box xMin]} {$x + $width <= [$row_box xMax]} {incr x $site_width} {
+      set distance [expr {abs($x - [$anchor xMin]) + abs([$row_box yMin] - [$anchor yMin])}]
+      if {$distance < $reach} {
+        lappend candidates [list $distance $x [$row_box yMin]]
+      }
+    }
+  }
+
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    set fill {}
+    set free 1
+    foreach box $near {
+      lassign $box x0 y0 x1 y1 type inst
+      if {$x0 < $x + $width && $x1 > $x && $y0 < $y + $height && $y1 > $y} {
+        if {$type ne "CORE_SPACER"} {
+          set free 0
+          break
+        }
+        lappend fill $inst
+      }
+    }
+    if {$free} {
+      foreach inst $fill {
+        lappend removed_fill [$inst getName]
+        odb::dbInst_destroy $inst
+      }
+      place_inst -name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      puts "ECO: $name at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) um beside $reference"
+      return
+    }
+  }
+  error "no room for $name within 15 um of $reference"
+}
+
+# Netlist edits in the database, by name, since the register names hold
+# characters that the timer's commands would read as patterns
+proc new_cell {name master} {
+  global block
+  odb::dbInst_create $block [[ord::get_db] findMaster $master] $name
+}
+
+proc new_net {name} {
+  global block
+  odb::dbNet_create $block $name
+}
+
+proc join_pin {net inst pin} {
+  global block
+  set iterm [[$block findInst $inst] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [$block findNet $net]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set touched_nets {}
+
+# hreadyout forced high in reset
+set hreadyout_net [[$block findBTerm hreadyout] getNet]
+foreach iterm [$hreadyout_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set output_buffer [[$iterm getInst] getName]
+  }
+}
+set accepting_net [[[$block findInst $output_buffer] findITerm A] getNet]
+
+set reset_net [[$block findBTerm hresetn] getNet]
+set input_buffer [[lindex [$reset_net getITerms] 0] getInst]
+set reset_low_net ""
+foreach iterm [[[$input_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+    set reset_low_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$reset_low_net eq ""} {
+  error "no inverter on the hresetn input buffer's net"
+}
+puts "ECO: hreadyout buffer $output_buffer, accepting net [$accepting_net getName], NOT hresetn net [$reset_low_net getName]"
+
+new_cell eco_hreadyout_reset OR2x2_ASAP7_75t_L
+new_net eco_hreadyout_drive
+join_pin [$accepting_net getName] eco_hreadyout_reset A
+join_pin [$reset_low_net getName] eco_hreadyout_reset B
+join_pin eco_hreadyout_drive eco_hreadyout_reset Y
+join_pin eco_hreadyout_drive $output_buffer A
+place_beside eco_hreadyout_reset $output_buffer
+lappend touched_nets [$accepting_net getName] [$reset_low_net getName] eco_hreadyout_drive
+
+# Candidate usable only while the tested tag is kept
+# The scan flops have only QN, so each bit compares D with QN by XOR.
+set usable_flop [$block findInst {u_align.candidate_usable$_DFF_P_}]
+set usable_input [[$usable_flop findITerm D] getNet]
+set compares {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  set tag_flop [$block findInst "u_align.candidate_tag\[$bit\]\$_DFF_P_"]
+  if {$tag_flop eq "NULL"} {
+    error "no register u_align.candidate_tag\[$bit\]"
+  }
+  set kept_net [[$tag_flop findITerm D] getNet]
+  set tested_net [[$tag_flop findITerm QN] getNet]
+  new_cell eco_tested_kept_$bit XOR2x1_ASAP7_75t_L
+  new_net eco_tested_kept_$bit
+  join_pin [$kept_net getName] eco_tested_kept_$bit A
+  join_pin [$tested_net getName] eco_tested_kept_$bit B
+  join_pin eco_tested_kept_$bit eco_tested_kept_$bit Y
+  place_beside eco_tested_kept_$bit [$tag_flop getName]
+  lappend compares eco_tested_kept_$bit
+  lappend touched_nets [$kept_net getName] [$tested_net getName] eco_tested_kept_$bit
+}
+
+for {set group 0} {$group < 3} {incr group} {
+  new_cell eco_tested_kept_and_$group AND4x1_ASAP7_75t_L
+  new_net eco_tested_kept_and_$group
+  foreach pin {A B C D} bit [lrange $compares [expr {4 * $group}] [expr {4 * $group + 3}]] {
+    join_pin $bit eco_tested_kept_and_$group $pin
+  }
+  join_pin eco_tested_kept_and_$group eco_tested_kept_and_$group Y
+  place_beside eco_tested_kept_and_$group [$usable_flop getName]
+  lappend touched_nets eco_tested_kept_and_$group
+}
+
+new_cell eco_candidate_usable AND4x1_ASAP7_75t_L
+new_net eco_candidate_usable_next
+join_pin [$usable_input getName] eco_candidate_usable A
+join_pin eco_tested_kept_and_0 eco_candidate_usable B
+join_pin eco_tested_kept_and_1 eco_candidate_usable C
+join_pin eco_tested_kept_and_2 eco_candidate_usable D
+join_pin eco_candidate_usable_next eco_candidate_usable Y
+join_pin eco_candidate_usable_next [$usable_flop getName] D
+place_beside eco_candidate_usable [$usable_flop getName]
+lappend touched_nets [$usable_input getName] eco_candidate_usable_next
+
+set out [open $reports/removed_fill.txt w]
+puts $out [join [lsort $removed_fill] "\n"]
+close $out
+puts "ECO: [llength $removed_fill] fill cells taken out, [llength [lsort -unique $touched_nets]] nets touched"
+
+# New cells legalized, all others locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach entry $locked {
+  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+}
+check_placement -verbose
+
+# Routes of the touched nets
+foreach net_name [lsort -unique $touched_nets] {
+  set net [$block findNet $net_name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fill and supplies
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUT_DB)
