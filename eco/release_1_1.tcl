@@ -1,14 +1,15 @@
 # Release 1.1: functional ECO on the routed top of release 1.0
 #
-# Two edits follow the patched RTL. The AHB slave's hreadyout becomes
+# Three edits follow the patched RTL. The AHB slave's hreadyout becomes
 # accepting OR NOT hresetn, one OR gate in front of the hreadyout output
 # buffer, fed by the inverter that already stands behind the hresetn input
-# buffer. The loopback alignment's candidate_usable register takes AND
-# with a 12-bit compare of the kept tag (the candidate_tag registers' D
-# inputs) against the tested one (their outputs). The layout has no spare
-# cells, so the new gates are placed in the rows: the fill under each is
-# taken out, every other cell stays locked, and only the touched nets are
-# routed again, on all layers.
+# buffer. The slave's accepting term ignores early_held while hrst_n is
+# low, one OR gate more. The loopback alignment's candidate_usable
+# register takes AND with a 12-bit compare of the kept tag (the
+# candidate_tag registers' D inputs) against the tested one (their
+# outputs). The layout has no spare cells, so the new gates are placed in
+# the rows: the fill under each is taken out, every other cell stays
+# locked, and only the touched nets are routed again, on all layers.
 
 # Design with the sign-off parasitics
 set_thread_count $::env(NUM_CORES)
@@ -162,6 +163,53 @@ join_pin eco_hreadyout_drive $output_buffer A
 place_beside eco_hreadyout_reset $output_buffer
 lappend touched_nets [$accepting_net getName] [$reset_low_net getName] eco_hreadyout_drive
 
+# Second hold flop ignored while the slave is in reset
+# One AND gate forms NOT early AND NOT early_held for accepting and the
+# start of a held transfer. An OR with NOT hrst_n on its early_held input
+# lets accepting pass a leftover early_held while the slave's reset is
+# asserted; with hrst_n high nothing changes. NOT hrst_n is the output of
+# the scan-mode reset mux, the cell that reads NOT hresetn and the
+# synchronizer's second stage.
+set early_low_net [[[$block findInst {u_ahb.early$_SDFF_PP0_}] findITerm QN] getNet]
+set held_low_net [[[$block findInst {u_ahb.early_held$_SDFF_PP0_}] findITerm QN] getNet]
+set hold_gate ""
+foreach iterm [$held_low_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isInputSignal] && [$other getNet] eq $early_low_net} {
+      set hold_gate [[$iterm getInst] getName]
+      set hold_pin [[$iterm getMTerm] getName]
+    }
+  }
+}
+set stage_low_net [[[$block findInst {u_hrst_sync.stages[1]$_DFF_PN0_}] findITerm QN] getNet]
+set reset_active_net ""
+foreach iterm [$stage_low_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isInputSignal] && [$other getNet] eq $reset_low_net} {
+      set reset_active_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+if {$hold_gate eq "" || $reset_active_net eq ""} {
+  error "no gate of NOT early and NOT early_held, or no NOT hrst_n"
+}
+puts "ECO: hold gate $hold_gate pin $hold_pin, NOT hrst_n net [$reset_active_net getName]"
+
+new_cell eco_early_held_reset OR2x2_ASAP7_75t_L
+new_net eco_early_held_low
+join_pin [$held_low_net getName] eco_early_held_reset A
+join_pin [$reset_active_net getName] eco_early_held_reset B
+join_pin eco_early_held_low eco_early_held_reset Y
+join_pin eco_early_held_low $hold_gate $hold_pin
+place_beside eco_early_held_reset $hold_gate
+lappend touched_nets [$held_low_net getName] [$reset_active_net getName] eco_early_held_low
+
 # Candidate usable only while the tested tag is kept
 # The scan flops have only QN, so each bit compares D with QN by XOR.
 set usable_flop [$block findInst {u_align.candidate_usable$_DFF_P_}]
@@ -175,32 +223,32 @@ for {set bit 0} {$bit < 12} {incr bit} {
   set kept_net [[$tag_flop findITerm D] getNet]
   set tested_net [[$tag_flop findITerm QN] getNet]
   new_cell eco_tested_kept_$bit XOR2x1_ASAP7_75t_L
-  new_net eco_tested_kept_$bit
+  new_net eco_tested_kept_${bit}_out
   join_pin [$kept_net getName] eco_tested_kept_$bit A
   join_pin [$tested_net getName] eco_tested_kept_$bit B
-  join_pin eco_tested_kept_$bit eco_tested_kept_$bit Y
+  join_pin eco_tested_kept_${bit}_out eco_tested_kept_$bit Y
   place_beside eco_tested_kept_$bit [$tag_flop getName]
-  lappend compares eco_tested_kept_$bit
-  lappend touched_nets [$kept_net getName] [$tested_net getName] eco_tested_kept_$bit
+  lappend compares eco_tested_kept_${bit}_out
+  lappend touched_nets [$kept_net getName] [$tested_net getName] eco_tested_kept_${bit}_out
 }
 
 for {set group 0} {$group < 3} {incr group} {
   new_cell eco_tested_kept_and_$group AND4x1_ASAP7_75t_L
-  new_net eco_tested_kept_and_$group
+  new_net eco_tested_kept_and_${group}_out
   foreach pin {A B C D} bit [lrange $compares [expr {4 * $group}] [expr {4 * $group + 3}]] {
     join_pin $bit eco_tested_kept_and_$group $pin
   }
-  join_pin eco_tested_kept_and_$group eco_tested_kept_and_$group Y
+  join_pin eco_tested_kept_and_${group}_out eco_tested_kept_and_$group Y
   place_beside eco_tested_kept_and_$group [$usable_flop getName]
-  lappend touched_nets eco_tested_kept_and_$group
+  lappend touched_nets eco_tested_kept_and_${group}_out
 }
 
 new_cell eco_candidate_usable AND4x1_ASAP7_75t_L
 new_net eco_candidate_usable_next
 join_pin [$usable_input getName] eco_candidate_usable A
-join_pin eco_tested_kept_and_0 eco_candidate_usable B
-join_pin eco_tested_kept_and_1 eco_candidate_usable C
-join_pin eco_tested_kept_and_2 eco_candidate_usable D
+join_pin eco_tested_kept_and_0_out eco_candidate_usable B
+join_pin eco_tested_kept_and_1_out eco_candidate_usable C
+join_pin eco_tested_kept_and_2_out eco_candidate_usable D
 join_pin eco_candidate_usable_next eco_candidate_usable Y
 join_pin eco_candidate_usable_next [$usable_flop getName] D
 place_beside eco_candidate_usable [$usable_flop getName]
