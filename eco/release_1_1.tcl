@@ -4,12 +4,12 @@
 # accepting OR NOT hresetn, one OR gate in front of the hreadyout output
 # buffer, fed by the inverter that already stands behind the hresetn input
 # buffer. The slave's accepting term ignores early_held while hrst_n is
-# low, one OR gate more. The loopback alignment's candidate_usable
-# register takes AND with a 12-bit compare of the kept tag (the
-# candidate_tag registers' D inputs) against the tested one (their
-# outputs). The layout has no spare cells, so the new gates are placed in
-# the rows: the fill under each is taken out, every other cell stays
-# locked, and only the touched nets are routed again, on all layers.
+# low, one OR gate more. The loopback alignment's candidate error and tag
+# get a second register, 28 scan flops with an inverter each, which join
+# the scan chains just ahead of the registers that they feed. The layout
+# has no spare cells, so the new cells are placed in the rows: the fill
+# under each is taken out, every other cell stays locked, and only the
+# touched nets are routed again, on all layers.
 
 # Design with the sign-off parasitics
 set_thread_count $::env(NUM_CORES)
@@ -40,11 +40,11 @@ foreach corner {ss ff} {
   }
 }
 report_checks -to [get_ports hreadyout] -corner ss -path_delay max > $reports/hreadyout_before.txt
-report_checks -to [get_pins {u_align.candidate_usable*/D u_align.candidate_tag*/D}] -corner ss -path_delay max \
-  -group_path_count 13 -format end > $reports/candidate_before.txt
+report_checks -to [get_pins {u_align.candidate_error*/D u_align.candidate_tag*/D}] -corner ss -path_delay max \
+  -group_path_count 28 -format end > $reports/candidate_before.txt
 
 # Fill under a new cell
-# Places CELL on the nearest sites to REFERENCE, within 15 um, that hold
+# Places CELL on the nearest sites to REFERENCE, within 25 um, that hold
 # only fill, and takes that fill out. New cells count as taken.
 set removed_fill {}
 
@@ -54,13 +54,14 @@ proc place_beside {name reference} {
   set width [$master getWidth]
   set height [$master getHeight]
   set anchor [[$block findInst $reference] getBBox]
-  set reach [expr {15 * $dbu}]
+  set reach [expr {25 * $dbu}]
 
   set near {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {$inst ne [$block findInst $name] && abs([$box xMin] - [$anchor xMin]) < $reach
-        && abs([$box yMin] - [$anchor yMin]) < $reach && [$inst isPlaced]} {
+    if {$inst ne [$block findInst $name] && [$box xMax] > [$anchor xMin] - $reach - $width
+        && [$box xMin] < [$anchor xMin] + $reach + $width && [$box yMax] > [$anchor yMin] - $reach - $height
+        && [$box yMin] < [$anchor yMin] + $reach + $height && [$inst isPlaced]} {
       lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$inst getMaster] getType] $inst]
     }
   }
@@ -103,14 +104,17 @@ proc place_beside {name reference} {
       return
     }
   }
-  error "no room for $name within 15 um of $reference"
+  error "no room for $name within 25 um of $reference"
 }
 
 # Netlist edits in the database, by name, since the register names hold
 # characters that the timer's commands would read as patterns
+set new_cells {}
+
 proc new_cell {name master} {
-  global block
+  global block new_cells
   odb::dbInst_create $block [[ord::get_db] findMaster $master] $name
+  lappend new_cells $name
 }
 
 proc new_net {name} {
@@ -210,59 +214,55 @@ join_pin eco_early_held_low $hold_gate $hold_pin
 place_beside eco_early_held_reset $hold_gate
 lappend touched_nets [$held_low_net getName] [$reset_active_net getName] eco_early_held_low
 
-# Candidate usable only while the tested tag is kept
-# The scan flops have only QN, so each bit compares D with QN by XOR.
-set usable_flop [$block findInst {u_align.candidate_usable$_DFF_P_}]
-set usable_input [[$usable_flop findITerm D] getNet]
-set compares {}
-for {set bit 0} {$bit < 12} {incr bit} {
-  set tag_flop [$block findInst "u_align.candidate_tag\[$bit\]\$_DFF_P_"]
-  if {$tag_flop eq "NULL"} {
-    error "no register u_align.candidate_tag\[$bit\]"
-  }
-  set kept_net [[$tag_flop findITerm D] getNet]
-  set tested_net [[$tag_flop findITerm QN] getNet]
-  new_cell eco_tested_kept_$bit XOR2x1_ASAP7_75t_L
-  new_net eco_tested_kept_${bit}_out
-  join_pin [$kept_net getName] eco_tested_kept_$bit A
-  join_pin [$tested_net getName] eco_tested_kept_$bit B
-  join_pin eco_tested_kept_${bit}_out eco_tested_kept_$bit Y
-  place_beside eco_tested_kept_$bit [$tag_flop getName]
-  lappend compares eco_tested_kept_${bit}_out
-  lappend touched_nets [$kept_net getName] [$tested_net getName] eco_tested_kept_${bit}_out
-}
+# Second register for the candidate's error and tag
+# Each candidate register gets a new scan flop ahead of it, on the same
+# clock net and scan enable, and the new flop takes its place in the scan
+# chain. The flops have only QN, so an inverter restores the polarity.
+foreach field {error tag} width {16 12} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set candidate [$block findInst [format {u_align.candidate_%s\[%d\]$_DFF_P_} $field $bit]]
+    if {$candidate eq "NULL"} {
+      error "no register u_align.candidate_$field\[$bit\]"
+    }
+    set selected [format {u_align.selected_%s\[%d\]$_DFF_P_} $field $bit]
+    set inverter eco_selected_${field}_${bit}_inv
+    set selected_net eco_selected_${field}_${bit}_low
+    set candidate_net eco_selected_${field}_${bit}
+    set choice_net [[$candidate findITerm D] getNet]
+    set scan_net [[$candidate findITerm SI] getNet]
+    set clock_net [[$candidate findITerm CLK] getNet]
+    set enable_net [[$candidate findITerm SE] getNet]
 
-for {set group 0} {$group < 3} {incr group} {
-  new_cell eco_tested_kept_and_$group AND4x1_ASAP7_75t_L
-  new_net eco_tested_kept_and_${group}_out
-  foreach pin {A B C D} bit [lrange $compares [expr {4 * $group}] [expr {4 * $group + 3}]] {
-    join_pin $bit eco_tested_kept_and_$group $pin
+    new_cell $selected SDFHx1_ASAP7_75t_R
+    new_cell $inverter INVx1_ASAP7_75t_L
+    new_net $selected_net
+    new_net $candidate_net
+    join_pin [$choice_net getName] $selected D
+    join_pin [$clock_net getName] $selected CLK
+    join_pin [$enable_net getName] $selected SE
+    join_pin [$scan_net getName] $selected SI
+    join_pin $selected_net $selected QN
+    join_pin $selected_net $inverter A
+    join_pin $candidate_net $inverter Y
+    join_pin $candidate_net [$candidate getName] D
+    join_pin $selected_net [$candidate getName] SI
+    place_beside $selected [$candidate getName]
+    place_beside $inverter [$candidate getName]
+    lappend touched_nets [$choice_net getName] [$scan_net getName] [$clock_net getName] [$enable_net getName] \
+      $selected_net $candidate_net
   }
-  join_pin eco_tested_kept_and_${group}_out eco_tested_kept_and_$group Y
-  place_beside eco_tested_kept_and_$group [$usable_flop getName]
-  lappend touched_nets eco_tested_kept_and_${group}_out
 }
-
-new_cell eco_candidate_usable AND4x1_ASAP7_75t_L
-new_net eco_candidate_usable_next
-join_pin [$usable_input getName] eco_candidate_usable A
-join_pin eco_tested_kept_and_0_out eco_candidate_usable B
-join_pin eco_tested_kept_and_1_out eco_candidate_usable C
-join_pin eco_tested_kept_and_2_out eco_candidate_usable D
-join_pin eco_candidate_usable_next eco_candidate_usable Y
-join_pin eco_candidate_usable_next [$usable_flop getName] D
-place_beside eco_candidate_usable [$usable_flop getName]
-lappend touched_nets [$usable_input getName] eco_candidate_usable_next
 
 set out [open $reports/removed_fill.txt w]
 puts $out [join [lsort $removed_fill] "\n"]
 close $out
-puts "ECO: [llength $removed_fill] fill cells taken out, [llength [lsort -unique $touched_nets]] nets touched"
+puts "ECO: [llength $new_cells] cells added, [llength $removed_fill] fill cells taken out,\
+  [llength [lsort -unique $touched_nets]] nets touched"
 
 # New cells legalized, all others locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+  if {[$inst getName] ni $new_cells && [$inst getPlacementStatus] in {PLACED FIRM}} {
     lappend locked [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
   }
