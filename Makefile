@@ -4,6 +4,17 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
+# The project's own checks take the release 1.1 top (the ECO), its layout
+# and the folder of its sign-off, whose netlists and parasitics the flat
+# runs read. CHECKED_TOP=build/flow/greenfinch_dpc/final and
+# TOP_SIGNOFF=build/signoff/greenfinch_dpc take release 1.0's top.
+CHECKED_TOP ?= $(BUILD)/greenfinch_dpc_eco/final
+CORRECTOR_SIGNOFF := build/signoff/corrector
+TOP_SIGNOFF ?= build/signoff/greenfinch_dpc_eco
+TOP_SIGNOFF_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_SIGNOFF_FILES = $(TOP_SIGNOFF_NETLIST) $(CORRECTOR_SIGNOFF)/layout/final.v \
+  $(foreach corner,SS FF,$(TOP_SIGNOFF)/parasitics/$(corner).spef $(CORRECTOR_SIGNOFF)/parasitics/$(corner).spef)
+
 include tools/tools.mk
 
 include flow/layout.mk
@@ -305,22 +316,30 @@ views-eco: $(ECO_STAMPS)/views
 signoff-eco: route-eco synth-eco views-corrector
 	signoff run signoff/greenfinch_dpc_eco.toml --out build/signoff/greenfinch_dpc_eco $(SIGNOFF_FLAGS)
 
-# Project checks across both levels, on the routed layouts. They take the
-# release 1.1 top (the ECO); CHECKED_TOP=$(BUILD)/greenfinch_dpc/final
-# takes the release 1.0 top instead.
+# Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
-CHECKED_TOP ?= $(ECO_FINAL)
 CORRECTOR_FINAL := $(BUILD)/corrector/final
 FLAT := $(BUILD)/flat
-FLAT_INPUTS := --top-netlist $(TOP_FINAL)/greenfinch_dpc.v --top-spef $(TOP_FINAL)/greenfinch_dpc.spef \
-  --block-netlist $(CORRECTOR_FINAL)/corrector.v --block-spef $(CORRECTOR_FINAL)/corrector.spef \
+
+# Flat runs time each level's netlist and parasitics as its sign-off wrote
+# them, one SPEF a corner, so that flat and sign-off figures rest on the same
+# extraction. {corner} stands for SS or FF.
+FLAT_INPUTS := --top-netlist $(TOP_SIGNOFF_NETLIST) --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+  --block-netlist $(CORRECTOR_SIGNOFF)/layout/final.v --block-spef '$(CORRECTOR_SIGNOFF)/parasitics/{corner}.spef' \
   --macro-lib $(CORRECTOR_MACRO_LIBS) --macro-lib $(TOP_MACRO_LIB) --flow-home $(FLOW_HOME) --out $(FLAT)
 
-flat-timing: route-corrector route-top
+.PHONY: flat-inputs
+flat-inputs: $(FLAT_SIGNOFF_FILES)
+
+$(FLAT_SIGNOFF_FILES):
+	@echo "flat timing: no $@; the flat runs read what each level's sign-off wrote, so run make signoff-corrector signoff-eco"
+	@exit 1
+
+flat-timing: flat-inputs
 	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) \
 	  --mode func=constraints/greenfinch_dpc.func.sdc --mode shift=constraints/greenfinch_dpc.shift.sdc
 
-flat-clock: route-corrector route-top
+flat-clock: flat-inputs
 	python3 scripts/flat_sta.py clock $(FLAT_INPUTS) --mode func=constraints/greenfinch_dpc.func.sdc
 
 STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -415,12 +434,16 @@ handoff: route-corrector route-eco views-corrector views-eco
 	  $(addprefix --typical-only ,$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)) $(if $(HANDOFF_UNJUDGED),--allow-unjudged)
 
 # Generated tables of the integration notes, from the routed levels, a flat
-# clock run of their own and the last sign-off reports
+# clock run of their own and the last sign-off reports. Their clock run
+# reads the flow's own netlists and parasitics.
+INTEGRATION_FLAT_INPUTS := --top-netlist $(CHECKED_TOP)/greenfinch_dpc.v --top-spef $(CHECKED_TOP)/greenfinch_dpc.spef \
+  --block-netlist $(CORRECTOR_FINAL)/corrector.v --block-spef $(CORRECTOR_FINAL)/corrector.spef \
+  --macro-lib $(CORRECTOR_MACRO_LIBS) --macro-lib $(TOP_MACRO_LIB) --flow-home $(FLOW_HOME) --out $(FLAT)
 .PHONY: integration-tables
 integration-tables: route-corrector route-eco views-corrector views-eco
 	python3 scripts/pin_map.py --def $(ECO_FINAL)/greenfinch_dpc.def --stamp $(ECO_STAMPS)/6_final \
 	  --doc doc/integration.rst
-	python3 scripts/integration_tables.py $(FLAT_INPUTS) --sdc constraints/greenfinch_dpc.func.sdc \
+	python3 scripts/integration_tables.py $(INTEGRATION_FLAT_INPUTS) --sdc constraints/greenfinch_dpc.func.sdc \
 	  --stamp $(ECO_STAMPS)/6_final \
 	  --top-lef $(ECO_VIEWS)/greenfinch_dpc.lef --block-lef $(CORRECTOR_VIEWS)/corrector.lef \
 	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) --scan-build $(SCAN_BUILD)/trace \

@@ -1,25 +1,25 @@
 # Reports from the routed levels: bus plan, budgets and flat timing summary
 
 REPORTS := build/reports
-REPORT_TOP := $(BUILD)/greenfinch_dpc/final
+REPORT_TOP = $(CHECKED_TOP)
 REPORT_BLOCK := $(BUILD)/corrector/final
 REPORT_FLAT := $(BUILD)/flat
-REPORT_SIGNOFF := build/signoff/greenfinch_dpc/report.json
+REPORT_SIGNOFF := $(TOP_SIGNOFF)/report.json
 REPORT_DEFS := --top-def $(REPORT_TOP)/greenfinch_dpc.def --block-def $(REPORT_BLOCK)/corrector.def
 REPORT_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
-REPORT_NETLISTS := --top-netlist $(REPORT_TOP)/greenfinch_dpc.v --top-spef $(REPORT_TOP)/greenfinch_dpc.spef \
-  --block-netlist $(REPORT_BLOCK)/corrector.v --block-spef $(REPORT_BLOCK)/corrector.spef
-REPORT_TIMED := $(REPORT_TOP)/greenfinch_dpc.v $(REPORT_TOP)/greenfinch_dpc.spef $(REPORT_BLOCK)/corrector.v \
-  $(REPORT_BLOCK)/corrector.spef constraints/greenfinch_dpc.func.sdc constraints/greenfinch_dpc.shift.sdc
+REPORT_NETLISTS := --top-netlist $(TOP_SIGNOFF_NETLIST) --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+  --block-netlist $(CORRECTOR_SIGNOFF)/layout/final.v --block-spef '$(CORRECTOR_SIGNOFF)/parasitics/{corner}.spef'
+REPORT_TIMED := $(FLAT_SIGNOFF_FILES) constraints/greenfinch_dpc.func.sdc constraints/greenfinch_dpc.shift.sdc
 
 .PHONY: reports test-reports
 
-# The flat timing run's own logs, made once for each routed layout. A run
-# that finds a violation exits 1 but leaves complete logs, and the summary
-# reports the violation. A run that did not finish leaves no figures in its
-# log, or an older log, and the summary then fails.
-$(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_timing.tcl scripts/flat_load.tcl | route-corrector route-top
+# The flat timing run's own logs, made once for each sign-off of the levels.
+# A run that finds a violation exits 1 but leaves complete logs, and the
+# summary reports the violation. A run that did not finish leaves no figures
+# in its log, or an older log, and the summary then fails.
+$(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_timing.tcl scripts/flat_load.tcl \
+  scripts/flat_liberty.tcl | route-corrector route-eco
 	$(MAKE) --no-print-directory flat-timing || echo "reports: flat timing found a violation or did not finish"
 	mkdir -p $(REPORTS) && touch $@
 
@@ -27,7 +27,7 @@ $(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_ti
 # (one session per mode and corner in turn, each run only when its inputs
 # changed), then the three documents. The timing step also times the
 # endpoints that the last sign-off report names.
-reports: route-corrector route-top $(REPORTS)/flat_timing.done
+reports: route-corrector route-eco $(REPORTS)/flat_timing.done
 	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) --out $(REPORTS)
 	python3 scripts/bus_plan.py timing --layout $(REPORTS)/buses.json $(REPORT_NETLISTS) \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \

@@ -182,3 +182,12 @@ sign-off command once it ran and from the flow's placement report before.
      - 2 tracks
      - 0
      - 5,859
+   * - ``flat_timing_2``
+     - flat timing of the release layouts on the sign-off's netlists and
+       extraction, every register clocked
+     - +35.6 (flat)
+     - 0
+     - +10.1 (flat)
+     -
+     -
+     -

@@ -4,16 +4,19 @@
 #
 # FLAT_CORNER (SS or FF), FLAT_SDC, FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
 # FLAT_BLOCK_NETLIST, FLAT_BLOCK_SPEF, FLAT_BLOCK (the partition's module),
-# FLAT_MACRO_LIBS and FLOW_HOME come from the environment.
+# FLAT_MACRO_LIBS and FLOW_HOME come from the environment. A {corner} in a
+# parasitics path stands for FLAT_CORNER, as in the sign-off's SS.spef and
+# FF.spef.
 
 set corner $::env(FLAT_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] flat_liberty.tcl]
 
 # Libraries
 foreach vt {RVT LVT SLVT} {
-  foreach name [list SEQ_${vt}_${corner}_nldm_220123.lib INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                  SIMPLE_${vt}_${corner}_nldm_211120.lib.gz AO_${vt}_${corner}_nldm_211120.lib.gz \
-                  OA_${vt}_${corner}_nldm_211120.lib.gz] {
+  read_sequential_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach name [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                  AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$name
   }
 }
@@ -21,19 +24,30 @@ foreach lib $::env(FLAT_MACRO_LIBS) {
   read_liberty $lib
 }
 
-# Netlists, partition first so that the top links its module and not a view
+# Netlists, partition first so that the top links its module and not a view.
+# The top's module is the one that its netlist defines, since the sign-off
+# writes it as final.v.
 read_verilog $::env(FLAT_BLOCK_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design [file rootname [file tail $::env(FLAT_TOP_NETLIST)]]
+set channel [open $::env(FLAT_TOP_NETLIST)]
+set top ""
+while {$top eq "" && [gets $channel line] >= 0} {
+  regexp {^\s*module\s+([^\s(]+)} $line -> top
+}
+close $channel
+if {$top eq ""} {
+  error "flat_load: no module in $::env(FLAT_TOP_NETLIST)"
+}
+link_design $top
 
 # Parasitics
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef [string map [list "{corner}" $corner] $::env(FLAT_TOP_SPEF)]
 set partitions [get_cells -filter "ref_name == $::env(FLAT_BLOCK)" *]
 if {![llength $partitions]} {
   error "flat_load: no instance of $::env(FLAT_BLOCK) in the top"
 }
 foreach instance $partitions {
-  read_spef -path [get_full_name $instance] $::env(FLAT_BLOCK_SPEF)
+  read_spef -path [get_full_name $instance] [string map [list "{corner}" $corner] $::env(FLAT_BLOCK_SPEF)]
 }
 
 # Constraints, read with the tree built so that port budgets follow it

@@ -9,5 +9,39 @@ foreach {check flag} {setup -max hold -min} {
   }
   puts "FLAT $check wns $wns tns $tns"
 }
+
+# Registers without a clock
+# A register counts as clocked when its active edge reaches its clock pin
+# from some clock. A clock that arrives with the other edge only (a gate
+# that passes falling edges alone) times nothing, so that counts as none.
+set active_edges {}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![dict exists $active_edges $master]} {
+    with_output_to_variable arcs [list report_edges -from $pin]
+    if {![regexp {Reg Clk to Q\n\s+([\^v]) ->} $arcs -> mark]
+        && ![regexp {(?:setup|hold)\n(?:\s+Condition[^\n]*\n)?\s+([\^v]) ->} $arcs -> mark]} {
+      error "flat_timing: no clock arc from [get_full_name $pin] ($master)"
+    }
+    dict set active_edges $master $mark
+  }
+  with_output_to_variable arrivals [list report_arrival -digits 2 $pin]
+  set clocked 0
+  foreach {-> rise fall} [regexp -all -inline -line {^\(\S+ [\^v]\) r (\S+) f (\S+)$} $arrivals] {
+    set arrival [expr {[dict get $active_edges $master] eq "^" ? $rise : $fall}]
+    if {![string match *---* $arrival]} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    lappend unclocked [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+puts "FLAT unclocked [llength $unclocked]"
+foreach register $unclocked {
+  puts "UNCLOCKED $register"
+}
+
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
