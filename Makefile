@@ -242,7 +242,7 @@ early-top: place-top
 ECO := build/eco
 ECO_PATCHES := eco/hreadyout_reset.patch eco/error_edge.patch
 ECO_SCRIPT := eco/release_1_1.tcl
-ECO_COPY := rtl tb tests/reset_check tests/cases model sim
+ECO_COPY := rtl tb tests/reset_check tests/cases tests/gen_cases.py model sim
 ECO_SOURCE := $(ECO)/source
 ECO_DESIGN := $(ECO)/greenfinch_dpc.json
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))

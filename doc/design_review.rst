@@ -6,7 +6,8 @@ in it and who worked concrete cases through it. A second review of the
 plan followed. Each finding below held for the plan, and the design
 carries its fix. The last column names the bench run (``+test=NAME``) or
 the layout run that shows the fix. Bench runs are listed in the
-verification document.
+verification document, under the names of release 1.1's bench, whose
+``trials`` run holds the frozen bench's ``align`` and ``stale`` runs.
 
 Two limits of the coverage are known. The ``quiet`` run checks that the
 factor stays finite over a few updates without excitation, but an
@@ -43,7 +44,8 @@ First review
      - Each phase records the instant at which its last swap reached the
        DAC port; only errors tagged at or after it are used.
      - ``long_trip`` run: slots alternate update and idle, every update is
-       bit-exact and the error falls to a quarter
+       bit-exact and the error falls to a quarter; ``error_edge`` run: a
+       slot updates only with the error it tested
    * - R3
      - The forward-factor array needs a back-substitution, which leaves
        the update at about 255 of 256 clocks.
@@ -73,7 +75,7 @@ First review
      - high
      - Reset ORed into every clock gate's enable; a 128-clock sweep of the
        engine's memories after reset.
-     - ``align`` runs: ``rst_n`` alone with trained banks, then
+     - ``trials`` run: ``rst_n`` alone with trained banks, then
        ``out_code`` equal to ``in_code`` and an update from the initial
        factor
    * - R7
@@ -102,7 +104,7 @@ First review
      - medium
      - Adaptation stays off after ``rst_n`` until software writes ALIGN
        and enables it again.
-     - ``align`` runs: updates resume only after ALIGN is written
+     - ``trials`` run: updates resume only after ALIGN is written
    * - R10
      - The partition core was sized before growth, which gave 61 to 67%
        utilization and a pocket behind the SRAMs.
@@ -146,7 +148,7 @@ Second review
      - high
      - ALIGN.STROBE_PHASE picks the clock of the 16 on which the strobe
        falls; LB_LAST and LB_INSTANT let software find it and the offset.
-     - ``align`` runs, over all 16 release phases
+     - ``trials`` run, over all 16 release phases
    * - S2
      - An error aged 255 instants passed the age test although the next
        strobe overwrites its window before the read, and an error kept
@@ -155,7 +157,7 @@ Second review
      - high
      - Only ages below 255 are used, and a kept error is dropped when its
        age reaches 255, whether or not adaptation is enabled.
-     - ``stale`` run: errors aged 243 (used), 256 and 261 (idled)
+     - ``trials`` run: errors aged 251 (used), 256 and 263 (idled)
    * - S3
      - The 230-clock update left out the prepass and the weight step, so an
        update at K = 14 took about 283 clocks against a 256-clock slot.
@@ -180,8 +182,8 @@ Second review
      - high
      - ``win_valid[3:0]`` from the row tap and a separate
        ``hist_code_ok`` reply bit.
-     - ``stale`` run: phases 0 to 2 idle on a window that reaches an
-       invalid word, phase 3 updates
+     - ``trials`` run: phase 0 idles on a window that reaches an invalid
+       word, and phase 5, whose window lies in one word, updates
 
 After the first full pass
 -------------------------
@@ -189,7 +191,7 @@ After the first full pass
 These cases were found by checking the first full pass against the
 requirements on resets and against the verification document's list of
 open points. The first is a functional defect, and it is the one change
-made to the RTL after its freeze.
+made to the RTL after its freeze and before release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +234,52 @@ made to the RTL after its freeze.
      - The outcome of each stands in the interface document's table of
        requests that meet.
      - ``directed`` run
+
+Release 1.1
+-----------
+
+Both defects below were found after release 1.0 was signed off, so their
+fixes are an ECO on the routed top of that release. The frozen RTL and
+bench stay as they are, and the fixes with their runs are patches that the
+Makefile applies to a copy (``eco/``). The runs named here fail on the
+frozen RTL and pass on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T4
+     - A transfer met on the first or second ``hclk`` edge after an
+       ``hresetn`` release is held with ``hreadyout`` low. If ``hresetn``
+       is asserted again while it is held, the hold flops and the slave's
+       state clear only on the following ``hclk`` edges, so ``hreadyout``
+       stays low on up to two edges of the reset, where AHB-Lite wants it
+       high.
+     - medium
+     - ``hreadyout`` is forced high from the ``hresetn`` port, and the
+       slave ignores its second hold flop while its own reset is asserted,
+       since a pulse of one edge can leave that flop set into the next
+       release (two OR gates in the ECO).
+     - ``hreset_hold`` run; the four-state reset check
+   * - T5
+     - The loopback alignment tests a phase's kept error one register
+       ahead of the error and tag that the slot takes. An error registered
+       on edge S - 5 of a slot starting on S replaced the tested one
+       untested, and if it had been measured before the phase's last swap
+       (errors may arrive in any order), the slot updated from a stale
+       error. This is the hazard of R2 in a case that the first bench
+       kept clear of.
+     - high
+     - The candidate's error and tag get a second register, the same
+       depth as the tests (28 flops in the ECO), so the slot takes the
+       error that it tested. A later error waits for the phase's next
+       slot. A first fix that refused the candidate while the kept tag
+       differed from the tested one was dropped, because a receiver that
+       always returns a phase's error on S - 5 would have left that phase
+       idle in every slot.
+     - ``error_edge`` run, which also fails on the dropped fix

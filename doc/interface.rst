@@ -209,6 +209,40 @@ the specification). ``lb_valid`` qualifies the other three fields for one
 clock. Errors are accepted in any order and at any rate. For each phase
 only the newest error is kept.
 
+Slots see the errors as the south port registers them, on the edge that
+samples ``lb_valid`` high, with edges counted as in Resets below. A slot
+that starts on edge S (see the specification, section Slots) takes the
+error kept for its phase as it stood after edge S - 4, which is the newest
+error of the phase registered on edge S - 6 or earlier. It tests that error
+as the specification describes (section Loopback alignment), and if the
+error passes, the slot reads its history entry and updates with it. None of
+these edges depends on ALIGN, and an error dropped on arrival for its age
+takes no part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - error of the slot's phase registered on edge
+     - what slot S does
+   * - S - 6 or earlier
+     - tests the newest, and uses it if it passes
+   * - S - 5 to S - 1
+     - leaves it for the phase's next slot
+
+An error left by slot S is kept for the slot on S + 2048 unless a newer
+error replaces it, and is tested there like any other. If slot S updated
+the phase, that error was measured before the update's swap and fails, so
+it is used only after a slot that did not update. If it carries the tag of
+the error that slot S read, it is never used, because the history read
+clears the phase's flag for that tag.
+
+For example, phase 3's slot on edge 2949 (j = 11) takes an error of phase 3
+registered on edge 2943 and uses it if it passes. An error of phase 3
+registered on edges 2944 to 2948 waits for the slot on edge 4997. A
+receiver that returns the errors of phase 3 every 128 clocks and happens
+to register one on edge 2944 gives slot 2949 the one registered on edge
+2816 instead.
+
 AHB-Lite slave
 --------------
 
@@ -367,6 +401,10 @@ INSTANT. A read returns both counters as they stood after edge K + 1. The
 counters are defined in the specification, section History strobe. For
 example, with STROBE_PHASE at zero since the reset, a read whose request
 is taken on edge 204 returns clock phase 11 and instant 13.
+
+COUNT. An idle slot that starts on edge S is counted in every read served
+(on edge K + 3) from edge S + 12 on. An update is counted in reads served
+from edge S + 180 on, and not in those served on S + 170 or earlier.
 
 Engine state window
 ~~~~~~~~~~~~~~~~~~~
@@ -581,13 +619,15 @@ port, than in functional mode.
        not have been done.
    * - ``hresetn`` alone
      - The AHB slave goes idle. While ``hresetn`` is low the master must
-       keep the bus idle, as AHB requires, and ``hreadyout`` stays high.
-       The ``clk`` domain goes on correcting and adapting. A request
-       already raised to the ``clk`` domain stays up until the ``clk``
-       side answers it or reports not ready, and that answer is dropped,
-       so an access under way there finishes exactly once. The slave
-       raises no new request until the ``clk`` side reports idle, so a
-       stale answer can never complete a new transfer, and the first
+       keep the bus idle, as AHB requires, and ``hreadyout`` is high on
+       every ``hclk`` edge, however short the pulse and whatever transfer
+       the slave was holding. A held transfer that the reset cuts is
+       dropped. The ``clk`` domain goes on correcting and adapting. A
+       request already raised to the ``clk`` domain stays up until the
+       ``clk`` side answers it or reports not ready, and that answer is
+       dropped, so an access under way there finishes exactly once. The
+       slave raises no new request until the ``clk`` side reports idle, so
+       a stale answer can never complete a new transfer, and the first
        transfer after the reset waits for that report. See the release of
        ``hresetn`` below.
    * - both
@@ -635,14 +675,33 @@ holds when ``rst_n`` was low for at least three ``hclk`` cycles, which lets
 the ``hclk`` side see the not-ready level before the release.
 
 Release of ``hresetn``. We count ``hclk`` rising edges from edge 1, the
-first rising edge at which ``hresetn`` is sampled high. The slave's reset
+first rising edge at which ``hresetn`` is sampled high. Edge 1 ends the
+data phase of the IDLE transfer that the master drove on the last edge of
+the reset, and the slave gives it a zero-wait OKAY. The slave's reset
 synchronizer releases the slave on edge 2. A transfer whose address phase
 meets edge 1 or edge 2 is taken all the same. The slave holds
 ``hreadyout`` low through its data phase until it is out of reset, and the
-transfer is then done as any other: it ends OKAY once it is done, or with
-the two-cycle ERROR if it is refused (a size other than a word, an
-unaligned address, or the ``clk`` side not ready). With ``scan_mode``
-high the synchronizer is bypassed, and the slave is out of reset on edge 1.
+transfer is then done as any other. Its request rises on edge 4, which
+takes the place of A1 in the access timing, or later if the ``clk`` side
+has not yet reported idle. It ends OKAY once it is done, or with the
+two-cycle ERROR if it is refused (a size other than a word, an unaligned
+address, or the ``clk`` side not ready). With ``scan_mode`` high the
+synchronizer is bypassed, and the slave is out of reset on edge 1.
+
+A held transfer is dropped, and not done, if ``hresetn`` is asserted again
+before its request rises. Its data phase ends with the reset. Once the
+request is up the transfer is in the crossing and is done exactly once,
+as for any transfer that ``hresetn`` meets there.
+
+``hresetn`` can be as short as one ``hclk`` edge, and the release after it
+behaves as any release, edge by edge, whatever the slave was holding when
+it came. For example, a write met on edge 1 and cut by a one-edge pulse in
+its first data cycle is dropped, ``hreadyout`` is high on that edge, and on
+edge 1 of the next release the slave gives the zero-wait OKAY and takes a
+new transfer. This holds because ``hreadyout`` is driven high from the
+``hresetn`` port itself, and the slave ignores its second hold flop while
+its own synchronized reset is asserted. A one-edge pulse can leave that
+flop set from the transfer it cut, and it clears on edge 1 of the release.
 
 Crossing handshake
 ~~~~~~~~~~~~~~~~~~
@@ -700,6 +759,8 @@ Where requests meet
      - the store goes first, the read answers one clock later
    * - two errors for one phase before its slot
      - the newer is kept
+   * - an error of phase P and the start of P's slot
+     - given under Loopback port
    * - CTRL write and a slot start
      - A slot starting on edge S follows a CTRL write taken on K = S - 5
        or earlier. For a write taken on S - 4 or later, including one

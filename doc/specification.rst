@@ -149,7 +149,10 @@ once.
 With one update per phase every 2,048 clocks and the swap at most about
 175 clocks into the slot (at ``NUM_TERMS`` = 14), a loopback round trip of up to about 1,700 clocks gives an
 update in every slot. Longer round trips, up to the history's 4,096
-clocks, give fewer updates but never stale ones.
+clocks, give fewer updates but never stale ones. A slot takes the error
+that was kept a few clocks before its first edge (the interface document,
+section Loopback port, gives the edges), and one that arrives later waits
+for the phase's next slot.
 
 Finding the alignment. The receiver is not reset by ``rst_n``, so its
 instants keep their own phase and numbering. Let ``D`` be the clocks from

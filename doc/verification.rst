@@ -12,8 +12,12 @@ tests/gen_cases.py``); each file's first line names the command and the
 The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator (``tb/run.sh`` and ``tb/run.sh --four-state``). Each
 run ends with ``BENCH PASS`` or stops at the first ``BENCH FAIL`` line, and
-a watchdog ends a hung run. The twelve runs take about 10 seconds together
-in Verilator.
+a watchdog ends a hung run. The twelve runs of release 1.1 take about 10
+seconds together in Verilator, and about 9 in the four-state simulator.
+Release 1.1's bench is the frozen bench with the ECO's patches applied
+(``eco/``): they add ``hreset_hold`` and ``error_edge``, and fold the
+frozen bench's ``align`` runs and ``stale`` into ``trials``. The frozen
+bench, which passes on the release 1.0 RTL, keeps its own twelve runs.
 
 Timing is checked at exact clocks. The bench counts ``clk`` edges from edge
 0 of each release of ``rst_n`` (the interface document, section Resets) and
@@ -79,15 +83,37 @@ Runs
        while ``hresetn`` is low and be low in the first cycle of that
        transfer's data phase. The transfer must end OKAY, the write must
        read back and the read must return the register's value.
-   * - ``+test=align +part=0``, ``+part=1``
-     - ``rst_n`` released at each of the 16 clocks of the receiver's instant.
-       After each: ``out_code`` equals ``in_code`` (trained banks cleared),
-       CTRL refused before ALIGN, the alignment procedure, one update from
-       the initial factor.
-   * - ``+test=stale``
-     - A window that reaches into an invalid word idles phases 0 to 2 and
-       updates phase 3; errors aged 256 on arrival, and kept errors aged 250
-       (used) and 270 (idled) at their slot.
+   * - ``+test=hreset_hold``
+     - ``hresetn`` asserted again while the slave holds a COEF_NEXT write
+       met on ``hclk`` edge 1 or 2 of a release, or while a BANK write is
+       in the crossing, in 18 cases. In four of them ``hresetn`` stays low
+       for 16 edges, as a reset controller would stretch it: the write held
+       from edge 1 or 2 and cut in its first data cycle, the write held
+       from edge 1 and cut in its second, and the crossing. The other 14
+       keep it low for one edge or for two, with the write held from
+       either edge and cut in either data cycle, and in the crossing.
+       ``hreadyout`` must be high on every edge while ``hresetn`` is low.
+       Edge 1 of the next release ends the data phase of the IDLE transfer
+       that the master drove on the last edge of the reset, so it must see
+       a zero-wait OKAY (``hreadyout`` high and ``hresp`` low). The first
+       transfer of that release is a BANK write (a BANK read after the
+       crossing case) on edge 1, or on the held write's own edge after a
+       16-edge reset, and must end OKAY. Short resets in the first data
+       cycle are run again with the BANK write on edge 3, after the release,
+       because a transfer on edge 1 or 2 would hide a hold flop that starts
+       the dropped write. The held write must not be done and every BANK
+       write must swap exactly once, which the BANK index, both banks and
+       every output sample show.
+   * - ``+test=trials``
+     - Trials of one update each after ``rst_n`` alone, with the receiver
+       running on. First ``rst_n`` is released at each of the 16 clocks of
+       the receiver's instant. After each release ``out_code`` must equal
+       ``in_code`` (trained banks cleared) and CTRL is refused before
+       ALIGN, then the alignment procedure and one update from the initial
+       factor follow. Then a window that reaches into an invalid word idles
+       phase 0 while phase 5 updates, an error aged 256 on arrival is
+       dropped, and a kept error aged 251 at its slot is used while one
+       aged 263 is not.
    * - ``+test=long_trip``
      - A 2,000-clock loopback round trip: slots alternate update and idle,
        every update is bit-exact, and the mean error falls to a quarter.
@@ -127,6 +153,23 @@ Runs
        banks, COUNT, UPDATE_CYCLES (171) and every output of the phase are
        checked, with the update's first word on S + 169 (S + 170) and the
        BANK swap's on K + 2.
+   * - ``+test=error_edge``
+     - Errors registered on the edges just before a slot, in two releases
+       of ``rst_n`` at STROBE_PHASE 2 (history reads meet a store) and 9.
+       After the seeds come rounds of eight slots, one of each phase. The
+       first three rounds copy a receiver that registers the errors of a
+       phase 128 clocks apart, one of them on S - 5, and every slot must
+       update from the one on S - 133. In the later rounds the slot's
+       phase gets an error on one of the edges S - 8 to S - 1, every edge
+       once: alone, after an earlier error of the phase registered 300
+       clocks before the slot (with a valid or an invalid window), as a
+       stale error measured before the phase's previous swap, or as the
+       earlier error sent again with a new value. A round without errors
+       follows most of them, so an error that waited is seen to be used
+       or refused at the next slot. COUNT of the phase is read early in
+       every slot, served between S + 12 and S + 170, and again after the
+       slot. Every sample is checked against the predicted coefficient
+       sets, so an update from another error shows there too.
 
 Unit benches
 ------------
@@ -139,6 +182,41 @@ and 14 (which also gives the update's clock count at 14), and the spine's
 crossing, alignment and pipeline with random clock ratios and resets at
 every handshake step.
 
+Defects found
+-------------
+
+``error_edge`` found that release 1.0 tested the error kept for a slot's
+phase one clock before it took that error. The tests saw the error kept
+after edge S - 4, while the slot took the one kept after S - 3, so an error
+registered on S - 5 reached the update untested. Errors can arrive in any
+order, so such an error could have been measured before the phase's last
+swap, and the update would be the stale one that finding R2 of the design
+review rules out. On the release 1.0 RTL the run fails at its first slot
+with errors on S - 5, where the update used the later error, in Verilator
+and in the four-state simulator alike:
+
+::
+
+  BENCH FAIL cycle 3330: phase 3 word 3319: out -2041, expected -1956 with set 0 of 9 (scenario 0), x0..x3 -1956 3510 -2695 -12
+
+Release 1.1 passes the error and its tag through the same two registers as
+the tests, so a slot takes exactly the error it tested, and later errors
+wait for the phase's next slot (the interface document, section Loopback
+port).
+
+A first fix was tried and dropped. It kept one register and made the
+candidate usable only while the kept tag still equalled the tested one, so
+a new tag on S - 5 idled the slot. That is safe, but a receiver whose
+errors of a phase always land on S - 5 then idles that phase in every
+slot. The receiver is not reset by ``rst_n``, so this happens at one of the
+16 release clocks. The three starve rounds of ``error_edge`` are that
+case, and the run fails on this fix at the first of them, again in both
+simulators:
+
+::
+
+  BENCH FAIL cycle 3187: slot on edge 2949 of phase 3 (errors on S - 5 and 128 clocks before): COUNT 0 updates 1 idles early in the slot, model 0 and 0 for an update
+
 Checks seen to fail
 -------------------
 
@@ -146,7 +224,7 @@ Every check above was run once on a bad input and failed. The ``hresetn``
 checks failed on the slave of commit c5418ea, which loses a transfer on
 ``hclk`` edge 1 or 2 and answers it OKAY. With that file in the design
 list (``tb/run.sh --design``) ``handshake`` and ``workload`` fail, and the
-other ten runs pass:
+other nine runs pass:
 
 ::
 
@@ -157,7 +235,7 @@ other ten runs pass:
   BENCH FAIL cycle 6599: write of 00008004 on edge 2 after hresetn: hreadyout high in the first cycle of its data phase
 
 The other checks were shown to fail on a copy of the bench, under
-``build/``, in which the documents' edges can be moved by one, and on two
+``build/``, in which the documents' edges can be moved by one, and on
 copies of the model and the RTL. The first line of each failing run:
 
 .. list-table::
@@ -183,30 +261,129 @@ copies of the model and the RTL. The first line of each failing run:
    * - BANK refused up to S + 167 or S + 169
      - BANK write on S + 169 (STROBE_PHASE 2, or not)
    * - first new word S + 168 or S + 170
-     - output of the updated phase, and in ``align`` runs the update word
+     - output of the updated phase, and in ``trials`` the update word
    * - BANK effect on K + 5 or K + 7
      - output of the phase after the BANK swap
    * - UPDATE_CYCLES 171
      - UPDATE_CYCLES in ``directed`` and ``workload``
    * - history collision at STROBE_PHASE 3
-     - BANK write, and the update word of an ``align`` trial
+     - BANK write, and the update word of a trial
    * - answer rule H + 5 instead of H + 4
      - INSTANT read right after another read
    * - model: first slot on 134, or first new word S + 170
      - ``workload``: an update's first corrected word
    * - RTL: slave that does not refuse before ready
      - write on ``hclk`` edge 2 after ``clk`` edge 11 answered OKAY
+   * - model: slot takes errors up to S - 7
+     - ``error_edge``: COUNT early in the slot on edge 11397, late error on
+       S - 6 alone
+   * - model: slot takes errors up to S - 5, whether tested on S - 6 (the
+       release 1.0 rule) or on S - 5
+     - ``error_edge``: output of phase 3 after the slot on edge 2949,
+       errors on S - 5 and 128 clocks before
+   * - model: a new tag on S - 5 idles the slot (the dropped first fix)
+     - ``error_edge``: COUNT early in the slot on edge 2949, errors on
+       S - 5 and 128 clocks before
+   * - model: a slot's history read clears the flag whatever tag came in
+       since
+     - ``error_edge``: COUNT early in the slot on edge 23429, the round
+       after an earlier error with an invalid window
+   * - model: no swap test
+     - ``error_edge``: COUNT early in the slot on edge 9093, the round
+       after the starve rounds
+   * - RTL: release 1.0
+     - ``error_edge``: output of phase 3 after the slot on edge 2949
+   * - RTL: the dropped first fix
+     - ``error_edge``: COUNT early in the slot on edge 2949
+   * - early COUNT read started six edges before the slot
+     - ``error_edge``: early COUNT read of the slot on edge 2949 served on
+       edge 2955
+
+On the slave of release 1.0 ``hreset_hold`` fails in every case.
+``hreadyout`` is low on the first one or two edges of each reset that
+meets a held transfer, and on the first edge of a reset during the
+crossing, because the slave's state and hold flops clear only on ``hclk``
+edges. After a one-edge reset in the held write's first data cycle it is
+also low on edge 1 of the next release. Some of the lines:
+
+::
+
+  BENCH FAIL cycle 3293: write held from edge 1, hresetn low for 16 edges from data cycle 1, BANK write on edge 1: hreadyout 0 on hclk edge 1 of 16 with hresetn low
+  BENCH FAIL cycle 3296: write held from edge 1, hresetn low for 16 edges from data cycle 1, BANK write on edge 1: hreadyout 0 on hclk edge 2 of 16 with hresetn low
+  BENCH FAIL cycle 9273: BANK write in the crossing, hresetn low for 16 edges: hreadyout 0 on hclk edge 1 of 16 with hresetn low
+  BENCH FAIL cycle 10328: write held from edge 1, hresetn low for 1 edge from data cycle 1, BANK write on edge 1: hreadyout 0 on hclk edge 1 of 1 with hresetn low
+  BENCH FAIL cycle 10331: write held from edge 1, hresetn low for 1 edge from data cycle 1, BANK write on edge 1: hreadyout low on edge 1 after the release
+
+A first fix drove ``hreadyout`` high from the ``hresetn`` port and nothing
+more. It passed the 16-edge and two-edge cases and the crossing, and failed
+the four cases with a one-edge reset in the held write's first data cycle.
+That reset clears the first hold flop and sets the second, which then kept
+``hreadyout`` low on edge 1 of the next release:
+
+::
+
+  BENCH FAIL cycle 10331: write held from edge 1, hresetn low for 1 edge from data cycle 1, BANK write on edge 1: hreadyout low on edge 1 after the release
+  BENCH FAIL cycle 12293: write held from edge 1, hresetn low for 1 edge from data cycle 1, BANK write on edge 3: hreadyout low on edge 1 after the release
+  BENCH FAIL cycle 16224: write held from edge 2, hresetn low for 1 edge from data cycle 1, BANK write on edge 1: hreadyout low on edge 1 after the release
+  BENCH FAIL cycle 18189: write held from edge 2, hresetn low for 1 edge from data cycle 1, BANK write on edge 3: hreadyout low on edge 1 after the release
+
+A BANK write meant for edge 1 is then taken on edge 2, because the bench's
+master extends the address phase as AHB requires, and it is done once, so
+nothing else fails. The slave of release 1.1 also ignores its second hold
+flop while its synchronized reset is asserted, and the run passes on it.
+Both results are the same in Verilator and in the four-state simulator.
+
+The run's other checks were seen to fail in the four-state simulator on
+these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - failure
+   * - slave whose second hold flop keeps its value through ``hresetn``
+     - On the first fix, ``hreadyout`` low on edge 1 after the release and
+       the held write done. On the slave of release 1.1, after a one-edge
+       reset in the first data cycle, ``hreadyout`` low on edge 3 with the
+       BANK write there, and the held write done
+   * - slave of release 1.1 that raises ``hresp`` while its second hold
+       flop is set and its reset asserted
+     - ``hresp`` high on edge 1 after each one-edge reset in the first
+       data cycle
+   * - ``hreadyout`` forced low after the first one-edge reset
+     - ``hreadyout`` low on edge 1 after the release, then the BANK write's
+       address phase never taken (after 400 ``hclk`` cycles)
+   * - slave that refuses every held transfer
+     - BANK write, and in the crossing case BANK read, on edge 1 after the
+       release ended with ERROR
+   * - slave of commit c5418ea
+     - ``hreadyout`` high in the first cycle of the held write's data phase
+   * - ``hresetn`` asserted in the crossing write's first data cycle, before
+       its request rises
+     - BANK reads the old index (the write was dropped)
+   * - ``hresetn`` asserted after the crossing write has ended
+     - the write ended before ``hresetn`` fell
+   * - edge monitor not started
+     - ``hreadyout`` checked on 0 edges of each reset
+   * - a second swap predicted for the crossing write
+     - phase 7 showed 2 of its 3 predicted sets
 
 Known gaps
 ----------
 
 These were found while writing and running the bench, and stay open:
 
-* The documents do not give the edge from which a slot sees an error
-  registered at the south port. The model takes errors registered on
-  S - 2 or earlier and refuses a run in which an error of the slot's phase
-  is registered on S - 8 to S - 1, so every run keeps clear of that edge
-  and none checks it.
+* The documents do not give the edge of the instant counter that a slot's
+  age test uses. The RTL takes the counter as it stood after edge S - 5
+  and the model after edge S. The runs keep the ages of the errors they
+  use at least two instants clear of 255, so the two agree there, and no
+  run checks that edge.
+* A slot's history read clears the flag of the error it reads, and of the
+  same error sent again up to edge S - 1, which the model holds. That edge
+  cannot be seen at the ports, because such a copy has the window and the
+  instant of the error read, so it either fails the swap test or idles on
+  the same window.
 * The first word taken after ``rst_n`` in test mode is taken as edge 1,
   two earlier than in functional mode, because the synchronizers are
   bypassed. The interface document gives the two-clock shift only for the
@@ -229,6 +406,12 @@ These were found while writing and running the bench, and stay open:
   window is compared bit for bit for one phase, and only sampled elsewhere.
 * ``scan_mode`` is tested only for the reset bypass. Scan shift is left to
   the shift simulation.
+* ``hreset_hold`` cuts a held transfer only before its request rises on
+  edge 4. A held transfer whose request is already up when ``hresetn``
+  comes is covered only by the crossing case, which starts from an
+  ordinary transfer.
+* ``hresetn`` pulses of 3 to 15 edges are not run. After two low edges the
+  slave's hold flops and state are cleared, as after 16.
 
 Some faults cannot be seen at the ports, and the mutant check keeps them
 as survivors:
