@@ -6,12 +6,16 @@ set out ""
 set macro_libs {}
 set macro_lefs {}
 set rtl {}
+set choices ""
+set like ""
 while {[llength $argv]} {
   set argv [lassign $argv option]
   switch -- $option {
     -top { set argv [lassign $argv top] }
     -sdc { set argv [lassign $argv sdc] }
     -out { set argv [lassign $argv out] }
+    -choices { set argv [lassign $argv choices] }
+    -like { set argv [lassign $argv like] }
     -macro {
       set argv [lassign $argv lib lef]
       lappend macro_libs $lib
@@ -86,7 +90,17 @@ read_sdc -read_dir /opt/signoff $sdc
 # tree must not shorten port paths here.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort high -stages $out/stages
+# An ECO's resynthesis builds its operators as the synthesis of the frozen
+# RTL did (-like), so that unchanged logic keeps its structure and the
+# routed netlist can be proved against it. -choices writes that record.
+if {$like ne ""} {
+  synthesize -effort high -stages $out/stages -like $like
+} else {
+  synthesize -effort high -stages $out/stages
+}
+if {$choices ne ""} {
+  report_choices > $choices
+}
 
 report_results > $out/reports/results.txt
 report_cell_usage > $out/reports/cells.txt
