@@ -263,11 +263,24 @@ $(ECO)/stamps/source: FORCE
 	  python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --copy ,$(ECO_COPY)) \
 	    $(addprefix --patch ,$(ECO_PATCHES)) --design design.json --design-out $(ECO_DESIGN))
 
-$(ECO)/stamps/synth: $(ECO)/stamps/source $(BUILD)/corrector/stamps/views $(REGFILE_LEF) FORCE
-	$(call stage,$@,$(ECO)/stamps/source $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector.lef \
+# The resynthesis builds its operators as release 1.0's synthesis did, so
+# that the logic that the patches leave alone keeps its structure and the
+# ECO's netlist can be proved against it. A synthesis of the frozen RTL
+# writes that record, and must give release 1.0's netlist byte for byte.
+ECO_REFERENCE := $(ECO)/reference
+
+$(ECO)/stamps/reference: $(BUILD)/greenfinch_dpc/stamps/synth FORCE
+	$(call stage,$@,$(TOP_RTL) $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib $(CORRECTOR_VIEWS)/corrector.lef \
 	    $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(ECO_REFERENCE) && \
+	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(ECO_REFERENCE),$(TOP_MACROS) -choices $(ECO_REFERENCE)/choices.txt,$(TOP_RTL)) && \
+	  cmp $(ECO_REFERENCE)/greenfinch_dpc.v $(TOP_SYNTH)/greenfinch_dpc.v)
+
+$(ECO)/stamps/synth: $(ECO)/stamps/source $(ECO)/stamps/reference FORCE
+	$(call stage,$@,$(ECO)/stamps/source $(ECO_REFERENCE)/choices.txt $(TOP_SDC) $(CORRECTOR_VIEWS)/corrector_ss.lib \
+	    $(CORRECTOR_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
 	  mkdir -p $(ECO_SYNTH) && \
-	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(ECO_SYNTH),$(TOP_MACROS),$(ECO_TOP_RTL)))
+	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(ECO_SYNTH),$(TOP_MACROS) -like $(ECO_REFERENCE)/choices.txt,$(ECO_TOP_RTL)))
 
 # Parasitics of the release 1.0 top as its sign-off extracts them
 $(ECO)/stamps/start_parasitics: $(BUILD)/greenfinch_dpc/stamps/6_final $(BUILD)/corrector/stamps/views FORCE
