@@ -1,5 +1,5 @@
 # Sign-off of release 1.1: the ECO on the routed top of release 1.0, with
-# the patched sources (eco/hreadyout_reset.patch applied to a copy)
+# the patched sources (the patches in eco/ applied to a copy)
 include = "signoff/greenfinch_dpc.limits.toml"
 design = "build/eco/greenfinch_dpc.json"
 patience = 4
@@ -9,18 +9,21 @@ synth = "build/eco/synth/greenfinch_dpc.v"
 def = "build/flow/greenfinch_dpc_eco/final/greenfinch_dpc.def"
 gds = "build/flow/greenfinch_dpc_eco/final/greenfinch_dpc.gds"
 
-# Everything but the one gate and its three nets stays as release 1.0
-# routed it. The gate takes the place of fill, which the ECO puts back
-# around it.
+# Everything but the new cells and the nets that they touch stays as
+# release 1.0 routed it. The new cells take the place of fill, which the
+# ECO puts back around them.
 [frozen]
 start = "build/flow/greenfinch_dpc/final/greenfinch_dpc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# The patch needs one OR gate, on the slave's accepting net, the existing
-# inverted hresetn net and a new net to the hreadyout output buffer
+# The patches need two OR gates for the AHB slave, and 28 scan flops with
+# an inverter each for the loopback error's second register: 58 cells.
+# Their edits change the pins of 140 nets (the flops join existing clock,
+# scan enable and scan chain nets), and the router may move a few wires of
+# their neighbours.
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 58
 
 [[goal]]
 figure = "cells_removed"
@@ -32,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 160
 
 [[macro]]
 name = "corrector"
