@@ -240,7 +240,7 @@ early-top: place-top
 # bench and the ECO's sign-off read. The ECO script edits the routed
 # database of release 1.0, read with its sign-off parasitics.
 ECO := build/eco
-ECO_PATCHES := eco/hreadyout_reset.patch eco/error_edge.patch
+ECO_PATCHES := eco/case_folder.patch eco/hreadyout_reset.patch eco/error_edge.patch
 ECO_SCRIPT := eco/release_1_1.tcl
 ECO_COPY := rtl tb tests/reset_check tests/cases tests/gen_cases.py model sim
 ECO_SOURCE := $(ECO)/source
@@ -261,7 +261,8 @@ ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FIL
 $(ECO)/stamps/source: FORCE
 	$(call stage,$@,$(ECO_PATCHES) scripts/eco_source.py design.json $$(find $(ECO_COPY) -type f | sort), \
 	  python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --copy ,$(ECO_COPY)) \
-	    $(addprefix --patch ,$(ECO_PATCHES)) --design design.json --design-out $(ECO_DESIGN))
+	    $(addprefix --patch ,$(ECO_PATCHES)) --design design.json --design-out $(ECO_DESIGN) \
+	    --bench-define 'CASE_FOLDER="$(ECO_SOURCE)/tests/cases"')
 
 # The resynthesis builds its operators as release 1.0's synthesis did, so
 # that the logic that the patches leave alone keeps its structure and the

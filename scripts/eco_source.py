@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--patch", action="append", required=True)
     parser.add_argument("--design", required=True, help="the frozen design file")
     parser.add_argument("--design-out", required=True, help="design file of the copy, paths from the project's root")
+    parser.add_argument("--bench-define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define that the copy's bench gets")
     args = parser.parse_args()
 
     if os.path.exists(args.out):
@@ -55,6 +57,14 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [prefixed(path, args.out) for path in bench.get(key, [])]
+    defines = bench.get("defines") or {}
+    if not isinstance(defines, dict):
+        defines = dict(entry.split("=", 1) for entry in defines)
+    for entry in args.bench_define:
+        name, value = entry.split("=", 1)
+        defines[name] = value
+    if defines:
+        bench["defines"] = defines
     if "model" in design:
         design["model"] = prefixed(design["model"], args.out)
     with open(args.design_out, "w") as handle:

@@ -35,7 +35,8 @@ STALE = """A hunk written against another version
 def run(folder, patch_text):
     (folder / "fix.patch").write_text(patch_text)
     return subprocess.run([sys.executable, str(SCRIPT), "--out", "copy", "--copy", "rtl", "--patch", "fix.patch",
-                           "--design", "design.json", "--design-out", "copy.json"],
+                           "--design", "design.json", "--design-out", "copy.json",
+                           "--bench-define", 'CASE_FOLDER="copy/tests/cases"'],
                           cwd=folder, capture_output=True, text=True)
 
 
@@ -55,7 +56,8 @@ def main():
             print(f"FAIL a good patch: {good.stdout}{good.stderr}")
             failures += 1
         elif copied["files"] != ["copy/rtl/top.sv"] or copied["bench"]["inc"] != ["copy/tb"] \
-                or copied["model"] != "copy/model/top.py":
+                or copied["model"] != "copy/model/top.py" \
+                or copied["bench"].get("defines") != {"CASE_FOLDER": '"copy/tests/cases"'}:
             print(f"FAIL the copy's design file names {copied}")
             failures += 1
         elif "assign y = a;" not in (folder / "rtl" / "top.sv").read_text():
