@@ -32,3 +32,20 @@ greenfinch_dpc,setup_slack_ns,0.034784
 greenfinch_dpc,synth_cells,32139
 greenfinch_dpc,timed_endpoints,32666
 greenfinch_dpc,wire_length_um,537850
+greenfinch_dpc_eco,bench_latency_cycles,12
+greenfinch_dpc_eco,bench_latency_spread_cycles,0
+greenfinch_dpc_eco,bench_samples_per_cycle,8
+greenfinch_dpc_eco,bench_update_busy_cycles,170
+greenfinch_dpc_eco,cell_area_um2,5870.68
+greenfinch_dpc_eco,core_area_um2,112876
+greenfinch_dpc_eco,die_area_um2,114345
+greenfinch_dpc_eco,excepted_endpoints,446
+greenfinch_dpc_eco,exceptions,17
+greenfinch_dpc_eco,hold_slack_ns,0.006728
+greenfinch_dpc_eco,max_delays_ns,13.3888
+greenfinch_dpc_eco,period_ns,0.8888
+greenfinch_dpc_eco,power_mw,251.521
+greenfinch_dpc_eco,setup_slack_ns,0.035601
+greenfinch_dpc_eco,synth_cells,32052
+greenfinch_dpc_eco,timed_endpoints,32791
+greenfinch_dpc_eco,wire_length_um,538036
