@@ -191,3 +191,12 @@ sign-off command once it ran and from the flow's placement report before.
      -
      -
      -
+   * - ``eco_1``
+     - release 1.1 ECO on the routed release 1.0 top, whole sign-off of
+       the ECO top (PASS after four failed or stopped runs)
+     - +35.6
+     - 0
+     - +6.7
+     -
+     - 0
+     - 5,871
