@@ -7,6 +7,11 @@ from it and from the specification. Times are in clocks of the named clock.
 Codes are 14-bit two's complement. Phase P occupies bits [14P+13:14P] of a
 code bus.
 
+It describes release 1.1. Release 1.0 differs in two places, which the
+design review gives with their failing cases (T4 and T5): its ``hreadyout``
+can be low on the first edges of an ``hresetn`` that meets a held transfer,
+and its slots take an error registered on S - 5 without testing it.
+
 Top-level ports
 ---------------
 
