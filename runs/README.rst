@@ -200,3 +200,12 @@ sign-off command once it ran and from the flow's placement report before.
      -
      - 0
      - 5,871
+   * - ``release_1_1``
+     - clean checkout, make signoff with --release: release 1.0 rebuilt,
+       the ECO, PASS at the partition and the ECO top
+     - +35.6
+     - 0
+     - +6.7
+     -
+     - 0
+     - 5,871
