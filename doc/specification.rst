@@ -386,7 +386,9 @@ slave lost a transfer met during its reset release (design review, T1). The
 fix touches the spine's AHB slave alone, and the partition's RTL is
 unchanged since the freeze. The RTL now stands frozen at commit a14ef0a.
 Later changes to it are made as ECOs on the routed database, with any RTL
-change kept as a patch.
+change kept as a patch. Release 1.1 is the first: two patches in ``eco/``
+change the spine's AHB slave and loopback alignment (design review, T4 and
+T5), and the partition is untouched.
 
 The outline follows from the routed areas of the first full pass. The
 routed partition holds 4,629 um2 of cells, taps and SRAMs in its core of
