@@ -2,14 +2,18 @@
 """Floorplan and cell targets of the routed levels; exits 1 on a miss."""
 
 import argparse
+import math
 import re
 import sys
+from collections import Counter
 
 from check_floorplan import read_config, read_lefs
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+SPARE = "spare_"
+SPARE_TIE = "spare_tie_"
 
 
 def components(path):
@@ -127,6 +131,181 @@ def floorplan(args):
     return status
 
 
+def pin_directions(paths):
+    """Direction of every signal pin of every macro in the LEFs."""
+    directions = {}
+    for path in paths:
+        with open(path) as lef:
+            text = lef.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            pins = directions.setdefault(match.group(1), {})
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\s", match.group(2), re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                direction = re.search(r"DIRECTION\s+(INPUT|OUTPUT|INOUT)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+    return directions
+
+
+def def_section(path, section):
+    """The ';'-ended statements of one DEF section, read line by line. Only
+    the part of a statement before its first '+' option is kept, which is
+    all that a net's pins or a component's name need."""
+    inside = False
+    entry = ""
+    head = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if not inside:
+                inside = re.match(r"%s\s+\d+\s*;" % section, line) is not None
+                continue
+            if re.match(r"\s*END\s+%s\b" % section, line):
+                return
+            entry += line
+            if not head and re.search(r"(^|\s)\+\s", entry):
+                head = entry[:re.search(r"(^|\s)\+\s", entry).start()]
+            if entry.rstrip().endswith(";"):
+                yield (head or entry.rstrip().rstrip(";")).strip(), entry
+                entry = ""
+                head = ""
+    if not inside:
+        raise ValueError(f"{path}: no {section} section")
+    raise ValueError(f"{path}: {section} section has no end")
+
+
+def nearest_distances(points, targets, bin_size):
+    """Distance from each point to its nearest target, searched in square
+    rings of bins until a ring can hold nothing nearer."""
+    bins = {}
+    for x, y in targets:
+        bins.setdefault((int(x // bin_size), int(y // bin_size)), []).append((x, y))
+    distances = []
+    for x, y in points:
+        column, row = int(x // bin_size), int(y // bin_size)
+        best = math.inf
+        ring = 0
+        while ring * bin_size < best + bin_size:
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for tx, ty in bins.get((i, j), ()):
+                        best = min(best, math.hypot(tx - x, ty - y))
+            ring += 1
+        distances.append(best)
+    return distances
+
+
+def spares(args):
+    cells = read_lefs(args.lef)
+    directions = pin_directions(args.lef)
+
+    # Components, placed or not
+    units = None
+    with open(args.def_file) as def_file:
+        for line in def_file:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                units = int(match.group(1))
+                break
+    if units is None:
+        print(f"spares: no units in {args.def_file}")
+        return 1
+    placed = {}
+    spare_names = set()
+    logic = []
+    for head, entry in def_section(args.def_file, "COMPONENTS"):
+        words = head.split()
+        if len(words) < 3 or words[0] != "-":
+            print(f"spares: unparsed component: {head}")
+            return 1
+        name, master = words[1], words[2]
+        if master not in cells:
+            print(f"spares: no LEF for {master}")
+            return 1
+        match = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if name.startswith(SPARE):
+            spare_names.add(name)
+            if not match:
+                print(f"spares: {name} is not placed")
+                return 1
+        if not match:
+            continue
+        width, height = cells[master]["width"], cells[master]["height"]
+        if match.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centre = (int(match.group(1)) / units + width / 2, int(match.group(2)) / units + height / 2)
+        placed[name] = (master, centre)
+        if cells[master]["class"] == "CORE" and not name.startswith(SPARE):
+            logic.append(centre)
+
+    spare_cells = sorted(name for name in spare_names if not name.startswith(SPARE_TIE))
+    if not spare_cells:
+        print(f"spares: no cell named {SPARE}* in {args.def_file}")
+        return 1
+    if not logic:
+        print(f"spares: no logic cells in {args.def_file}")
+        return 1
+
+    mix = Counter(placed[name][0] for name in spare_cells)
+    for master, count in sorted(mix.items()):
+        print(f"spare {master}: {count}")
+    print(f"spares {len(spare_cells)}, tie cells {len(spare_names) - len(spare_cells)}, logic cells {len(logic)}")
+    status = report("spare share", 100 * len(spare_cells) / len(logic), "%", args.min_share, args.max_share)
+
+    distances = nearest_distances(logic, [placed[name][1] for name in spare_cells], args.max_distance)
+    status |= report("farthest logic cell from a spare", max(distances), " um", None, args.max_distance)
+
+    # Spare pins against the nets
+    # Every spare input must hang on a net that a tie cell drives alone, and
+    # every spare output on no net or on a net without a load.
+    pins_on_nets = set()
+    faults = []
+    for head, _ in def_section(args.def_file, "NETS"):
+        match = re.match(r"-\s+(\S+)(.*)", head, re.S)
+        if not match:
+            print(f"spares: unparsed net: {head[:80]}")
+            return 1
+        net, connections = match.group(1), re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        if not any(inst in spare_names for inst, _ in connections):
+            continue
+        drivers, loads, spare_pins = [], [], []
+        for inst, pin in connections:
+            if inst == "PIN":
+                drivers.append(("PIN", pin))
+                loads.append(("PIN", pin))
+                continue
+            if inst not in placed:
+                print(f"spares: net {net} reaches {inst}, which is not placed")
+                return 1
+            direction = directions.get(placed[inst][0], {}).get(pin)
+            if direction is None:
+                print(f"spares: no pin {pin} on {placed[inst][0]} ({inst}, net {net})")
+                return 1
+            if direction in ("OUTPUT", "INOUT"):
+                drivers.append((inst, pin))
+            if direction in ("INPUT", "INOUT"):
+                loads.append((inst, pin))
+            if inst in spare_names and not inst.startswith(SPARE_TIE):
+                spare_pins.append((inst, pin, direction))
+        for inst, pin, direction in spare_pins:
+            pins_on_nets.add((inst, pin))
+            if direction == "OUTPUT" and loads:
+                faults.append(f"output {inst}/{pin} drives {loads[0][0]}/{loads[0][1]} on {net}")
+            if direction == "INPUT":
+                tied = len(drivers) == 1 and drivers[0][0] != "PIN" and cells[placed[drivers[0][0]][0]]["class"] in ("CORE TIEHIGH", "CORE TIELOW")
+                if not tied:
+                    faults.append(f"input {inst}/{pin} is on {net}, which no tie cell alone drives")
+    for name in spare_cells:
+        for pin, direction in directions.get(placed[name][0], {}).items():
+            if direction == "INPUT" and (name, pin) not in pins_on_nets:
+                faults.append(f"input {name}/{pin} is on no net")
+    for fault in faults:
+        print(f"spare pin: {fault}")
+    print(f"spare pins: {len(faults)} faults {'MISS' if faults else 'ok'}")
+    return status | (1 if faults else 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="check", required=True)
@@ -152,8 +331,16 @@ def main():
     check.add_argument("--aspect", type=float, default=1.3)
     check.add_argument("--aspect-tolerance", type=float, default=0.05)
 
+    check = commands.add_parser("spares", help="spare cells: share, mix, reach and ties")
+    check.add_argument("--def", dest="def_file", required=True)
+    check.add_argument("--lef", action="append", required=True)
+    check.add_argument("--min-share", type=float, default=0.8)
+    check.add_argument("--max-share", type=float, default=1.5)
+    check.add_argument("--max-distance", type=float, default=20.0)
+
     args = parser.parse_args()
-    return {"utilization": utilization, "slvt": slvt, "floorplan": floorplan}[args.check](args)
+    checks = {"utilization": utilization, "slvt": slvt, "floorplan": floorplan, "spares": spares}
+    return checks[args.check](args)
 
 
 if __name__ == "__main__":
