@@ -306,7 +306,7 @@ def trace_chains(module, outputs, block_chains, off_chain=()):
     for port_bit in reversed(scan_in_bits):
         index = int(re.search(r"\[(\d+)\]", port_bit).group(1)) if "[" in port_bit else 0
         chain = {"index": index, "length": 0, "inversions": 0, "inverter_cells": 0, "flops": [], "domains": set(),
-                 "blocks": [], "end": None, "error": None}
+                 "blocks": [], "segments": [], "end": None, "error": None}
         net = connect.find(port_bit)
         parity = 0
         visited = set()
@@ -336,6 +336,10 @@ def trace_chains(module, outputs, block_chains, off_chain=()):
                 chain["inversions"] += 1
                 parity ^= 1
                 chain["flops"].append(target)
+                if chain["segments"] and chain["segments"][-1][0] == "flops":
+                    chain["segments"][-1][1] += 1
+                else:
+                    chain["segments"].append(["flops", 1])
                 on_chain.add(target)
                 chain["domains"].add(clock_source(connect, connect.pin_net(target, "CLK")))
                 net = connect.pin_net(target, "QN")
@@ -354,6 +358,7 @@ def trace_chains(module, outputs, block_chains, off_chain=()):
                 chain["inverter_cells"] += block["inverter_cells"]
                 parity ^= block["parity"]
                 chain["blocks"].append(f"{instance}[{bit}]")
+                chain["segments"].append(["block", f"{instance}[{bit}]"])
                 chain["domains"].add(clock_source(connect, connect.pin_net(instance, "clk")))
                 net = connect.pin_net(instance, "scan_out", bit)
                 if net is None:
@@ -364,11 +369,15 @@ def trace_chains(module, outputs, block_chains, off_chain=()):
             chain["error"] = f"ends on {chain['end']}"
         chains.append(chain)
 
-    # Flops that no chain reaches, and flops whose scan enable is not scan_en
+    # Flops that no chain reaches, and flops whose scan enable is not scan_en.
+    # Flops and clock gates matching an off-chain pattern (reset
+    # synchronizers, spare cells) need no scan enable.
     for name, (cell, pins) in module.instances.items():
+        allowed = any(fnmatch.fnmatchcase(name, pattern) for pattern in off_chain)
         if FLOP_CELL.match(cell) and name not in on_chain:
-            allowed = any(fnmatch.fnmatchcase(name, pattern) for pattern in off_chain)
             problems.append(("off chain" if allowed else "left off the chains", name, cell))
+        if allowed and name not in on_chain:
+            continue
         if SCAN_FLOP_CELL.match(cell) or CLOCK_GATE_CELL.match(cell) or cell in block_chains:
             pin = "scan_en" if cell in block_chains else "SE"
             source = enable_source(connect, connect.pin_net(name, pin))
@@ -585,9 +594,17 @@ def simulate(folder, files, threads):
 
 
 def describe(chain):
+    """Path of a chain, such as "122 flops, then through u_corr0[0]; clock
+    clk". A chain of this level's flops alone gives its clock only."""
     parts = []
     if chain["blocks"]:
-        parts.append("through " + ", ".join(chain["blocks"]))
+        steps = []
+        for kind, value in chain["segments"]:
+            if kind == "flops":
+                steps.append(f"{value} flop" if value == 1 else f"{value} flops")
+            else:
+                steps.append(f"through {value}")
+        parts.append(", then ".join(steps))
     domains = sorted(str(domain) for domain in chain["domains"])
     parts.append("clock " + "+".join(domains) if domains else "no clock")
     return "; ".join(parts)
@@ -605,7 +622,11 @@ def main():
     parser.add_argument("--off-chain", action="append", default=[], metavar="GLOB",
                         help="flops that may stay off the chains, such as reset synchronizers")
     parser.add_argument("--trace-only", action="store_true", help="trace the chains, simulate nothing")
+    parser.add_argument("--max-over-mean", type=float, metavar="RATIO",
+                        help="fail when the longest chain is more than RATIO times the mean length")
     arguments = parser.parse_args()
+    if arguments.max_over_mean is not None and not arguments.max_over_mean > 0:
+        parser.error("--max-over-mean must be a positive ratio")
     arguments.build = arguments.build.resolve()
     arguments.netlist = arguments.netlist.resolve()
     arguments.block_netlist = [path.resolve() for path in arguments.block_netlist]
@@ -641,6 +662,7 @@ def main():
     broken = [chain for chain in chains if chain["error"]]
     if broken or arguments.trace_only:
         print_table(top, chains, None)
+        status |= balance(top, chains, arguments.max_over_mean)
         return 1 if broken or status else 0
 
     # Simulation
@@ -652,8 +674,10 @@ def main():
     print(f"simulated {cycles} shift cycles in {time.time() - simulated:.0f} s")
     if results is None:
         print_table(top, chains, {})
+        balance(top, chains, arguments.max_over_mean)
         return 1
     failed = print_table(top, chains, results)
+    status |= balance(top, chains, arguments.max_over_mean)
     return 1 if failed or status else 0
 
 
@@ -663,7 +687,9 @@ def report_problems(level, chains, problems):
         if len(chain["domains"]) > 1:
             print(f"{level}: chain {chain['index']} crosses clock domains: {sorted(map(str, chain['domains']))}")
             status = 1
-        last = chain["flops"][-1] if chain["flops"] else ""
+        # A chain that ends in a partition ends on the partition's last flop
+        ends_here = chain["segments"] and chain["segments"][-1][0] == "flops"
+        last = chain["flops"][-1] if ends_here else ""
         if ".meta" in last:
             print(f"{level}: chain {chain['index']} ends on synchronizer stage {last}")
             status = 1
@@ -675,6 +701,26 @@ def report_problems(level, chains, problems):
         if kind != "off chain":
             status = 1
     return status
+
+
+def balance(top, chains, limit):
+    """Longest chain against the mean of all chains; fails above the limit."""
+    broken = sum(1 for chain in chains if chain["error"])
+    if broken or not chains:
+        print(f"{top}: balance: not measured, {broken} of {len(chains)} chains broken")
+        return 1
+    lengths = [chain["length"] for chain in chains]
+    longest = max(chains, key=lambda chain: chain["length"])
+    mean = sum(lengths) / len(lengths)
+    ratio = longest["length"] / mean if mean else float("inf")
+    line = (f"{top}: balance: longest {longest['length']} (chain {longest['index']}), mean {mean:.1f} over "
+            f"{len(lengths)} chains, longest/mean {ratio:.3f}")
+    if limit is None:
+        print(line)
+        return 0
+    verdict = "PASS" if ratio <= limit else "FAIL"
+    print(f"{line}, limit {limit:.3f} {verdict}")
+    return 0 if verdict == "PASS" else 1
 
 
 def print_table(top, chains, results):
