@@ -2,6 +2,7 @@
 """Floorplan and scan targets of a placed partition; exits 1 on a miss."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -13,8 +14,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 WEST_EDGE_TURNS_TO = {
     "N": "west", "FS": "west",
     "FN": "east", "S": "east",
-    "W": "south", "FW": "north",
-    "E": "north", "FE": "south",
+    "W": "south", "FW": "south",
+    "E": "north", "FE": "north",
 }
 
 
@@ -120,6 +121,14 @@ def box(component, cells):
     return (x, y, x + cell["height"], y + cell["width"])
 
 
+def strip_beside(outline, edge, width):
+    """The band of the given width just outside one edge of a box."""
+    return {"east": (outline[2], outline[1], outline[2] + width, outline[3]),
+            "west": (outline[0] - width, outline[1], outline[0], outline[3]),
+            "north": (outline[0], outline[3], outline[2], outline[3] + width),
+            "south": (outline[0], outline[1] - width, outline[2], outline[1])}[edge]
+
+
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -204,9 +213,16 @@ def main():
                         help="allowed window in percent; the routed target is 54")
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--pin-edge", default="east", help="the edge that faces the spine")
+    parser.add_argument("--off-chain", action="append", default=[], metavar="GLOB",
+                        help="scan cells that stay off the chains, such as spares")
     parser.add_argument("--keepout", type=float, default=2.0, help="um kept free beside each macro's pin edge")
     parser.add_argument("--stack-gap", type=float, default=1.0,
                         help="um allowed between stacked macros for metal spacing; it must hold no cell")
+    parser.add_argument("--sram-arrangement", choices=("stack", "corners"), default="stack",
+                        help="stack: upright against the far edge, pins toward the spine; corners: on their side "
+                        "in the two far corners, pins facing into the core")
+    parser.add_argument("--track-pitch", type=float, default=0.048,
+                        help="um; corner macros are rounded onto this grid (ASAP7 M4)")
     parser.add_argument("--top-layer", default="M6")
     args = parser.parse_args()
 
@@ -260,49 +276,95 @@ def main():
           "%d of %d pins off the %s edge or off M4/M6%s" % (len(off_edge), len(design["pins"]), args.pin_edge,
                                                           (": " + " ".join(off_edge[:5])) if off_edge else ""))
 
-    # Macros: pin edge toward the spine, flush with the far edge, keep-outs
-    far = {"east": "west", "west": "east", "north": "south", "south": "north"}[args.pin_edge]
+    # Macros
+    opposite = {"east": "west", "west": "east", "north": "south", "south": "north"}
+    far = opposite[args.pin_edge]
     macros = {name: component for name, component in design["components"].items()
               if cells.get(component[0], {}).get("class", "").startswith("BLOCK")}
     check("macros", bool(macros), "%d macros" % len(macros))
-    for name, component in sorted(macros.items()):
-        master, status, x, y, orient = component
-        edge = pin_edge(cells[master])
-        facing = WEST_EDGE_TURNS_TO.get(orient) if edge == "west" else None
-        check("macro orientation", facing == args.pin_edge,
-              "%s %s: pin edge %s turned %s to the %s" % (name, master, edge, orient, facing))
-        outline = box(component, cells)
-        far_gap = {"west": outline[0] - core[0], "east": core[2] - outline[2],
-                   "south": outline[1] - core[1], "north": core[3] - outline[3]}[far]
-        check("macro at far edge", abs(far_gap) < 0.01 and status in ("FIXED", "FIRM"),
-              "%s %.2f um from the %s core edge, %s" % (name, far_gap, far, status))
-        keepout = {"east": (outline[2], outline[1], outline[2] + args.keepout, outline[3]),
-                   "west": (outline[0] - args.keepout, outline[1], outline[0], outline[3]),
-                   "north": (outline[0], outline[3], outline[2], outline[3] + args.keepout),
-                   "south": (outline[0], outline[1] - args.keepout, outline[2], outline[1])}[args.pin_edge]
-        intruders = [other for other, part in design["components"].items()
-                     if other not in macros and part[1] != "UNPLACED" and part[0] in cells
-                     and not cells[part[0]]["class"].startswith("CORE WELLTAP")
-                     and overlaps(box(part, cells), keepout)]
-        check("keep-out", covered(keepout, design["blockages"]) and not intruders,
-              "%s: %.1f um beside its pins %s, %d cells inside" % (
-                  name, args.keepout, "blocked" if covered(keepout, design["blockages"]) else "not blocked",
-                  len(intruders)))
-    # Stacked macros leave no pocket: at most a spacing gap between them, and
-    # no cell in it
-    stack = sorted(box(component, cells) for component in macros.values())
-    for lower, upper in zip(stack, stack[1:]):
-        gap = upper[1] - lower[3]
-        pocket = (max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1])
-        inside = [other for other, part in design["components"].items()
-                  if other not in macros and part[1] != "UNPLACED" and part[0] in cells
-                  and gap > 0.001 and overlaps(box(part, cells), pocket)]
-        check("macro stack", -0.001 <= gap <= args.stack_gap and not inside,
-              "gap of %.2f um between stacked macros (at most %.1f), %d cells in it" % (gap, args.stack_gap, len(inside)))
+    if args.sram_arrangement == "stack":
+        # Upright at the far edge, pins toward the spine
+        for name, component in sorted(macros.items()):
+            master, status, x, y, orient = component
+            edge = pin_edge(cells[master])
+            facing = WEST_EDGE_TURNS_TO.get(orient) if edge == "west" else None
+            check("macro orientation", facing == args.pin_edge,
+                  "%s %s: pin edge %s turned %s to the %s" % (name, master, edge, orient, facing))
+            outline = box(component, cells)
+            far_gap = {"west": outline[0] - core[0], "east": core[2] - outline[2],
+                       "south": outline[1] - core[1], "north": core[3] - outline[3]}[far]
+            check("macro at far edge", abs(far_gap) < 0.01 and status in ("FIXED", "FIRM"),
+                  "%s %.2f um from the %s core edge, %s" % (name, far_gap, far, status))
+            keepout = strip_beside(outline, args.pin_edge, args.keepout)
+            intruders = [other for other, part in design["components"].items()
+                         if other not in macros and part[1] != "UNPLACED" and part[0] in cells
+                         and not cells[part[0]]["class"].startswith("CORE WELLTAP")
+                         and overlaps(box(part, cells), keepout)]
+            check("keep-out", covered(keepout, design["blockages"]) and not intruders,
+                  "%s: %.1f um beside its pins %s, %d cells inside" % (
+                      name, args.keepout, "blocked" if covered(keepout, design["blockages"]) else "not blocked",
+                      len(intruders)))
+        # Stacked macros leave no pocket: at most a spacing gap between them, and
+        # no cell in it
+        stack = sorted(box(component, cells) for component in macros.values())
+        for lower, upper in zip(stack, stack[1:]):
+            gap = upper[1] - lower[3]
+            pocket = (max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1])
+            inside = [other for other, part in design["components"].items()
+                      if other not in macros and part[1] != "UNPLACED" and part[0] in cells
+                      and gap > 0.001 and overlaps(box(part, cells), pocket)]
+            check("macro stack", -0.001 <= gap <= args.stack_gap and not inside,
+                  "gap of %.2f um between stacked macros (at most %.1f), %d cells in it" % (gap, args.stack_gap, len(inside)))
+    else:
+        # On their side in the two far corners, pins facing into the core
+        corner_sides = ("north", "south") if far in ("east", "west") else ("west", "east")
+        index = {"west": 0, "south": 1, "east": 2, "north": 3}
+        claimed = defaultdict(list)
+        for name, component in sorted(macros.items()):
+            master, status, x, y, orient = component
+            outline = box(component, cells)
+            gaps = {"west": outline[0] - core[0], "east": core[2] - outline[2],
+                    "south": outline[1] - core[1], "north": core[3] - outline[3]}
+            side = min(corner_sides, key=lambda edge: gaps[edge])
+            claimed[side].append(name)
+
+            # Flush with both core edges, up to the track rounding of the placement
+            flush = all(-0.01 <= gaps[edge] < args.track_pitch + 0.01 for edge in (far, side))
+            check("macro in corner", flush and status in ("FIXED", "FIRM"),
+                  "%s %.3f um from the %s core edge and %.3f um from the %s, %s" % (
+                      name, gaps[far], far, gaps[side], side, status))
+
+            edge = pin_edge(cells[master])
+            facing = WEST_EDGE_TURNS_TO.get(orient) if edge == "west" else None
+            inward = opposite[side]
+            check("macro orientation", facing == inward,
+                  "%s %s: pin edge %s turned %s to the %s, wanted %s" % (name, master, edge, orient, facing, inward))
+
+            # Keep-out from the core edges behind the macro to the far side of
+            # its pin channel
+            keepout = strip_beside(outline, inward, args.keepout)
+            area = [min(outline[i], keepout[i]) for i in (0, 1)] + [max(outline[i], keepout[i]) for i in (2, 3)]
+            for edge in (far, side):
+                area[index[edge]] = core[index[edge]]
+            area = tuple(area)
+            intruders = [other for other, part in design["components"].items()
+                         if other not in macros and part[1] != "UNPLACED" and part[0] in cells
+                         and not cells[part[0]]["class"].startswith("CORE WELLTAP")
+                         and overlaps(box(part, cells), area)]
+            blocked = covered(area, design["blockages"])
+            check("keep-out", blocked and not intruders,
+                  "%s: macro and %.1f um beside its pins %s, %d cells inside%s" % (
+                      name, args.keepout, "blocked" if blocked else "not blocked", len(intruders),
+                      (": " + " ".join(sorted(intruders)[:3])) if intruders else ""))
+
+        check("macro corners", len(macros) == 2 and all(len(claimed[side]) == 1 for side in corner_sides),
+              "%d macros, %s" % (len(macros), ", ".join("%s %s" % (side, " ".join(claimed[side]) or "empty")
+                                                        for side in corner_sides)))
 
     # Scan chains
     chains, misses = trace_chains(design, cells)
-    scan_flops = [name for name, component in design["components"].items() if component[0].startswith("SDF")]
+    scan_flops = [name for name, component in design["components"].items()
+                  if component[0].startswith("SDF") and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.off_chain)]
     on_chains = sum(len(flops) for flops in chains.values())
     lengths = sorted(len(flops) for flops in chains.values())
     check("scan chains", len(chains) == args.chains and not misses,
