@@ -4,13 +4,38 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
-# The project's own checks take the release 1.1 top (the ECO), its layout
-# and the folder of its sign-off, whose netlists and parasitics the flat
-# runs read. CHECKED_TOP=build/flow/greenfinch_dpc/final and
-# TOP_SIGNOFF=build/signoff/greenfinch_dpc take release 1.0's top.
-CHECKED_TOP ?= $(BUILD)/greenfinch_dpc_eco/final
+# The project's own checks, reports and hand-off take release 2.0, the
+# compact derivative: both compact levels, their layouts and the folders of
+# their sign-off, whose netlists and parasitics the flat runs read.
+# RELEASE=1.1 takes release 1.0's partition and the ECO top instead.
+RELEASE ?= 2.0
+ifeq ($(RELEASE),1.1)
+CHECKED_LEVELS := corrector greenfinch_dpc_eco
+CHECKED_BLOCK_CONFIG := flow/corrector/config.mk
+CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CORRECTOR_SIGNOFF := build/signoff/corrector
-TOP_SIGNOFF ?= build/signoff/greenfinch_dpc_eco
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_eco
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector.toml signoff/greenfinch_dpc_eco.toml
+CHECKED_ROUTES := route-corrector route-eco
+CHECKED_VIEWS := views-corrector views-eco
+else ifeq ($(RELEASE),2.0)
+CHECKED_LEVELS := corrector_compact greenfinch_dpc_compact
+CHECKED_BLOCK_CONFIG := flow/corrector_compact/config.mk
+CHECKED_SRAM_LEF := $(BUILD)/macros/fakeram_256x64.lef
+CORRECTOR_SIGNOFF := build/signoff/corrector_compact
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_compact
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector_compact.toml signoff/greenfinch_dpc_compact.toml
+CHECKED_ROUTES := route-corrector-compact route-top-compact
+CHECKED_VIEWS := views-corrector-compact views-top-compact
+else
+$(error RELEASE is 2.0 or 1.1, not $(RELEASE))
+endif
+CHECKED_BLOCK := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/final
+CHECKED_BLOCK_VIEWS := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/views
+CHECKED_BLOCK_STAMPS := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/stamps
+CHECKED_TOP := $(BUILD)/$(word 2,$(CHECKED_LEVELS))/final
+CHECKED_TOP_VIEWS := $(BUILD)/$(word 2,$(CHECKED_LEVELS))/views
+CHECKED_TOP_STAMPS := $(BUILD)/$(word 2,$(CHECKED_LEVELS))/stamps
 TOP_SIGNOFF_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_SIGNOFF_FILES = $(TOP_SIGNOFF_NETLIST) $(CORRECTOR_SIGNOFF)/layout/final.v \
   $(foreach corner,SS FF,$(TOP_SIGNOFF)/parasitics/$(corner).spef $(CORRECTOR_SIGNOFF)/parasitics/$(corner).spef)
@@ -82,7 +107,8 @@ define import_rule
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
 $(1)_FLOW_FILES := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_SCRIPTS) $(3) flow/layout.mk tools/tools.mk \
-  tools/layout_settings.tcl
+  tools/layout_settings.tcl $$($(1)_MORE_FLOW_FILES)
+$(1)_STEM ?= $(1)
 
 $(BUILD)/$(1)/stamps/1_synth: $(2) FORCE
 	$$(call stage,$$@,$(2) $(3) $$($(1)_FLOW_FILES), \
@@ -107,7 +133,7 @@ $(BUILD)/$(1)/stamps/6_final: $(BUILD)/$(1)/stamps/6_1_fill FORCE
 	$$(call stage,$$@,$$($(1)_RESULTS)/6_1_fill.odb $$($(1)_FLOW_FILES), \
 	  $$(call layout_step,flow/$(1)/config.mk,$(BUILD)/$(1)/orfs,$(2),do-6_report do-gds) && \
 	  mkdir -p $(BUILD)/$(1)/final && \
-	  for kind in odb def v sdc spef gds; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind || exit 1; done)
+	  for kind in odb def v sdc spef gds; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final/$$($(1)_STEM).$$$$kind || exit 1; done)
 endef
 
 # $(call image_rule,LEVEL,LEFS): pictures of the placed and the routed level.
@@ -119,8 +145,8 @@ $(BUILD)/$(1)/stamps/image: $(BUILD)/$(1)/stamps/3_5_place_dp FORCE
 	  klayout -zz -r flow/scripts/save_image.py)
 
 $(BUILD)/$(1)/stamps/image_routed: $(BUILD)/$(1)/stamps/6_final FORCE
-	$$(call stage,$$@,$(BUILD)/$(1)/final/$(1).def flow/scripts/save_image.py, \
-	  IMAGE_LEFS="$(2)" IMAGE_DEF=$(BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$(abspath $(BUILD)/$(1)/$(1)_routed.png) \
+	$$(call stage,$$@,$(BUILD)/$(1)/final/$$($(1)_STEM).def flow/scripts/save_image.py, \
+	  IMAGE_LEFS="$(2)" IMAGE_DEF=$(BUILD)/$(1)/final/$$($(1)_STEM).def IMAGE_PNG=$$(abspath $(BUILD)/$(1)/$(1)_routed.png) \
 	  IMAGE_WIDTH=560 IMAGE_HEIGHT=720 klayout -zz -r flow/scripts/save_image.py)
 endef
 
@@ -182,19 +208,19 @@ kit_libs = $(foreach vt,RVT LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 
-# $(call views_rule,LEVEL,SDC,SS_LIBS,TT_LIBS,FF_LIBS): macro and block
+# $(call views_rule,LEVEL,SDC,SS_LIBS,TT_LIBS,FF_LIBS,DESIGN): macro and block
 # views of each corner go with that corner's session
 define views_rule
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/stamps/6_final FORCE
-	$$(call stage,$$@,$(BUILD)/$(1)/final/$(1).odb $(2) $(3) $(4) $(5) flow/scripts/write_views.tcl flow/layout.mk tools/tools.mk, \
+	$$(call stage,$$@,$(BUILD)/$(1)/final/$(6).odb $(2) $(3) $(4) $(5) flow/scripts/write_views.tcl flow/layout.mk tools/tools.mk, \
 	  mkdir -p $(BUILD)/$(1)/views && \
-	  grep -v -e set_driving_cell -e set_timing_derate $(2) > $(BUILD)/$(1)/views/$(1).views.sdc && \
-	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,SS) $(3),$(BUILD)/$(1)/views/$(1)_ss.lib,$(BUILD)/$(1)/views/$(1).lef) && \
-	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,TT) $(4),$(BUILD)/$(1)/views/$(1)_tt.lib) && \
-	  $$(call write_views,$(BUILD)/$(1)/final/$(1).odb,$(BUILD)/$(1)/views/$(1).views.sdc,$$(call kit_libs,FF) $(5),$(BUILD)/$(1)/views/$(1)_ff.lib))
+	  grep -v -e set_driving_cell -e set_timing_derate $(2) > $(BUILD)/$(1)/views/$(6).views.sdc && \
+	  $$(call write_views,$(BUILD)/$(1)/final/$(6).odb,$(BUILD)/$(1)/views/$(6).views.sdc,$$(call kit_libs,SS) $(3),$(BUILD)/$(1)/views/$(6)_ss.lib,$(BUILD)/$(1)/views/$(6).lef) && \
+	  $$(call write_views,$(BUILD)/$(1)/final/$(6).odb,$(BUILD)/$(1)/views/$(6).views.sdc,$$(call kit_libs,TT) $(4),$(BUILD)/$(1)/views/$(6)_tt.lib) && \
+	  $$(call write_views,$(BUILD)/$(1)/final/$(6).odb,$(BUILD)/$(1)/views/$(6).views.sdc,$$(call kit_libs,FF) $(5),$(BUILD)/$(1)/views/$(6)_ff.lib))
 endef
 
-$(eval $(call views_rule,corrector,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS)))
+$(eval $(call views_rule,corrector,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),corrector))
 
 views-corrector: $(BUILD)/corrector/stamps/views
 
@@ -228,7 +254,7 @@ route-top: $(BUILD)/greenfinch_dpc/stamps/6_final $(BUILD)/greenfinch_dpc/stamps
 
 # Views of the routed top for chip integration
 TOP_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-$(eval $(call views_rule,greenfinch_dpc,$(TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ff.lib))
+$(eval $(call views_rule,greenfinch_dpc,$(TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_VIEWS)/corrector_ff.lib,greenfinch_dpc))
 views-top: $(BUILD)/greenfinch_dpc/stamps/views
 
 early-top: place-top
@@ -330,9 +356,89 @@ views-eco: $(ECO_STAMPS)/views
 signoff-eco: route-eco synth-eco views-corrector
 	signoff run signoff/greenfinch_dpc_eco.toml --out build/signoff/greenfinch_dpc_eco $(SIGNOFF_FLAGS)
 
+# Release 2.0: the compact derivative of release 1.1
+# Both levels are laid out again from the patched copy of the sources that
+# the ECO uses, on a smaller outline, with spare cells and balanced scan
+# chains. Their build folders and sign-off configurations are their own, so
+# release 1.1 still builds and signs off as before.
+COMPACT_SCRIPTS := flow/scripts/spares.tcl flow/scripts/spares_hold.tcl
+
+# The partition's SRAMs lie on their side, where their pins can only be
+# reached from above, so the layout and sign-off read a copy of the kit LEF
+# with the pin edge opened on M4.
+SRAM_LEF := $(BUILD)/macros/fakeram_256x64.lef
+$(SRAM_LEF): $(PLATFORM_DIR)/lef/fakeram_256x64.lef flow/scripts/open_pin_edge.py
+	mkdir -p $(dir $@) && python3 flow/scripts/open_pin_edge.py $< $@
+
+COMPACT_CORRECTOR_RTL := $(addprefix $(ECO_SOURCE)/,$(CORRECTOR_RTL))
+CORRECTOR_COMPACT_SYNTH := $(BUILD)/corrector_compact/synth
+CORRECTOR_COMPACT_FINAL := $(BUILD)/corrector_compact/final
+CORRECTOR_COMPACT_VIEWS := $(BUILD)/corrector_compact/views
+corrector_compact_STEM := corrector
+corrector_compact_MORE_FLOW_FILES := flow/corrector/floorplan.tcl $(COMPACT_SCRIPTS) $(SRAM_LEF)
+.PHONY: synth-corrector-compact place-corrector-compact route-corrector-compact views-corrector-compact
+.PHONY: synth-top-compact place-top-compact route-top-compact views-top-compact
+.PHONY: signoff-corrector-compact signoff-top-compact
+
+# Design files of the variant: the patched sources and bench, the variant's flow
+COMPACT_DESIGNS := $(ECO)/corrector_compact.json $(ECO)/greenfinch_dpc_compact.json
+$(ECO)/corrector_compact.json: designs/corrector.json scripts/variant_design.py
+	mkdir -p $(dir $@) && python3 scripts/variant_design.py --design $< --config flow/corrector_compact/config.mk --out $@
+
+$(ECO)/greenfinch_dpc_compact.json: $(ECO)/stamps/source scripts/variant_design.py
+	python3 scripts/variant_design.py --design $(ECO_DESIGN) --config flow/greenfinch_dpc_compact/config.mk --out $@
+
+$(BUILD)/corrector_compact/stamps/synth: $(ECO)/stamps/source FORCE
+	$(call stage,$@,$(ECO)/stamps/source $(CORRECTOR_SDC) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(CORRECTOR_COMPACT_SYNTH) && \
+	  $(call synthesize,corrector,$(CORRECTOR_SDC),$(CORRECTOR_COMPACT_SYNTH),$(CORRECTOR_MACROS),$(COMPACT_CORRECTOR_RTL)))
+
+$(CORRECTOR_COMPACT_SYNTH)/corrector.v: $(BUILD)/corrector_compact/stamps/synth
+
+$(call layout_rules,corrector_compact,$(CORRECTOR_COMPACT_SYNTH)/corrector.v,$(CORRECTOR_SDC),$(abspath $(SRAM_LEF)))
+$(BUILD)/corrector_compact/stamps/1_synth: $(SRAM_LEF)
+$(eval $(call views_rule,corrector_compact,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),corrector))
+
+synth-corrector-compact: $(BUILD)/corrector_compact/stamps/synth
+place-corrector-compact: $(BUILD)/corrector_compact/stamps/3_5_place_dp $(BUILD)/corrector_compact/stamps/image
+route-corrector-compact: $(BUILD)/corrector_compact/stamps/6_final $(BUILD)/corrector_compact/stamps/image_routed
+views-corrector-compact: $(BUILD)/corrector_compact/stamps/views
+
+# Compact top: the patched spine with eight compact partitions
+TOP_COMPACT_SYNTH := $(BUILD)/greenfinch_dpc_compact/synth
+TOP_COMPACT_FINAL := $(BUILD)/greenfinch_dpc_compact/final
+TOP_COMPACT_VIEWS := $(BUILD)/greenfinch_dpc_compact/views
+TOP_COMPACT_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REGFILE_LEF) \
+  -macro $(CORRECTOR_COMPACT_VIEWS)/corrector_ss.lib $(CORRECTOR_COMPACT_VIEWS)/corrector.lef
+greenfinch_dpc_compact_STEM := greenfinch_dpc
+greenfinch_dpc_compact_MORE_FLOW_FILES := $(wildcard flow/greenfinch_dpc/*.tcl) flow/scripts/scan_stitch_balanced.tcl \
+  $(COMPACT_SCRIPTS)
+
+$(BUILD)/greenfinch_dpc_compact/stamps/synth: $(ECO)/stamps/source $(BUILD)/corrector_compact/stamps/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(ECO)/stamps/source $(TOP_SDC) $(CORRECTOR_COMPACT_VIEWS)/corrector_ss.lib \
+	    $(CORRECTOR_COMPACT_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(TOP_COMPACT_SYNTH) && \
+	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(TOP_COMPACT_SYNTH),$(TOP_COMPACT_MACROS),$(ECO_TOP_RTL)))
+
+$(TOP_COMPACT_SYNTH)/greenfinch_dpc.v: $(BUILD)/greenfinch_dpc_compact/stamps/synth
+
+$(call layout_rules,greenfinch_dpc_compact,$(TOP_COMPACT_SYNTH)/greenfinch_dpc.v,$(TOP_SDC),$(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_COMPACT_VIEWS))/corrector.lef)
+$(eval $(call views_rule,greenfinch_dpc_compact,$(TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_COMPACT_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_COMPACT_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_COMPACT_VIEWS)/corrector_ff.lib,greenfinch_dpc))
+
+synth-top-compact: $(BUILD)/greenfinch_dpc_compact/stamps/synth
+place-top-compact: $(BUILD)/greenfinch_dpc_compact/stamps/3_5_place_dp $(BUILD)/greenfinch_dpc_compact/stamps/image
+route-top-compact: $(BUILD)/greenfinch_dpc_compact/stamps/6_final $(BUILD)/greenfinch_dpc_compact/stamps/image_routed
+views-top-compact: $(BUILD)/greenfinch_dpc_compact/stamps/views
+
+signoff-corrector-compact: route-corrector-compact $(COMPACT_DESIGNS)
+	signoff run signoff/corrector_compact.toml --out build/signoff/corrector_compact $(SIGNOFF_FLAGS)
+
+signoff-top-compact: route-top-compact views-corrector-compact synth-top-compact $(COMPACT_DESIGNS)
+	signoff run signoff/greenfinch_dpc_compact.toml --out build/signoff/greenfinch_dpc_compact $(SIGNOFF_FLAGS)
+
 # Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
-CORRECTOR_FINAL := $(BUILD)/corrector/final
+CORRECTOR_FINAL := $(CHECKED_BLOCK)
 FLAT := $(BUILD)/flat
 
 # Flat runs time each level's netlist and parasitics as its sign-off wrote
@@ -346,7 +452,7 @@ FLAT_INPUTS := --top-netlist $(TOP_SIGNOFF_NETLIST) --top-spef '$(TOP_SIGNOFF)/p
 flat-inputs: $(FLAT_SIGNOFF_FILES)
 
 $(FLAT_SIGNOFF_FILES):
-	@echo "flat timing: no $@; the flat runs read what each level's sign-off wrote, so run make signoff-corrector signoff-eco"
+	@echo "flat timing: no $@; the flat runs read what each level's sign-off wrote, so sign off both levels of release $(RELEASE) first"
 	@exit 1
 
 flat-timing: flat-inputs
@@ -359,50 +465,64 @@ flat-clock: flat-inputs
 STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
 
-check-targets: route-corrector route-eco
+# Release 2.0 adds its spares at both levels. The top's own cells are the
+# spine's, so the partitions' LEF only keeps them out of the count.
+check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	status=0; \
-	python3 scripts/check_targets.py utilization --def $(CORRECTOR_FINAL)/corrector.def --config flow/corrector/config.mk \
-	  $(STD_LEFS) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef || status=1; \
+	python3 scripts/check_targets.py utilization --def $(CORRECTOR_FINAL)/corrector.def --config $(CHECKED_BLOCK_CONFIG) \
+	  $(STD_LEFS) --lef $(CHECKED_SRAM_LEF) || status=1; \
 	python3 scripts/check_targets.py slvt --top-def $(CHECKED_TOP)/greenfinch_dpc.def --block-def $(CORRECTOR_FINAL)/corrector.def || status=1; \
-	python3 scripts/check_targets.py floorplan --def $(CHECKED_TOP)/greenfinch_dpc.def --lef $(CORRECTOR_VIEWS)/corrector.lef || status=1; \
+	python3 scripts/check_targets.py floorplan --def $(CHECKED_TOP)/greenfinch_dpc.def --lef $(CHECKED_BLOCK_VIEWS)/corrector.lef || status=1; \
+	if [ "$(RELEASE)" = 2.0 ]; then \
+	  python3 scripts/check_targets.py spares --def $(CORRECTOR_FINAL)/corrector.def $(STD_LEFS) --lef $(CHECKED_SRAM_LEF) || status=1; \
+	  python3 scripts/check_targets.py spares --def $(CHECKED_TOP)/greenfinch_dpc.def $(STD_LEFS) \
+	    --lef $(REGFILE_LEF) --lef $(CHECKED_BLOCK_VIEWS)/corrector.lef || status=1; \
+	fi; \
 	exit $$status
 
-# Sign-off of release 1.1: release 1.0 rebuilt, the ECO on its top, the
-# command on the partition and on the ECO top, then the project's own
-# checks on the ECO top. Every part runs even when an earlier one fails,
-# and the target fails if any did. signoff-top signs off the release 1.0
-# top on its own.
+# Sign-off of release 2.0: both compact levels built from the patched
+# sources, the command on each, then the project's own checks on them.
+# signoff-release-1.1 does the same for release 1.1: release 1.0 rebuilt, the
+# ECO on its top, the command on the partition and on the ECO top, and the
+# checks on those. Every part runs even when an earlier one fails, and the
+# target fails if any did. signoff-top signs off the release 1.0 top alone.
 # SIGNOFF_FLAGS passes options to the command (--release for a release).
 SIGNOFF_FLAGS ?=
+PROJECT_CHECKS := flat-timing flat-clock check-targets scan-shift reset-check
+.PHONY: signoff-release-1.1
 signoff-corrector: route-corrector
 	signoff run signoff/corrector.toml --out build/signoff/corrector $(SIGNOFF_FLAGS)
 
 signoff-top: route-top views-corrector
 	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
-signoff: route-corrector views-corrector route-top route-eco synth-eco
+signoff: route-corrector-compact views-corrector-compact synth-top-compact route-top-compact views-top-compact \
+  $(COMPACT_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-top-compact || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory RELEASE=2.0 $$check || status=1; done; \
+	exit $$status
+
+signoff-release-1.1: route-corrector views-corrector route-top route-eco synth-eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-corrector || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory flat-clock || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory reset-check || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory RELEASE=1.1 $$check || status=1; done; \
 	exit $$status
 
 # Hand-off views of both levels, collected in build/handoff. Each entry is
 # VIEW:LEVEL:FILE. The partition's SDC is its budget, which a
 # re-implementation must meet.
 HANDOFF := build/handoff
-# The top's views are release 1.1's, from the ECO.
+# The views are those of the release that RELEASE names.
 LEVELS := corrector greenfinch_dpc
-LEVEL_FINAL.corrector := $(BUILD)/corrector/final
-LEVEL_VIEWS.corrector := $(BUILD)/corrector/views
-LEVEL_SIGNOFF.corrector := signoff/corrector.toml
-LEVEL_FINAL.greenfinch_dpc := $(ECO_FINAL)
-LEVEL_VIEWS.greenfinch_dpc := $(ECO_VIEWS)
-LEVEL_SIGNOFF.greenfinch_dpc := signoff/greenfinch_dpc_eco.toml
+LEVEL_FINAL.corrector := $(CHECKED_BLOCK)
+LEVEL_VIEWS.corrector := $(CHECKED_BLOCK_VIEWS)
+LEVEL_SIGNOFF.corrector := $(word 1,$(CHECKED_SIGNOFF_CONFIGS))
+LEVEL_FINAL.greenfinch_dpc := $(CHECKED_TOP)
+LEVEL_VIEWS.greenfinch_dpc := $(CHECKED_TOP_VIEWS)
+LEVEL_SIGNOFF.greenfinch_dpc := $(word 2,$(CHECKED_SIGNOFF_CONFIGS))
 HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
   gds:$(level):$(LEVEL_FINAL.$(level))/$(level).gds \
   lef:$(level):$(LEVEL_VIEWS.$(level))/$(level).lef \
@@ -412,19 +532,19 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
   sdc:$(level):constraints/$(level).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
 
-gds: route-corrector route-eco
+gds: $(CHECKED_ROUTES)
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,gds) $(HANDOFF)
 
-netlist: route-corrector route-eco
+netlist: $(CHECKED_ROUTES)
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,netlist) $(HANDOFF)
 
-spef: route-corrector route-eco
+spef: $(CHECKED_ROUTES)
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,spef) $(HANDOFF)
 
-lef: views-corrector views-eco
+lef: $(CHECKED_VIEWS)
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,lef) $(HANDOFF)
 
-liberty: views-corrector views-eco
+liberty: $(CHECKED_VIEWS)
 	mkdir -p $(HANDOFF) && cp $(call handoff_files,liberty) $(HANDOFF)
 
 sdc:
@@ -434,15 +554,20 @@ sdc:
 # The manifest fails when a GDS is not the one that the level's last
 # sign-off report judged. HANDOFF_UNJUDGED=1 writes it all the same, with
 # those files marked.
-HANDOFF_RUNS := --stamp corrector $(BUILD)/corrector/stamps/6_final --stamp corrector $(BUILD)/corrector/stamps/views \
-  $(foreach log,6_1_merge 6_report,--log corrector $(BUILD)/corrector/orfs/logs/asap7/corrector/base/$(log).log) \
-  --stamp greenfinch_dpc $(ECO_STAMPS)/6_final --stamp greenfinch_dpc $(ECO_STAMPS)/views \
-  --log greenfinch_dpc $(ECO_RESULTS)/eco.log \
-  $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(ECO_WORK)/logs/asap7/greenfinch_dpc/base/$(log).log)
+HANDOFF_RUNS := --stamp corrector $(CHECKED_BLOCK_STAMPS)/6_final --stamp corrector $(CHECKED_BLOCK_STAMPS)/views \
+  $(foreach log,6_1_merge 6_report,--log corrector $(BUILD)/$(word 1,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 1,$(CHECKED_LEVELS))/base/$(log).log) \
+  --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/6_final --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/views \
+  $(if $(filter 1.1,$(RELEASE)),--log greenfinch_dpc $(ECO_RESULTS)/eco.log) \
+  $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(BUILD)/$(word 2,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 2,$(CHECKED_LEVELS))/base/$(log).log)
 
-handoff: route-corrector route-eco views-corrector views-eco
+# Release 2.0 also lists each level's spare cells, with their places.
+handoff: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(foreach view,$(HANDOFF_VIEWS),$(word 3,$(subst :, ,$(view)))) $(HANDOFF)
+	if [ "$(RELEASE)" = 2.0 ]; then \
+	  python3 scripts/spare_list.py --def $(CHECKED_BLOCK)/corrector.def --out $(HANDOFF)/corrector_spares.csv && \
+	  python3 scripts/spare_list.py --def $(CHECKED_TOP)/greenfinch_dpc.def --out $(HANDOFF)/greenfinch_dpc_spares.csv; \
+	fi
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(addprefix --view ,$(HANDOFF_VIEWS)) \
 	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) $(HANDOFF_RUNS) \
 	  $(addprefix --typical-only ,$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)) $(if $(HANDOFF_UNJUDGED),--allow-unjudged)
@@ -454,14 +579,14 @@ INTEGRATION_FLAT_INPUTS := --top-netlist $(CHECKED_TOP)/greenfinch_dpc.v --top-s
   --block-netlist $(CORRECTOR_FINAL)/corrector.v --block-spef $(CORRECTOR_FINAL)/corrector.spef \
   --macro-lib $(CORRECTOR_MACRO_LIBS) --macro-lib $(TOP_MACRO_LIB) --flow-home $(FLOW_HOME) --out $(FLAT)
 .PHONY: integration-tables
-integration-tables: route-corrector route-eco views-corrector views-eco
-	python3 scripts/pin_map.py --def $(ECO_FINAL)/greenfinch_dpc.def --stamp $(ECO_STAMPS)/6_final \
+integration-tables: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
+	python3 scripts/pin_map.py --def $(CHECKED_TOP)/greenfinch_dpc.def --stamp $(CHECKED_TOP_STAMPS)/6_final \
 	  --doc doc/integration.rst
 	python3 scripts/integration_tables.py $(INTEGRATION_FLAT_INPUTS) --sdc constraints/greenfinch_dpc.func.sdc \
-	  --stamp $(ECO_STAMPS)/6_final \
-	  --top-lef $(ECO_VIEWS)/greenfinch_dpc.lef --block-lef $(CORRECTOR_VIEWS)/corrector.lef \
+	  --stamp $(CHECKED_TOP_STAMPS)/6_final \
+	  --top-lef $(CHECKED_TOP_VIEWS)/greenfinch_dpc.lef --block-lef $(CHECKED_BLOCK_VIEWS)/corrector.lef \
 	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) --scan-build $(SCAN_BUILD)/trace \
-	  --off-chain 'u_*rst_sync.stages*' --doc doc/integration.rst
+	  $(addprefix --off-chain ,$(OFF_CHAIN)) --doc doc/integration.rst
 
 # Scan shift through every chain of both routed levels, and the four-state
 # reset check of the top's RTL. Only the reset synchronizers' flops may stay
@@ -469,12 +594,17 @@ integration-tables: route-corrector route-eco views-corrector views-eco
 .PHONY: scan-shift reset-check
 SCAN_BUILD := build/scan
 
-scan-shift: route-corrector route-eco
+# Release 2.0's spares stay off the chains too, and its longest chain at the
+# top may be at most 10% longer than the mean.
+OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0,$(RELEASE)),'spare_*')
+SCAN_BALANCE := $(if $(filter 2.0,$(RELEASE)),--max-over-mean 1.10)
+
+scan-shift: $(CHECKED_ROUTES)
 	status=0; \
 	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
-	  --flow-home $(FLOW_HOME) || status=1; \
+	  $(if $(filter 2.0,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(CHECKED_TOP)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
-	  --off-chain 'u_*rst_sync.stages*' --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
+	  $(addprefix --off-chain ,$(OFF_CHAIN)) $(SCAN_BALANCE) --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
 	exit $$status
 
 reset-check: eco-source
@@ -514,6 +644,8 @@ check-units:
 	python3 tests/test_check_targets.py
 	python3 tests/test_flat_sta.py
 	python3 tests/test_scan_shift.py
+	python3 tests/test_scan_stitch_balanced.py
+	python3 tests/test_integration_tables.py
 	python3 tests/test_handoff_manifest.py
 	python3 tests/test_bus_plan.py
 	python3 tests/test_eco_source.py
@@ -538,6 +670,24 @@ check-layout: place-corrector
 	signoff run signoff/greenfinch_dpc.toml --early $(TOP_SYNTH)/greenfinch_dpc.v --out $(CI)/greenfinch_dpc-early || status=1; \
 	exit $$status
 
+# The compact partition's floorplan and scan targets, and the early sign-off
+# runs of both compact levels
+.PHONY: check-floorplan-compact check-layout-compact
+check-floorplan-compact: place-corrector-compact
+	python3 scripts/check_floorplan.py --def $(corrector_compact_RESULTS)/3_5_place_dp.def \
+	  --config flow/corrector_compact/config.mk --sram-arrangement corners --off-chain 'spare_*'
+
+check-layout-compact: place-corrector-compact $(COMPACT_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-compact || status=1; \
+	rm -rf $(CI)/corrector_compact-early $(CI)/greenfinch_dpc_compact-early; \
+	signoff run signoff/corrector_compact.toml --early $(corrector_compact_RESULTS)/3_5_place_dp.def \
+	  --out $(CI)/corrector_compact-early || status=1; \
+	$(MAKE) --no-print-directory synth-top-compact || status=1; \
+	signoff run signoff/greenfinch_dpc_compact.toml --early $(TOP_COMPACT_SYNTH)/greenfinch_dpc.v \
+	  --out $(CI)/greenfinch_dpc_compact-early || status=1; \
+	exit $$status
+
 # The ECO's bench on the patched copy of the sources
 check-eco: eco-source
 	rm -rf $(CI)/greenfinch_dpc_eco-function
@@ -545,7 +695,7 @@ check-eco: eco-source
 
 check:
 	passed=0; failed=0; \
-	for part in check-units check-layout check-function check-eco; do \
+	for part in check-units check-layout check-function check-eco check-layout-compact; do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: $$part failed"; fi; \
 	done; \
 	echo "check: $$passed passed, $$failed failed"; \

@@ -2,7 +2,7 @@
 
 REPORTS := build/reports
 REPORT_TOP = $(CHECKED_TOP)
-REPORT_BLOCK := $(BUILD)/corrector/final
+REPORT_BLOCK := $(CHECKED_BLOCK)
 REPORT_FLAT := $(BUILD)/flat
 REPORT_SIGNOFF := $(TOP_SIGNOFF)/report.json
 REPORT_DEFS := --top-def $(REPORT_TOP)/greenfinch_dpc.def --block-def $(REPORT_BLOCK)/corrector.def
@@ -19,7 +19,7 @@ REPORT_TIMED := $(FLAT_SIGNOFF_FILES) constraints/greenfinch_dpc.func.sdc constr
 # summary reports the violation. A run that did not finish leaves no figures
 # in its log, or an older log, and the summary then fails.
 $(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_timing.tcl scripts/flat_load.tcl \
-  scripts/flat_liberty.tcl | route-corrector route-eco
+  scripts/flat_liberty.tcl | $(CHECKED_ROUTES)
 	$(MAKE) --no-print-directory flat-timing || echo "reports: flat timing found a violation or did not finish"
 	mkdir -p $(REPORTS) && touch $@
 
@@ -27,7 +27,7 @@ $(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_ti
 # (one session per mode and corner in turn, each run only when its inputs
 # changed), then the three documents. The timing step also times the
 # endpoints that the last sign-off report names.
-reports: route-corrector route-eco $(REPORTS)/flat_timing.done
+reports: $(CHECKED_ROUTES) $(REPORTS)/flat_timing.done
 	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) --out $(REPORTS)
 	python3 scripts/bus_plan.py timing --layout $(REPORTS)/buses.json $(REPORT_NETLISTS) \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \

@@ -1,0 +1,4 @@
+# After global placement: scan chains, then the spares
+set flow_scripts [file join [file dirname [file dirname [file normalize [info script]]]] scripts]
+source [file join $flow_scripts scan_stitch.tcl]
+source [file join $flow_scripts spares.tcl]

@@ -1,0 +1,83 @@
+# greenfinch_dpc top, compact variant: eight compact partitions around a narrower spine
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+VIEWS_DIR := $(PROJECT_DIR)/build/flow/corrector_compact/views
+
+export DESIGN_NAME = greenfinch_dpc
+export DESIGN_NICKNAME = greenfinch_dpc_compact
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/greenfinch_dpc.func.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Libraries: flops RVT, logic LVT and SLVT, and the routed partition's views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/flow/macros/fakeregfile_128x64.lef $(VIEWS_DIR)/corrector.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ff.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
+
+# Floorplan
+# Two columns of four partitions (109.8 x 81.0 um) with 10.08 um channels
+# and a 56.0 um spine make a core of 5105 sites by 1312 rows
+# (275.7 x 354.2 um). The die adds 1.08 um all round: 277.8 x 356.4 um,
+# 99,020 um2, 1.28 times as tall as wide. The port fields at the spine's two
+# ends take the spine's width less 1 um on each side.
+export CORE_AREA = 1.08 1.08 276.75 355.32
+export DIE_AREA = 0 0 277.83 356.4
+export PIN_FIELD_WIDTH = 54.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/greenfinch_dpc/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/pdn.tcl
+
+# Placement
+# Chains 0 to 31 take a share of the spine's clk flops ahead of their
+# partition, so that every clk chain is about as long; 32 to 35 are the
+# spine's own, 36 is on hclk. No chain may end on the first stage of a
+# synchronizer.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/global_place.tcl
+export SCAN_CHAINS = clk 32 4 hclk 36 1
+export SCAN_BLOCK_CHAINS = clk 0 32
+export SCAN_BLOCK_FLOPS = 729
+export SCAN_NOT_LAST = *.meta*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/detail_place.tcl
+
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc/cts_finish.tcl
+export PARTITION_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D \
+  u_ahb.early*/D
+export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export RESET_DELAY_STAGES = 4
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+
+# Repair margins
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
+
+# GDS merge: the routed partition's own GDS, and no layout for the register
+# files, whose kit views are abstracts only
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/corrector_compact/final/corrector.gds
+export GDS_ALLOW_EMPTY = fake.*
