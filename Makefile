@@ -21,7 +21,7 @@ CHECKED_VIEWS := views-corrector views-eco
 else ifeq ($(RELEASE),2.0)
 CHECKED_LEVELS := corrector_compact greenfinch_dpc_compact
 CHECKED_BLOCK_CONFIG := flow/corrector_compact/config.mk
-CHECKED_SRAM_LEF := $(BUILD)/macros/fakeram_256x64.lef
+CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CORRECTOR_SIGNOFF := build/signoff/corrector_compact
 TOP_SIGNOFF := build/signoff/greenfinch_dpc_compact
 CHECKED_SIGNOFF_CONFIGS := signoff/corrector_compact.toml signoff/greenfinch_dpc_compact.toml
@@ -363,19 +363,12 @@ signoff-eco: route-eco synth-eco views-corrector
 # release 1.1 still builds and signs off as before.
 COMPACT_SCRIPTS := flow/scripts/spares.tcl flow/scripts/spares_hold.tcl
 
-# The partition's SRAMs lie on their side, where their pins can only be
-# reached from above, so the layout and sign-off read a copy of the kit LEF
-# with the pin edge opened on M4.
-SRAM_LEF := $(BUILD)/macros/fakeram_256x64.lef
-$(SRAM_LEF): $(PLATFORM_DIR)/lef/fakeram_256x64.lef flow/scripts/open_pin_edge.py
-	mkdir -p $(dir $@) && python3 flow/scripts/open_pin_edge.py $< $@
-
 COMPACT_CORRECTOR_RTL := $(addprefix $(ECO_SOURCE)/,$(CORRECTOR_RTL))
 CORRECTOR_COMPACT_SYNTH := $(BUILD)/corrector_compact/synth
 CORRECTOR_COMPACT_FINAL := $(BUILD)/corrector_compact/final
 CORRECTOR_COMPACT_VIEWS := $(BUILD)/corrector_compact/views
 corrector_compact_STEM := corrector
-corrector_compact_MORE_FLOW_FILES := flow/corrector/floorplan.tcl $(COMPACT_SCRIPTS) $(SRAM_LEF)
+corrector_compact_MORE_FLOW_FILES := flow/corrector/floorplan.tcl flow/corrector/pdn.tcl $(COMPACT_SCRIPTS)
 .PHONY: synth-corrector-compact place-corrector-compact route-corrector-compact views-corrector-compact
 .PHONY: synth-top-compact place-top-compact route-top-compact views-top-compact
 .PHONY: signoff-corrector-compact signoff-top-compact
@@ -395,8 +388,7 @@ $(BUILD)/corrector_compact/stamps/synth: $(ECO)/stamps/source FORCE
 
 $(CORRECTOR_COMPACT_SYNTH)/corrector.v: $(BUILD)/corrector_compact/stamps/synth
 
-$(call layout_rules,corrector_compact,$(CORRECTOR_COMPACT_SYNTH)/corrector.v,$(CORRECTOR_SDC),$(abspath $(SRAM_LEF)))
-$(BUILD)/corrector_compact/stamps/1_synth: $(SRAM_LEF)
+$(call layout_rules,corrector_compact,$(CORRECTOR_COMPACT_SYNTH)/corrector.v,$(CORRECTOR_SDC),$(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 $(eval $(call views_rule,corrector_compact,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),corrector))
 
 synth-corrector-compact: $(BUILD)/corrector_compact/stamps/synth
@@ -675,7 +667,7 @@ check-layout: place-corrector
 .PHONY: check-floorplan-compact check-layout-compact
 check-floorplan-compact: place-corrector-compact
 	python3 scripts/check_floorplan.py --def $(corrector_compact_RESULTS)/3_5_place_dp.def \
-	  --config flow/corrector_compact/config.mk --sram-arrangement corners --off-chain 'spare_*'
+	  --config flow/corrector_compact/config.mk --sram-arrangement pair --off-chain 'spare_*'
 
 check-layout-compact: place-corrector-compact $(COMPACT_DESIGNS)
 	status=0; \

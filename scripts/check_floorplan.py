@@ -6,7 +6,6 @@ import fnmatch
 import os
 import re
 import sys
-from collections import defaultdict
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -218,11 +217,14 @@ def main():
     parser.add_argument("--keepout", type=float, default=2.0, help="um kept free beside each macro's pin edge")
     parser.add_argument("--stack-gap", type=float, default=1.0,
                         help="um allowed between stacked macros for metal spacing; it must hold no cell")
-    parser.add_argument("--sram-arrangement", choices=("stack", "corners"), default="stack",
-                        help="stack: upright against the far edge, pins toward the spine; corners: on their side "
-                        "in the two far corners, pins facing into the core")
+    parser.add_argument("--sram-arrangement", choices=("stack", "pair"), default="stack",
+                        help="stack: upright against the far edge, pins toward the spine; pair: upright, back to "
+                        "back against the south core edge, pins facing west and east")
+    parser.add_argument("--pair-bay", type=float, default=16.0,
+                        help="um at least from the west core edge to the pair: 14 for the bay's rows and taps "
+                        "plus the keep-out")
     parser.add_argument("--track-pitch", type=float, default=0.048,
-                        help="um; corner macros are rounded onto this grid (ASAP7 M4)")
+                        help="um; the pair is rounded onto this grid (ASAP7 M4)")
     parser.add_argument("--top-layer", default="M6")
     args = parser.parse_args()
 
@@ -316,50 +318,44 @@ def main():
             check("macro stack", -0.001 <= gap <= args.stack_gap and not inside,
                   "gap of %.2f um between stacked macros (at most %.1f), %d cells in it" % (gap, args.stack_gap, len(inside)))
     else:
-        # On their side in the two far corners, pins facing into the core
-        corner_sides = ("north", "south") if far in ("east", "west") else ("west", "east")
-        index = {"west": 0, "south": 1, "east": 2, "north": 3}
-        claimed = defaultdict(list)
-        for name, component in sorted(macros.items()):
-            master, status, x, y, orient = component
-            outline = box(component, cells)
-            gaps = {"west": outline[0] - core[0], "east": core[2] - outline[2],
-                    "south": outline[1] - core[1], "north": core[3] - outline[3]}
-            side = min(corner_sides, key=lambda edge: gaps[edge])
-            claimed[side].append(name)
+        # Upright and back to back against the south core edge, pins facing away
+        # from each other
+        pair = sorted(macros.items(), key=lambda item: box(item[1], cells)[:2])
+        check("macro pair", len(pair) == 2,
+              "%d macros%s" % (len(pair), (": " + " ".join(name for name, _ in pair)) if pair else ""))
+        if len(pair) == 2:
+            outlines = [box(component, cells) for _, component in pair]
+            for (name, component), outline, wanted in zip(pair, outlines, ("west", "east")):
+                master, status, x, y, orient = component
+                # Flush up to the track rounding of the placement
+                south_gap = outline[1] - core[1]
+                flush = -0.01 <= south_gap < args.track_pitch + 0.01
+                check("macro at south edge", flush and status in ("FIXED", "FIRM"),
+                      "%s %.3f um from the south core edge, %s" % (name, south_gap, status))
+                edge = pin_edge(cells[master])
+                facing = WEST_EDGE_TURNS_TO.get(orient) if edge == "west" else None
+                check("macro orientation", facing == wanted,
+                      "%s %s: pin edge %s turned %s to the %s, wanted %s" % (name, master, edge, orient, facing, wanted))
+            west, east = outlines
+            gap = east[0] - west[2]
+            check("macros back to back", abs(gap) <= 0.01, "gap of %.3f um between the pair" % gap)
+            # The placement rounds the bay to the nearest track
+            bay = west[0] - core[0]
+            check("pin bay", bay >= args.pair_bay - args.track_pitch / 2 - 0.01,
+                  "%.3f um from the west core edge to the pair (at least %.1f)" % (bay, args.pair_bay))
 
-            # Flush with both core edges, up to the track rounding of the placement
-            flush = all(-0.01 <= gaps[edge] < args.track_pitch + 0.01 for edge in (far, side))
-            check("macro in corner", flush and status in ("FIXED", "FIRM"),
-                  "%s %.3f um from the %s core edge and %.3f um from the %s, %s" % (
-                      name, gaps[far], far, gaps[side], side, status))
-
-            edge = pin_edge(cells[master])
-            facing = WEST_EDGE_TURNS_TO.get(orient) if edge == "west" else None
-            inward = opposite[side]
-            check("macro orientation", facing == inward,
-                  "%s %s: pin edge %s turned %s to the %s, wanted %s" % (name, master, edge, orient, facing, inward))
-
-            # Keep-out from the core edges behind the macro to the far side of
-            # its pin channel
-            keepout = strip_beside(outline, inward, args.keepout)
-            area = [min(outline[i], keepout[i]) for i in (0, 1)] + [max(outline[i], keepout[i]) for i in (2, 3)]
-            for edge in (far, side):
-                area[index[edge]] = core[index[edge]]
-            area = tuple(area)
+            # Keep-out from the south core edge to the top of the pair and past
+            # each pin edge
+            area = (west[0] - args.keepout, core[1], east[2] + args.keepout, max(west[3], east[3]))
             intruders = [other for other, part in design["components"].items()
                          if other not in macros and part[1] != "UNPLACED" and part[0] in cells
                          and not cells[part[0]]["class"].startswith("CORE WELLTAP")
                          and overlaps(box(part, cells), area)]
             blocked = covered(area, design["blockages"])
             check("keep-out", blocked and not intruders,
-                  "%s: macro and %.1f um beside its pins %s, %d cells inside%s" % (
-                      name, args.keepout, "blocked" if blocked else "not blocked", len(intruders),
+                  "pair and %.1f um beside its pins %s, %d cells inside%s" % (
+                      args.keepout, "blocked" if blocked else "not blocked", len(intruders),
                       (": " + " ".join(sorted(intruders)[:3])) if intruders else ""))
-
-        check("macro corners", len(macros) == 2 and all(len(claimed[side]) == 1 for side in corner_sides),
-              "%d macros, %s" % (len(macros), ", ".join("%s %s" % (side, " ".join(claimed[side]) or "empty")
-                                                        for side in corner_sides)))
 
     # Scan chains
     chains, misses = trace_chains(design, cells)

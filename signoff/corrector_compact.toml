@@ -8,11 +8,8 @@ synth = "build/flow/corrector_compact/synth/corrector.v"
 def = "build/flow/corrector_compact/final/corrector.def"
 gds = "build/flow/corrector_compact/final/corrector.gds"
 
-# The layout's copy of the kit LEF, with the pin edge opened on M4 so that
-# the SRAMs on their side can be reached from above
 [[macro]]
 name = "fakeram_256x64"
-lef = "build/flow/macros/fakeram_256x64.lef"
 model = ["sim/macros/fakeram_256x64.v"]
 
 # The partition is tested in the top's bench, which also holds the engine's

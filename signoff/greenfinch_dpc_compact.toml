@@ -39,11 +39,15 @@ sdc = ["constraints/greenfinch_dpc.func.sdc"]
 name = "shift"
 sdc = ["constraints/greenfinch_dpc.shift.sdc"]
 
+# The balanced stitch puts spine flops ahead of each partition's scan
+# inputs, which the RTL ties to the scan_in ports. Those pins only feed the
+# partition's scan flops while scan_en is high, as the partition's own
+# sign-off proves, so functional mode holds them.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_corr*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and the partitions' scan inputs rewired to spine segments of the chains"
 
 
 # Bumps of each rail stand 50 um apart in both directions, VSS offset from
@@ -222,8 +226,16 @@ from = ["hresetn"]
 to = ["u_hrst_sync.stages"]
 reason = "hclk reset port, through its two-flop synchronizer"
 
+# Synthesis builds the AHB domain's reset bypass (scan_mode ? hresetn :
+# stage 2 of the synchronizer) as one OA222 gate with the consensus term
+# (!hresetn | stage 2), whose inverter of hresetn it shares with hreadyout's
+# OR. With scan_mode held low the gate's output is stage 2 alone, and the
+# consensus term only repeats it, so hresetn does not reach the slave's
+# registers; the search follows the term all the same. Release 1.1's netlist
+# had no such term.
 [[crossing]]
-scheme = "static"
+scheme = "other"
 modes = ["func"]
-from = ["scan_in"]
-reason = "scan data only shifts with scan_en high, which functional mode holds low, so the scan flops take their functional input"
+from = ["hresetn"]
+to = ["u_ahb.*"]
+reason = "structural only: hresetn enters the reset bypass gate's consensus term, which with scan_mode low repeats the synchronizer's second stage, so the slave's registers see only the synchronized reset"

@@ -8,12 +8,14 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = str(ROOT / "scripts" / "check_floorplan.py")
 CASE = ROOT / "tests" / "cases" / "floorplan_bad"
-CORNERS = ROOT / "tests" / "floorplan_corners"
+PAIR = ROOT / "tests" / "floorplan_pair"
 HISTORY = "u_history.u_history_ram.u_macro"
 CAPTURE = "u_capture.u_capture_ram.u_macro"
+# The synthetic partition is 32 um wide, too narrow for the 16 um bay
+PAIR_MODE = ("--sram-arrangement", "pair", "--pair-bay", "6")
 
 
-def run_check(def_file, case=CORNERS, *options):
+def run_check(def_file, case=PAIR, *options):
     run = subprocess.run(
         [sys.executable, SCRIPT, "--def", str(def_file), "--config", str(case / "config.mk"),
          "--lef", str(case / "cells.lef"), *options],
@@ -27,9 +29,9 @@ def misses(output):
 
 
 def mutated(folder, old, new):
-    text = (CORNERS / "corners.def").read_text()
+    text = (PAIR / "pair.def").read_text()
     assert text.count(old) == 1
-    path = pathlib.Path(folder) / "corners.def"
+    path = pathlib.Path(folder) / "pair.def"
     path.write_text(text.replace(old, new))
     return path
 
@@ -42,89 +44,121 @@ def test_bad_partition_fails():
 
 
 def test_stack_passes():
-    run = run_check(CORNERS / "stack.def")
+    run = run_check(PAIR / "stack.def")
     assert run.returncode == 0
     assert "stack.def: 17 checks, 0 missed" in run.stdout
 
 
-def test_corners_pass():
-    run = run_check(CORNERS / "corners.def", CORNERS, "--sram-arrangement", "corners")
+def test_pair_passes():
+    run = run_check(PAIR / "pair.def", PAIR, *PAIR_MODE)
     assert run.returncode == 0
-    assert "corners.def: 17 checks, 0 missed" in run.stdout
+    assert "pair.def: 18 checks, 0 missed" in run.stdout
 
 
-def test_stack_fails_as_corners():
-    run = run_check(CORNERS / "stack.def", CORNERS, "--sram-arrangement", "corners")
+def test_narrow_bay_fails():
+    run = run_check(PAIR / "pair.def", PAIR, "--sram-arrangement", "pair")
     assert run.returncode == 1
-    found = misses(run.stdout)
-    assert ("macro orientation", "%s ram_side: pin edge west turned FN to the east, wanted south" % HISTORY) in found
-    assert ("macro orientation", "%s ram_side: pin edge west turned FN to the east, wanted north" % CAPTURE) in found
-    assert any(name == "macro in corner" and detail.startswith(HISTORY) for name, detail in found)
+    assert misses(run.stdout) == [("pin bay", "5.988 um from the west core edge to the pair (at least 16.0)")]
 
 
-def test_corners_fail_as_stack():
-    run = run_check(CORNERS / "corners.def")
+def test_stack_fails_as_pair():
+    run = run_check(PAIR / "stack.def", PAIR, *PAIR_MODE)
+    assert run.returncode == 1
+    assert misses(run.stdout) == [
+        ("macro orientation", "%s ram_side: pin edge west turned FN to the east, wanted west" % CAPTURE),
+        ("macro at south edge", "%s 9.500 um from the south core edge, FIXED" % HISTORY),
+        ("macros back to back", "gap of -4.000 um between the pair"),
+        ("pin bay", "0.000 um from the west core edge to the pair (at least 6.0)"),
+        ("keep-out", "pair and 2.0 um beside its pins not blocked, 0 cells inside")]
+
+
+def test_pair_fails_as_stack():
+    run = run_check(PAIR / "pair.def")
     assert run.returncode == 1
     names = {name for name, _ in misses(run.stdout)}
     assert {"macro orientation", "macro at far edge", "macro stack"} <= names
 
 
-def test_pins_toward_die_edge_fail():
+def test_pins_facing_each_other_fail():
     with tempfile.TemporaryDirectory() as folder:
-        def_file = mutated(folder, "( 576 15456 ) W", "( 576 15456 ) E")
-        run = run_check(def_file, CORNERS, "--sram-arrangement", "corners")
+        def_file = mutated(folder, "( 10528 576 ) FN", "( 10528 576 ) N")
+        run = run_check(def_file, PAIR, *PAIR_MODE)
     assert run.returncode == 1
     assert misses(run.stdout) == [
-        ("macro orientation", "%s ram_side: pin edge west turned E to the north, wanted south" % HISTORY)]
+        ("macro orientation", "%s ram_side: pin edge west turned N to the west, wanted east" % HISTORY)]
 
 
-def test_macro_off_corner_fails():
+def test_gap_between_macros_fails():
     with tempfile.TemporaryDirectory() as folder:
-        def_file = mutated(folder, "( 576 15456 ) W", "( 5576 15456 ) W")
-        run = run_check(def_file, CORNERS, "--sram-arrangement", "corners")
+        def_file = mutated(folder, "( 10528 576 ) FN", "( 12528 576 ) FN")
+        run = run_check(def_file, PAIR, *PAIR_MODE)
     assert run.returncode == 1
     found = misses(run.stdout)
-    assert ("macro in corner", "%s 5.036 um from the west core edge and 0.004 um from the north, FIXED" % HISTORY) in found
-    assert any(name == "keep-out" and detail.startswith("%s: macro and 2.0 um beside its pins not blocked" % HISTORY)
-               for name, detail in found)
+    assert found[0] == ("macros back to back", "gap of 2.000 um between the pair")
+    assert [name for name, _ in found] == ["macros back to back", "keep-out"]
+
+
+def test_lifted_pair_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        def_file = mutated(folder, "( 6528 576 ) N", "( 6528 5576 ) N")
+        def_file.write_text(def_file.read_text().replace("( 10528 576 ) FN", "( 10528 5576 ) FN"))
+        run = run_check(def_file, PAIR, *PAIR_MODE)
+    assert run.returncode == 1
+    found = misses(run.stdout)
+    assert found[:2] == [("macro at south edge", "%s 5.036 um from the south core edge, FIRM" % CAPTURE),
+                         ("macro at south edge", "%s 5.036 um from the south core edge, FIXED" % HISTORY)]
+    assert [name for name, _ in found] == ["macro at south edge", "macro at south edge", "keep-out"]
 
 
 def test_unfixed_macro_fails():
     with tempfile.TemporaryDirectory() as folder:
-        def_file = mutated(folder, "FIXED ( 576 576 ) E", "PLACED ( 576 576 ) E")
-        run = run_check(def_file, CORNERS, "--sram-arrangement", "corners")
+        def_file = mutated(folder, "FIXED ( 10528 576 ) FN", "PLACED ( 10528 576 ) FN")
+        run = run_check(def_file, PAIR, *PAIR_MODE)
     assert run.returncode == 1
-    assert misses(run.stdout) == [
-        ("macro in corner", "%s 0.036 um from the west core edge and 0.036 um from the south, PLACED" % CAPTURE)]
+    assert misses(run.stdout) == [("macro at south edge", "%s 0.036 um from the south core edge, PLACED" % HISTORY)]
 
 
 def test_cell_in_keepout_fails():
     with tempfile.TemporaryDirectory() as folder:
-        def_file = mutated(folder, "u_chain3.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 11070 )",
-                           "u_chain3.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 5000 14040 )")
-        run = run_check(def_file, CORNERS, "--sram-arrangement", "corners")
+        def_file = mutated(folder, "u_chain3.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 14310 )",
+                           "u_chain3.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 5000 5130 )")
+        run = run_check(def_file, PAIR, *PAIR_MODE)
     assert run.returncode == 1
     assert misses(run.stdout) == [
-        ("keep-out", "%s: macro and 2.0 um beside its pins blocked, 1 cells inside: u_chain3.stage2" % HISTORY)]
+        ("keep-out", "pair and 2.0 um beside its pins blocked, 1 cells inside: u_chain3.stage2")]
+
+
+def test_missing_blockage_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        def_file = mutated(folder, "( 4528 540 ) ( 16528 9576 )", "( 6528 540 ) ( 14528 9576 )")
+        run = run_check(def_file, PAIR, *PAIR_MODE)
+    assert run.returncode == 1
+    assert misses(run.stdout) == [("keep-out", "pair and 2.0 um beside its pins not blocked, 0 cells inside")]
 
 
 def test_missing_macro_fails():
     with tempfile.TemporaryDirectory() as folder:
-        def_file = mutated(folder, "    - %s ram_side + FIXED ( 576 576 ) E ;\n" % CAPTURE, "")
-        run = run_check(def_file, CORNERS, "--sram-arrangement", "corners")
+        def_file = mutated(folder, "    - %s ram_side + FIXED ( 10528 576 ) FN ;\n" % HISTORY, "")
+        run = run_check(def_file, PAIR, *PAIR_MODE)
     assert run.returncode == 1
-    assert ("macro corners", "1 macros, north %s, south empty" % HISTORY) in misses(run.stdout)
+    found = misses(run.stdout)
+    assert ("macro pair", "1 macros: %s" % CAPTURE) in found
+    assert not any(name in ("macro at south edge", "keep-out") for name, _ in found)
+    assert "pair.def: 11 checks, 2 missed" in run.stdout
 
 
 if __name__ == "__main__":
     test_bad_partition_fails()
     test_stack_passes()
-    test_corners_pass()
-    test_stack_fails_as_corners()
-    test_corners_fail_as_stack()
-    test_pins_toward_die_edge_fail()
-    test_macro_off_corner_fails()
+    test_pair_passes()
+    test_narrow_bay_fails()
+    test_stack_fails_as_pair()
+    test_pair_fails_as_stack()
+    test_pins_facing_each_other_fail()
+    test_gap_between_macros_fails()
+    test_lifted_pair_fails()
     test_unfixed_macro_fails()
     test_cell_in_keepout_fails()
+    test_missing_blockage_fails()
     test_missing_macro_fails()
     print("floorplan check passes the good cases and fails the bad ones")

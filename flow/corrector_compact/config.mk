@@ -1,4 +1,4 @@
-# corrector partition, compact variant: lower and wider, SRAMs on their side
+# corrector partition, compact variant: lower and wider, SRAMs back to back
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
@@ -15,7 +15,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/flow/macros/fakeram_256x64.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -35,7 +35,7 @@ export MAX_ROUTING_LAYER = M6
 # Macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/corrector_compact/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
-export PDN_TCL = $(FLOW_DIR)/corrector_compact/pdn.tcl
+export PDN_TCL = $(FLOW_DIR)/corrector/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

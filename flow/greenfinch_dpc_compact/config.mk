@@ -23,13 +23,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS
 
 # Floorplan
 # Two columns of four partitions (109.8 x 81.0 um) with 10.08 um channels
-# and a 56.0 um spine make a core of 5105 sites by 1312 rows
-# (275.7 x 354.2 um). The die adds 1.08 um all round: 277.8 x 356.4 um,
-# 99,020 um2, 1.28 times as tall as wide. The port fields at the spine's two
+# and a 50.0 um spine make a core of 4994 sites by 1312 rows
+# (269.7 x 354.2 um). The die adds 1.08 um all round: 271.8 x 356.4 um,
+# 96,883 um2, 1.31 times as tall as wide. The port fields at the spine's two
 # ends take the spine's width less 1 um on each side.
-export CORE_AREA = 1.08 1.08 276.75 355.32
-export DIE_AREA = 0 0 277.83 356.4
-export PIN_FIELD_WIDTH = 54.0
+export CORE_AREA = 1.08 1.08 270.756 355.32
+export DIE_AREA = 0 0 271.836 356.4
+export PIN_FIELD_WIDTH = 48.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/greenfinch_dpc/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
@@ -37,7 +37,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Macros, taps and grid
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/macro_place.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/greenfinch_dpc/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/pdn.tcl
 
@@ -60,7 +60,7 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc/cts_finish.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/cts_finish.tcl
 export PARTITION_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
@@ -69,6 +69,8 @@ export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export RESET_DELAY_STAGES = 4
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+export OUTPUT_DELAY_PORTS = hreadyout
+export OUTPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 5

@@ -163,7 +163,7 @@ proc block_scan_pin {bterm} {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getType] eq "BLOCK" && [string match scan_in* [[$iterm getMTerm] getName]]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

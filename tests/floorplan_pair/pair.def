@@ -5,36 +5,36 @@ DESIGN small ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 32000 20000 ) ;
 COMPONENTS 31 ;
-    - u_history.u_history_ram.u_macro ram_side + FIXED ( 576 15456 ) W ;
-    - u_capture.u_capture_ram.u_macro ram_side + FIXED ( 576 576 ) E ;
-    - u_chain0.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 7290 ) N ;
-    - u_chain0.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 7290 ) N ;
-    - u_chain0.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 7830 ) N ;
-    - u_chain1.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 8370 ) N ;
-    - u_chain1.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 8370 ) N ;
-    - u_chain1.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 8910 ) N ;
-    - u_chain2.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 9450 ) N ;
-    - u_chain2.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 9450 ) N ;
-    - u_chain2.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 9990 ) N ;
-    - u_chain3.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 10530 ) N ;
-    - u_chain3.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 10530 ) N ;
-    - u_chain3.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 11070 ) N ;
-    - u_logic0 logic_tile + PLACED ( 14000 1080 ) N ;
-    - u_logic1 logic_tile + PLACED ( 19600 1080 ) N ;
-    - u_logic2 logic_tile + PLACED ( 25200 1080 ) N ;
-    - u_logic3 logic_tile + PLACED ( 14000 4080 ) N ;
-    - u_logic4 logic_tile + PLACED ( 19600 4080 ) N ;
-    - u_logic5 logic_tile + PLACED ( 25200 4080 ) N ;
-    - u_logic6 logic_tile + PLACED ( 14000 7080 ) N ;
-    - u_logic7 logic_tile + PLACED ( 19600 7080 ) N ;
-    - u_logic8 logic_tile + PLACED ( 25200 7080 ) N ;
-    - u_logic9 logic_tile + PLACED ( 14000 10080 ) N ;
-    - u_logic10 logic_tile + PLACED ( 19600 10080 ) N ;
-    - u_logic11 logic_tile + PLACED ( 25200 10080 ) N ;
-    - u_logic12 logic_tile + PLACED ( 14000 13080 ) N ;
-    - u_logic13 logic_tile + PLACED ( 19600 13080 ) N ;
-    - u_logic14 logic_tile + PLACED ( 25200 13080 ) N ;
-    - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 13500 7290 ) N ;
+    - u_capture.u_capture_ram.u_macro ram_side + FIRM ( 6528 576 ) N ;
+    - u_history.u_history_ram.u_macro ram_side + FIXED ( 10528 576 ) FN ;
+    - u_chain0.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 10530 ) N ;
+    - u_chain0.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 10530 ) N ;
+    - u_chain0.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 11070 ) N ;
+    - u_chain1.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 11610 ) N ;
+    - u_chain1.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 11610 ) N ;
+    - u_chain1.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 12150 ) N ;
+    - u_chain2.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 12690 ) N ;
+    - u_chain2.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 12690 ) N ;
+    - u_chain2.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 13230 ) N ;
+    - u_chain3.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 10260 13770 ) N ;
+    - u_chain3.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 11880 13770 ) N ;
+    - u_chain3.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 10260 14310 ) N ;
+    - u_logic0 logic_tile + PLACED ( 17000 1080 ) N ;
+    - u_logic1 logic_tile + PLACED ( 17000 4080 ) N ;
+    - u_logic2 logic_tile + PLACED ( 17000 7080 ) N ;
+    - u_logic3 logic_tile + PLACED ( 17000 10080 ) N ;
+    - u_logic4 logic_tile + PLACED ( 17000 13080 ) N ;
+    - u_logic5 logic_tile + PLACED ( 17000 16080 ) N ;
+    - u_logic6 logic_tile + PLACED ( 22600 1080 ) N ;
+    - u_logic7 logic_tile + PLACED ( 22600 4080 ) N ;
+    - u_logic8 logic_tile + PLACED ( 22600 7080 ) N ;
+    - u_logic9 logic_tile + PLACED ( 22600 10080 ) N ;
+    - u_logic10 logic_tile + PLACED ( 22600 13080 ) N ;
+    - u_logic11 logic_tile + PLACED ( 22600 16080 ) N ;
+    - u_logic12 logic_tile + PLACED ( 800 16080 ) N ;
+    - u_logic13 logic_tile + PLACED ( 6200 16080 ) N ;
+    - u_logic14 logic_tile + PLACED ( 11600 16080 ) N ;
+    - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 15000 7290 ) N ;
     - tap_1 TAPCELL_ASAP7_75t_R + PLACED ( 13500 10530 ) N ;
 END COMPONENTS
 PINS 10 ;
@@ -59,9 +59,8 @@ PINS 10 ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + LAYER M4 ( -192 -12 ) ( 192 12 ) + PLACED ( 32000 14040 ) N ;
 END PINS
-BLOCKAGES 2 ;
-    - PLACEMENT RECT ( 540 13456 ) ( 9576 19460 ) ;
-    - PLACEMENT RECT ( 540 540 ) ( 9576 6576 ) ;
+BLOCKAGES 1 ;
+    - PLACEMENT RECT ( 4528 540 ) ( 16528 9576 ) ;
 END BLOCKAGES
 NETS 18 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain0.stage0 SI ) + USE SIGNAL ;
