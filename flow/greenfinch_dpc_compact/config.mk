@@ -69,8 +69,8 @@ export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export RESET_DELAY_STAGES = 4
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
-export OUTPUT_DELAY_PORTS = hreadyout
-export OUTPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export INPUT_DELAY_PORTS = hresetn
+export INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 5

@@ -1,30 +1,42 @@
-# Compact top after the clock tree: delay ahead of hreadyout, then as release 1.0
+# Compact top after the clock tree: delay behind hresetn's buffer, then as release 1.0
 
-# hreadyout follows the hresetn port through two gates, a path from port to
-# port that only the shift mode's port budgets time, and the flow's
-# constraints don't. At the compact top its ports sit close together, and
-# sign-off missed output hold at FF by 11 ps. One delay cell between the
-# driver and the port adds about 30 ps at FF, against 250 ps of slack at SS.
+# In shift mode hresetn reaches the AHB slave's registers as data through
+# the reset bypass, and hreadyout through two gates, and both paths count
+# the tester's edge against the 75 ps hclk uncertainty. At the compact top
+# the ports sit close to that logic, and sign-off missed hold at FF by
+# 7.5 ps at u_ahb.state and output hold by 11 ps at hreadyout. One delay
+# cell behind the port's input buffer adds about 30 ps at FF to every path
+# from hresetn. The flow's constraints hold scan_mode low and don't time
+# the port-to-port path, so repair can't see either miss.
 set block [ord::get_db_block]
-set output_delay [[ord::get_db] findMaster $::env(OUTPUT_DELAY_CELL)]
-foreach port $::env(OUTPUT_DELAY_PORTS) {
+set delay_master [[ord::get_db] findMaster $::env(INPUT_DELAY_CELL)]
+foreach port $::env(INPUT_DELAY_PORTS) {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "cts_finish: no net on output $port"
+    error "cts_finish: no net on input $port"
   }
   set net [$bterm getNet]
-  lassign [$bterm getFirstPinLocation] found x y
-  set name "[string map {[ _ ] {}} $port]_output_delay"
-  set cell [odb::dbInst_create $block $output_delay $name]
-  $cell setLocation $x $y
+  set buffers [lsearch -all -inline -glob [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }] BUF*]
+  if {[llength [$net getITerms]] != 1 || [llength $buffers] != 1} {
+    error "cts_finish: $port drives more than its input buffer"
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set buffered [[$buffer findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$buffered getITerms] [$buffer findITerm Y]]
+
+  set name "[string map {[ _ ] {}} $port]_input_delay"
+  set cell [odb::dbInst_create $block $delay_master $name]
+  $cell setLocation {*}[$buffer getLocation]
   $cell setPlacementStatus PLACED
-  $bterm disconnect
-  [$cell findITerm A] connect $net
   set delayed [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$cell findITerm A] connect $buffered
   [$cell findITerm Y] connect $delayed
-  $bterm connect $delayed
   $cell setDoNotTouch 1
-  utl::report "Output delay: $port behind one $::env(OUTPUT_DELAY_CELL)"
+  utl::report "Input delay: [llength $loads] loads of $port behind one $::env(INPUT_DELAY_CELL)"
 }
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] greenfinch_dpc cts_finish.tcl]
