@@ -53,6 +53,10 @@ export SCAN_BLOCK_CHAINS = clk 0 32
 export SCAN_BLOCK_FLOPS = 729
 export SCAN_NOT_LAST = *.meta*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# The spine gains about a seventh of its cells in repair after the spares
+# are counted at global placement, so they are sized for 1% of the routed
+# count.
+export SPARE_SHARE = 0.0115
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/detail_place.tcl
 
 export SKIP_REPORT_METRICS = 1

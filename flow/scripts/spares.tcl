@@ -67,22 +67,24 @@ set lines [expr {int(ceil(double($cluster_width) / $line_width)) + 1}]
 set half_width [expr {$line_width / 2 + $dbu}]
 set half_height [expr {$lines * $row_height + $dbu}]
 
-# Obstacles: macros with their halos, and placement blockages
+# Obstacles: macros and hard placement blockages
+# Macro halos and soft blockages are left out. Placement puts cells inside
+# them, and at the top the register files' and partitions' halos covered the
+# spine beside the register files and the channels, whose cells were then up
+# to 88 um from a spare. The rows, which the tap step cuts 2 um clear of
+# every macro, keep the spares off the macros' edges.
 set obstacles {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  set halo [$inst getHalo]
-  if {$halo ne "NULL"} {
-    lappend obstacles [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-  } else {
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
