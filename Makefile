@@ -447,8 +447,12 @@ $(FLAT_SIGNOFF_FILES):
 	@echo "flat timing: no $@; the flat runs read what each level's sign-off wrote, so sign off both levels of release $(RELEASE) first"
 	@exit 1
 
+# Release 2.0's spare flops have their clock pins tied, so they may stay
+# unclocked.
+FLAT_UNCLOCKED := $(if $(filter 2.0,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
+
 flat-timing: flat-inputs
-	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) \
+	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) $(FLAT_UNCLOCKED) \
 	  --mode func=constraints/greenfinch_dpc.func.sdc --mode shift=constraints/greenfinch_dpc.shift.sdc
 
 flat-clock: flat-inputs

@@ -1,15 +1,23 @@
 # Pictures for the README and the documents
 
-.PHONY: image-floorplan
+.PHONY: image-floorplan image-floorplan-compact
 
-# Floorplan of the routed top: partitions, spine and register files over the
+# Floorplan of a routed top: partitions, spine and register files over the
 # signal wiring, without the power grid
-TOP_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc/greenfinch_dpc_floorplan.png
-
-$(BUILD)/greenfinch_dpc/stamps/image_floorplan: $(BUILD)/greenfinch_dpc/stamps/6_final FORCE
-	$(call stage,$@,$(BUILD)/greenfinch_dpc/final/greenfinch_dpc.def flow/scripts/floorplan_image.py, \
-	  IMAGE_LEFS="$(KIT_LEFS) $(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_VIEWS))/corrector.lef" \
-	  IMAGE_DEF=$(BUILD)/greenfinch_dpc/final/greenfinch_dpc.def IMAGE_PNG=$(abspath $(TOP_FLOORPLAN_PNG)) \
+# $(call floorplan_image_rule,LEVEL,VIEWS_VARIABLE,PNG), where VIEWS_VARIABLE
+# names the variable of the partition's views folder, set later in the Makefile
+define floorplan_image_rule
+$(BUILD)/$(1)/stamps/image_floorplan: $(BUILD)/$(1)/stamps/6_final FORCE
+	$$(call stage,$$@,$(BUILD)/$(1)/final/greenfinch_dpc.def flow/scripts/floorplan_image.py, \
+	  IMAGE_LEFS="$$(KIT_LEFS) $$(abspath $$(REGFILE_LEF)) $$(abspath $$($(2)))/corrector.lef" \
+	  IMAGE_DEF=$(BUILD)/$(1)/final/greenfinch_dpc.def IMAGE_PNG=$(abspath $(3)) \
 	  IMAGE_WIDTH=600 klayout -zz -r flow/scripts/floorplan_image.py)
+endef
+
+TOP_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc/greenfinch_dpc_floorplan.png
+TOP_COMPACT_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc_compact/greenfinch_dpc_compact_floorplan.png
+$(eval $(call floorplan_image_rule,greenfinch_dpc,CORRECTOR_VIEWS,$(TOP_FLOORPLAN_PNG)))
+$(eval $(call floorplan_image_rule,greenfinch_dpc_compact,CORRECTOR_COMPACT_VIEWS,$(TOP_COMPACT_FLOORPLAN_PNG)))
 
 image-floorplan: $(BUILD)/greenfinch_dpc/stamps/image_floorplan
+image-floorplan-compact: $(BUILD)/greenfinch_dpc_compact/stamps/image_floorplan

@@ -16,15 +16,21 @@ foreach {check flag} {setup -max hold -min} {
 # that passes falling edges alone) times nothing, so that counts as none.
 set active_edges {}
 set unclocked {}
+# A clock pin on a constant (a tied spare flop) shows no arc, and counts
+# as unclocked. A master whose every clock pin shows none is an error.
+set seen_masters {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
+  dict set seen_masters $master 1
   if {![dict exists $active_edges $master]} {
     with_output_to_variable arcs [list report_edges -from $pin]
-    if {![regexp {Reg Clk to Q\n\s+([\^v]) ->} $arcs -> mark]
-        && ![regexp {(?:setup|hold)\n(?:\s+Condition[^\n]*\n)?\s+([\^v]) ->} $arcs -> mark]} {
-      error "flat_timing: no clock arc from [get_full_name $pin] ($master)"
+    if {[regexp {Reg Clk to Q\n\s+([\^v]) ->} $arcs -> mark]
+        || [regexp {(?:setup|hold)\n(?:\s+Condition[^\n]*\n)?\s+([\^v]) ->} $arcs -> mark]} {
+      dict set active_edges $master $mark
+    } else {
+      lappend unclocked [get_full_name [get_cells -of_objects $pin]]
+      continue
     }
-    dict set active_edges $master $mark
   }
   with_output_to_variable arrivals [list report_arrival -digits 2 $pin]
   set clocked 0
@@ -36,6 +42,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   if {!$clocked} {
     lappend unclocked [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+foreach master [dict keys $seen_masters] {
+  if {![dict exists $active_edges $master]} {
+    error "flat_timing: no clock arc from any register of $master"
   }
 }
 puts "FLAT unclocked [llength $unclocked]"
