@@ -8,9 +8,12 @@
 # partition clock pin moves all eight by the same amount, which keeps
 # their spread.
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
+set delay_master NULL
+if {$::env(PARTITION_CLOCK_DELAY_CELL) ne ""} {
+  set delay_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "corrector"} continue
+  if {$delay_master eq "NULL" || [[$inst getMaster] getName] ne "corrector"} continue
   set pin [$inst findITerm clk]
   set leaf [$pin getNet]
   lassign [$pin getAvgXY] found x y

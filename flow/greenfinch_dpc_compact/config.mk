@@ -63,9 +63,30 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# The tree builder spends skew on the data paths unless a limit bounds it.
+# Unbounded, it put the south partitions' clock pins up to 44 ps after the
+# north ones and spread the spine's sinks over 65 ps, against the plan's
+# 20 ps spread and 30 ps from the partitions' mean (flat, at sign-off).
+# CTS_ARGS replaces the flow's own arguments, so the buffer list is repeated.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/cts_finish.tcl
-export PARTITION_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# Release 1.0 delays every partition clock pin by one buffer. Here that put
+# the pins 276 ps after the clock port, against the plan's 270, while the
+# partitions' flops already sat within 26 ps of the spine's, so the compact
+# top has none.
+export PARTITION_CLOCK_DELAY_CELL =
+# All eight register file clock buffers landed on one parent net, whose
+# wires to them slowed that net's leaves and the register files by 20 ps
+# (the spine's latest sinks), so they get a branch of their own. Each 25 fF
+# clock pin is a leaf's load, so its buffer is the tree's largest.
+export SRAM_CLOCK_BRANCH = 1
+export SRAM_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+# Without the delay buffer the partitions' flops sit 14 ps ahead of the
+# spine's mean. A weaker cell on the leaf that drives each partition clock
+# pin moves all eight by about 11 ps, into the middle of the window that the
+# 270 ps port budget and the spine's latest sinks leave.
+export PARTITION_CLOCK_DRIVER_CELL = BUFx3_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D \

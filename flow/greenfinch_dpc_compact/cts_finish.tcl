@@ -39,4 +39,24 @@ foreach port $::env(INPUT_DELAY_PORTS) {
   utl::report "Input delay: [llength $loads] loads of $port behind one $::env(INPUT_DELAY_CELL)"
 }
 
+# Partition clock drivers
+# The leaf that drives a partition clock pin drives nothing else, so its
+# cell sets the partitions' arrival against the spine.
+set driver_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DRIVER_CELL)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "corrector"} continue
+  set net [[$inst findITerm clk] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts_finish: [$inst getName]/clk is not driven by a buffer of its own"
+  }
+  $driver swapMaster $driver_master
+  utl::report "Partition clock: [$driver getName] now $::env(PARTITION_CLOCK_DRIVER_CELL) for [$inst getName]"
+}
+
 source [file join [file dirname [file dirname [file normalize [info script]]]] greenfinch_dpc cts_finish.tcl]

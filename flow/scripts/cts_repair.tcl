@@ -45,7 +45,7 @@ proc fed_from {inst name} {
 # Each SRAM clock pin gets a buffer of its own, the same cell as the nearest
 # leaf buffer of its own clock and driven by that leaf's parent net, so the
 # SRAM sees the flops' arrival without loading a leaf with its 25 fF pin.
-set count 0
+set hookups {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm clock_net
   lassign [$iterm getAvgXY] found x y
@@ -62,9 +62,56 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "cts_repair: no leaf buffer on $clock_net for [[$iterm getInst] getName]"
   }
+  lappend hookups [list $iterm $best $best_distance $x $y]
+}
+
+# Several SRAMs beside one parent net load it with their wires, which slows
+# that net's leaves and the SRAMs with them. With SRAM_CLOCK_BRANCH set, the
+# SRAMs of each parent net get a branch of their own: one more buffer like
+# the parent's driver, beside it and fed by the same net.
+set parents {}
+if {[info exists ::env(SRAM_CLOCK_BRANCH)] && $::env(SRAM_CLOCK_BRANCH)} {
+  set groups {}
+  foreach hookup $hookups {
+    lassign $hookup iterm best distance x y
+    dict lappend groups [[[$best findITerm A] getNet] getName] [list $x $y]
+  }
+  set branch_count 0
+  dict for {parent_name points} $groups {
+    set parent [$block findNet $parent_name]
+    set driver ""
+    foreach pin [$parent getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    set name "sram_clock_branch_$branch_count"
+    set branch [odb::dbInst_create $block [$driver getMaster] $name]
+    $branch setLocation {*}[$driver getLocation]
+    $branch setPlacementStatus PLACED
+    [$branch findITerm A] connect [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$branch findITerm Y] connect $net
+    dict set parents $parent_name $net
+    utl::report "Clock tree: $name beside [$driver getName] for [llength $points] SRAM clock pins"
+    incr branch_count
+  }
+}
+
+set count 0
+foreach hookup $hookups {
+  lassign $hookup iterm best best_distance x y
   set parent [[$best findITerm A] getNet]
+  if {[dict exists $parents [$parent getName]]} {
+    set parent [dict get $parents [$parent getName]]
+  }
   set name "sram_clock_buffer_$count"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set master [$best getMaster]
+  if {[info exists ::env(SRAM_CLOCK_BUFFER_CELL)]} {
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER_CELL)]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
