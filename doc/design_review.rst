@@ -283,3 +283,96 @@ frozen RTL and pass on the patched copy.
        always returns a phase's error on S - 5 would have left that phase
        idle in every slot.
      - ``error_edge`` run, which also fails on the dropped fix
+
+Compact layout (release 2.0)
+----------------------------
+
+These cases were found while laying out the compact derivative. None
+changes the function. Each was seen to fail in a layout or sign-off run
+(run record outline_2) and passes in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With the SRAMs turned on their side to fit the lower partition,
+       their M4 pins can only be reached through a via, which the kit's
+       abstract shuts off, and their M4 bars run across M4's single
+       direction. Routing found no access point on 266 pins, and with an
+       opened copy of the abstract the top's DRC found 640 markers of
+       M4.W.3 on the bars.
+     - high
+     - The SRAMs stay upright and stand back to back against the south
+       edge, pins facing away from each other, with a 16 um bay in front
+       of the capture memory.
+     - DRC of both compact levels; the floorplan check's pair arrangement
+       in CI
+   * - L2
+     - The spine's M6 straps ended 0.1 um from the west partitions' pin
+       edges, so pins on tracks beside a strap end could not be reached,
+       and detailed routing stalled at 11 to 42 violations there.
+     - high
+     - The partitions' macro grid has a 1.5 um halo, which ends the
+       straps 4 um from the pin edge.
+     - detailed route of the compact top (no violation), routing check
+   * - L3
+     - In shift mode ``hresetn`` reaches ``hreadyout`` through two gates
+       and the AHB slave's registers through the reset bypass. At the
+       compact top those paths missed hold at FF by 11.3 and 7.5 ps, and
+       the flow can't see them, because its constraints hold
+       ``scan_mode`` low and don't time port to port.
+     - medium
+     - One delay cell behind ``hresetn``'s input buffer.
+     - slack check, shift mode at FF
+   * - L4
+     - The balanced stitch feeds each partition's scan inputs from spine
+       flops, which the RTL ties to the ``scan_in`` ports, so the
+       partitions' macro inputs differ from the synthesized netlist in
+       equivalence.
+     - low
+     - The compact top's configuration holds ``u_corr*/scan_in*`` in
+       functional mode, where only ``scan_en`` high reads them, as the
+       partition's own sign-off proves.
+     - equiv and rtl checks of the compact top
+   * - L5
+     - Synthesis of the patched RTL builds the AHB domain's reset bypass
+       as one OA222 with the consensus term (!hresetn | stage 2). With
+       ``scan_mode`` low the term only repeats the synchronizer's output,
+       but the crossing search follows it into 71 registers of the slave.
+     - low
+     - Listed as a structural crossing with its reason. Holding the
+       bypass net apart in synthesis left the gate as it was.
+     - crossings check (listed, not verified)
+   * - L6
+     - The spare cells avoided the macros' halos, written as soft
+       blockages, which cover the spine beside the register files and the
+       channels, so 1,618 logic cells of the top were up to 88 um from a
+       spare.
+     - medium
+     - The spares avoid only macros and hard blockages, and the rows.
+     - spare check of both levels (at most 20 um)
+   * - L7
+     - One placement put a CKINVDC repeater on a scan port's net, and the
+       balanced stitch, which followed only BUF, INV and HB cells, found no
+       partition behind the port and stopped.
+     - low
+     - The stitch also follows CKINV cells.
+     - every layout run of the compact top, whose stitch stops on a port
+       that reaches no partition; no unit case holds a CKINV cell
+   * - L8
+     - The compact top's tree, unbounded, spread the partition clock pins
+       over 44.1 ps against the 20 ps budget. Bounded at 20 ps, it put them
+       276 ps after the clock port, against 270, behind release 1.0's delay
+       buffer. All eight register file clock buffers hung on one parent net,
+       which slowed it, so the spine's latest sinks came 20 ps late.
+     - medium
+     - A skew bound of 25 ps, no delay buffer, a BUFx3 on the leaf that
+       drives each partition clock pin, and a branch of their own for the
+       register file clock buffers.
+     - flat clock check of release 2.0 (run record outline_2)

@@ -410,3 +410,83 @@ points). So 0.3 points leaves room for the run-to-run spread and a repair
 round, and still fails an outline more than about ten site columns (0.5 um)
 off its derived width. At this outline the routed partition reaches 53.97%
 (run record outline_1).
+
+Compact outline (release 2.0)
+-----------------------------
+
+Release 2.0 lays the same function out again on a smaller die. In release
+1.1 the upright SRAM stack (two 42.0 um macros) fixes the partition's
+height, the four partition rows then fix the die's height, and the aspect
+ratio fixes its width, so the spine takes what is left: 90.9 um, about four
+fifths of it empty. The compact layout turns that around and derives the
+partition's shape from the top.
+
+The content is measured on release 1.1's routed levels. The partition holds
+3,192 um2 of cells, 33 um2 of taps and 1,404 um2 of SRAMs, 4,629 um2 in all,
+and its spares add 37 um2 (202 spares and their tie cells), so 54% needs a
+core of about 8,640 um2. The spine holds 39,272 cells of 5,871 um2, 166 um2
+of taps and 1,124 um2 of register files, 7,160 um2. Its buses were counted
+in the routed top: at most 1,557 nets cross any horizontal line through the
+spine (at mid-height, where the engine sits), and the congestion map
+overflowed on 2 edges. A spine 50 um wide has about 3,200 vertical tracks on
+M3, M5 and M7 beside the M7 above the partitions, so even the busiest line
+uses under half of them. Its rows, 46 um wide between the tap step's row
+cuts, give about 16,300 um2 for the spine's cells, and the three channels
+another 6,600 um2, so the spine's content fills about a third of its area.
+
+The die follows from four limits together. Its height is four partitions,
+three channels of 10.08 um and the 1.08 um margins, its width two partitions,
+the spine and the margins, the aspect ratio must lie between 1.25 and 1.35,
+and the area may be at most 100,000 um2. With the partition's core at about
+8,640 um2, a core 79.9 um tall and 108.2 um wide (296 rows by 2,004 sites)
+makes the die 356.4 um tall, which allows at most 280.6 um of width. The
+partition's die adds 1.08 um on its pin edge, so the M6 straps stop short of
+the pins, and 0.54 um on the other three edges, 109.8 x 81.0 um (8,897 um2,
+within the 9,000 um2 limit). The planned 50.0 um spine then makes the die
+271.8 x 356.4 um, 96,883 um2, 1.31 times as tall as wide. The trials that
+led there are in run record outline_2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - release 1.1
+     - release 2.0
+   * - partition die (um)
+     - 101.7 x 88.3
+     - 109.8 x 81.0
+   * - partition core (um)
+     - 99.6 x 86.1
+     - 108.2 x 79.9
+   * - channels (um)
+     - 10.1
+     - 10.08
+   * - spine (um)
+     - 90.9
+     - 50.0
+   * - die (um)
+     - 296.6 x 385.6
+     - 271.8 x 356.4
+   * - die area (um2)
+     - 114,345
+     - 96,883
+
+At 79.9 um the partition no longer holds the SRAM stack. Turned on their
+side, the SRAMs would put their M4 supply bars and pins across M4's single
+direction on this kit, which the sign-off deck refuses (rule M4.W.3 flagged
+640 places at the first compact top), and their pins could only be reached
+from above. So they stay upright and stand back to back, flush with the
+south edge: the capture memory with its pin edge turned west, the history
+memory with its pin edge turned east toward the pin field. Nothing is left
+between or behind them, and the M5 straps reach their M4 supply bars as in
+release 1.0. The capture memory's pins face a bay 16 um wide that opens
+north onto the datapath, wide enough that its rows keep their taps beside
+the tap step's 2 um cut. The pin field (263 pins, a pair every 0.576 um on
+M4 and M6) takes 75.7 um of the 81.0 um pin edge.
+
+In the spine, the M6 straps stop 1.5 um short of the partitions. Ended
+0.1 um from a pin field, they had left the router no way onto the pins
+beside them. Spare cells, about 1% of each level's own cells, stand on a
+grid of at most 25 um. The spine's ``clk`` flops are spread over the chains
+that run through the partitions, so that every ``clk`` chain holds 851 or
+852 flops, against 1,843 for the longest chain of release 1.1.

@@ -209,3 +209,45 @@ sign-off command once it ran and from the flow's placement report before.
      -
      - 0
      - 5,871
+   * - ``outline_2``, compact partition, SRAMs on their side
+     - routed, sign-off PASS (opened SRAM abstract); the top's DRC then
+       failed on the SRAMs' M4 (M4.W.3)
+     - +36.7
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 3,227
+   * - ``outline_2``, compact top A, 50 um spine
+     - detailed route stopped with 12 violations
+     - +25.4 (after the tree, flow)
+     -
+     -
+     - 119
+     - 12
+     -
+   * - ``outline_2``, compact top B, 56 um spine and keep-outs
+     - detailed route stalled at 11 to 42 violations, stopped
+     - +27.4 (after the tree, flow)
+     -
+     -
+     - 114
+     - 11 to 42
+     -
+   * - ``outline_2``, compact top C, 56 um spine, M6 straps held off
+     - whole sign-off: FAIL on DRC, hold, equiv, rtl, crossings
+     - +14.7
+     - 0
+     - -11.3
+     - 130
+     - 0
+     - 6,343
+   * - ``outline_2``, compact top D, 50 um spine, M6 straps held off (4
+       threads)
+     - routed
+     - +23.2 (after the tree, flow)
+     -
+     -
+     - 18
+     - 0
+     -
