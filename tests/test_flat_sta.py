@@ -113,6 +113,25 @@ def test_listed_register_passes():
     assert bare.returncode == 1 and "has no reason" in bare.stdout
 
 
+def test_tied_spare_is_unclocked():
+    with tempfile.TemporaryDirectory() as out:
+        folder = pathlib.Path(out)
+        signoff_layout(folder)
+        netlist = folder / "top" / "layout" / "final.v"
+        text = netlist.read_text().replace(
+            "endmodule",
+            "  wire spare_low;\n"
+            "  TIELOx1_ASAP7_75t_R spare_tie_0 (.L(spare_low));\n"
+            "  DFFHQNx1_ASAP7_75t_R spare_0 (.CLK(spare_low), .D(spare_low));\n"
+            "endmodule")
+        netlist.write_text(text)
+        (folder / "allowed.txt").write_text("spare_*  tied spare flop\n")
+        bare = flat_gated(folder, "shift")
+        listed = flat_gated(folder, "shift", "--unclocked-allowed", str(folder / "allowed.txt"))
+    assert bare.returncode == 1 and "unclocked in shift at slow: spare_0" in bare.stdout
+    assert listed.returncode == 0
+
+
 def test_missing_signoff_spef_fails():
     with tempfile.TemporaryDirectory() as out:
         folder = pathlib.Path(out)
@@ -130,5 +149,6 @@ if __name__ == "__main__":
     test_gated_shift_passes()
     test_unclocked_register_fails()
     test_listed_register_passes()
+    test_tied_spare_is_unclocked()
     test_missing_signoff_spef_fails()
     print("flat checks fail on the bad cases as they should")
