@@ -15,6 +15,22 @@ corrector,setup_slack_ns,0.040517
 corrector,synth_cells,19252
 corrector,timed_endpoints,12154
 corrector,wire_length_um,101317
+corrector_compact,bench_latency_cycles,12
+corrector_compact,bench_latency_spread_cycles,0
+corrector_compact,bench_samples_per_cycle,8
+corrector_compact,bench_update_busy_cycles,170
+corrector_compact,cell_area_um2,3228.35
+corrector_compact,core_area_um2,8648.62
+corrector_compact,die_area_um2,8896.72
+corrector_compact,excepted_endpoints,0
+corrector_compact,exceptions,4
+corrector_compact,hold_slack_ns,0.010625
+corrector_compact,period_ns,0.8888
+corrector_compact,power_mw,26.4876
+corrector_compact,setup_slack_ns,0.03801
+corrector_compact,synth_cells,19252
+corrector_compact,timed_endpoints,12154
+corrector_compact,wire_length_um,99858.5
 greenfinch_dpc,bench_latency_cycles,12
 greenfinch_dpc,bench_latency_spread_cycles,0
 greenfinch_dpc,bench_samples_per_cycle,8
@@ -32,6 +48,23 @@ greenfinch_dpc,setup_slack_ns,0.034784
 greenfinch_dpc,synth_cells,32139
 greenfinch_dpc,timed_endpoints,32666
 greenfinch_dpc,wire_length_um,537850
+greenfinch_dpc_compact,bench_latency_cycles,12
+greenfinch_dpc_compact,bench_latency_spread_cycles,0
+greenfinch_dpc_compact,bench_samples_per_cycle,8
+greenfinch_dpc_compact,bench_update_busy_cycles,170
+greenfinch_dpc_compact,cell_area_um2,6180.99
+greenfinch_dpc_compact,core_area_um2,95530
+greenfinch_dpc_compact,die_area_um2,96882.4
+greenfinch_dpc_compact,excepted_endpoints,586
+greenfinch_dpc_compact,exceptions,17
+greenfinch_dpc_compact,hold_slack_ns,0.007198
+greenfinch_dpc_compact,max_delays_ns,13.3888
+greenfinch_dpc_compact,period_ns,0.8888
+greenfinch_dpc_compact,power_mw,252.411
+greenfinch_dpc_compact,setup_slack_ns,0.017212
+greenfinch_dpc_compact,synth_cells,31698
+greenfinch_dpc_compact,timed_endpoints,32790
+greenfinch_dpc_compact,wire_length_um,560952
 greenfinch_dpc_eco,bench_latency_cycles,12
 greenfinch_dpc_eco,bench_latency_spread_cycles,0
 greenfinch_dpc_eco,bench_samples_per_cycle,8
