@@ -28,7 +28,8 @@ $(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_ti
 # changed), then the three documents. The timing step also times the
 # endpoints that the last sign-off report names.
 reports: $(CHECKED_ROUTES) $(REPORTS)/flat_timing.done
-	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) --out $(REPORTS)
+	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) $(if $(filter 2.0,$(RELEASE)),--scan-segments) \
+	  --out $(REPORTS)
 	python3 scripts/bus_plan.py timing --layout $(REPORTS)/buses.json $(REPORT_NETLISTS) \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 	  --mode func=constraints/greenfinch_dpc.func.sdc --mode shift=constraints/greenfinch_dpc.shift.sdc \
@@ -36,7 +37,7 @@ reports: $(CHECKED_ROUTES) $(REPORTS)/flat_timing.done
 	python3 scripts/bus_plan.py write --layout $(REPORTS)/buses.json --timing $(REPORTS) --flat $(REPORT_FLAT) \
 	  $(REPORT_DEFS) $(REPORT_NETLISTS) --block-sdc func=constraints/corrector.func.sdc \
 	  --block-sdc shift=constraints/corrector.shift.sdc --signoff-report $(REPORT_SIGNOFF) \
-	  --bus-plan doc/bus_plan.rst --budgets doc/budgets.rst --summary runs/flat_timing.rst
+	  $(FLAT_UNCLOCKED) --bus-plan doc/bus_plan.rst --budgets doc/budgets.rst --summary runs/flat_timing.rst
 
 # The bus plan must fail on a layout that lacks a station
 test-reports:

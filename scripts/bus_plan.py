@@ -11,6 +11,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import flat_sta
+
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPTS = ROOT / "scripts"
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -339,9 +341,10 @@ def group(kind, label, elements):
     return {"kind": kind, "label": label, "elements": elements}
 
 
-def define_buses(top, block, registers):
+def define_buses(top, block, registers, scan_segments=False):
     """Every bus along the spine, as groups of registers, ports and
-    partition pins joined by hops. Names follow the RTL."""
+    partition pins joined by hops. Names follow the RTL. With scan_segments,
+    each partition's chains reach it through a segment of spine flops."""
     partitions = sorted((name for name, (master, *_) in top.components.items() if master == block.design),
                         key=lambda name: int(re.sub(r"\D", "", name) or -1))
     if not partitions or len(partitions) % 2:
@@ -527,16 +530,20 @@ def define_buses(top, block, registers):
 
     # Scan chains, timed in shift mode
     chains_in, chains_out = ports("scan_in"), ports("scan_out")
+    spine_flops = [(cell, None) for cell in sorted(cell for names in registers.by_name.values() for cell in names)]
     for instance in partitions:
-        bus(f"scan_{instance}", "test", f"scan chains of {instance}", "``scan_in`` ports", "``scan_out`` ports",
-            [hop(group("ports", "north ports", chains_in), group("pins", instance, pins(instance, "scan_in"))),
+        if scan_segments:
+            entry, source = group("registers", "chain", spine_flops), "spine scan flops"
+        else:
+            entry, source = group("ports", "north ports", chains_in), "``scan_in`` ports"
+        bus(f"scan_{instance}", "test", f"scan chains of {instance}", source, "``scan_out`` ports",
+            [hop(entry, group("pins", instance, pins(instance, "scan_in"))),
              hop(group("pins", instance, pins(instance, "scan_out")), group("ports", "north ports", chains_out),
                  all_targets=False)], mode="shift")
     bus("scan_spine", "test", "spine scan chains", "``scan_in`` ports", "``scan_out`` ports",
         [hop(group("ports", "north ports", chains_in), None, spare=True),
          hop(None, group("ports", "north ports", chains_out), spare=True),
-         hop(None, group("registers", "chain", [(cell, None) for cell in sorted(
-             cell for names in registers.by_name.values() for cell in names)]), wiring=False)],
+         hop(None, group("registers", "chain", spine_flops), wiring=False)],
         width_hops=(0,), mode="shift")
     return partitions, buses
 
@@ -681,11 +688,12 @@ def layout(args):
     if block.design != BLOCK:
         raise PlanError(f"{args.block_def} holds {block.design}, not {BLOCK}")
     netlist = Netlist(top, block, lef)
-    partitions, buses = define_buses(top, block, Registers(top, lef))
+    partitions, buses = define_buses(top, block, Registers(top, lef), args.scan_segments)
     plan = resolve(netlist, buses)
     layout_file = {"top_def": args.top_def, "block_def": args.block_def, "top_sha": digest(args.top_def),
                    "block_sha": digest(args.block_def), "die": [top.width, top.height],
-                   "block_size": [block.width, block.height], "partitions": partitions, "buses": plan}
+                   "block_size": [block.width, block.height], "partitions": partitions,
+                   "scan_segments": args.scan_segments, "buses": plan}
     # An unchanged plan keeps its file, so that make does not time it again
     os.makedirs(args.out, exist_ok=True)
     path = Path(args.out) / "buses.json"
@@ -936,8 +944,12 @@ def read_flat_log(path):
     """WNS and TNS, and every path that the flat timing log reports."""
     if not os.path.exists(path):
         raise PlanError(f"missing flat timing log {path}")
-    figures, paths, current = {}, [], None
+    figures, paths, current, unclocked = {}, [], None, []
     for line in Path(path).read_text().splitlines():
+        match = re.match(r"UNCLOCKED (\S+)$", line)
+        if match:
+            unclocked.append(match.group(1))
+            continue
         match = re.match(r"FLAT (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+)$", line)
         if match:
             figures[match.group(1)] = (float(match.group(2)), float(match.group(3)))
@@ -973,6 +985,9 @@ def read_flat_log(path):
         raise PlanError(f"{path}: the last path has no slack line")
     if set(figures) != {"setup", "hold", "unclocked"}:
         raise PlanError(f"{path}: no FLAT setup, hold and unclocked lines; the session did not finish")
+    if len(unclocked) != figures["unclocked"]:
+        raise PlanError(f"{path}: lists {len(unclocked)} unclocked registers of {figures['unclocked']}")
+    figures["unclocked_names"] = unclocked
     return figures, paths
 
 
@@ -1053,6 +1068,10 @@ class Results:
                     raise PlanError(f"{path} is older than the routed netlists; run the flat timing again")
                 self.flat[(mode, corner)] = read_flat_log(path)
         self.run = run_name()
+        try:
+            self.allowed = flat_sta.read_allowed(args.unclocked_allowed)
+        except (OSError, ValueError) as error:
+            raise PlanError(str(error))
         self.signoff = None
         self.signoff_path = args.signoff_report
         if args.signoff_report and os.path.exists(args.signoff_report):
@@ -1197,11 +1216,17 @@ def write_bus_plan(results, path, command):
               "(marked cut).", ""]
     lines += table(BUS_HEADERS, bus_rows(results, sections["control"]), BUS_WIDTHS)
 
-    lines += ["Scan chains", "-----------", "",
-              "Each partition's four chains run from their ``scan_in`` ports at the north end straight to the "
-              "partition's pins and back to ``scan_out``, with no spine register on the way. The spine's own "
-              "chains are listed with the wire of their port connections and their worst shift path through any "
-              "spine flop.", ""]
+    if layout.get("scan_segments"):
+        entry = ("Each partition's four chains start at their ``scan_in`` ports at the north end, run through a "
+                 "segment of spine flops, enter the partition's pins from the segment's last flop and go back "
+                 "to ``scan_out``. The spine's chains and the segments are listed together with the wire of "
+                 "their port connections and their worst shift path through any spine flop.")
+    else:
+        entry = ("Each partition's four chains run from their ``scan_in`` ports at the north end straight to the "
+                 "partition's pins and back to ``scan_out``, with no spine register on the way. The spine's own "
+                 "chains are listed with the wire of their port connections and their worst shift path through "
+                 "any spine flop.")
+    lines += ["Scan chains", "-----------", "", entry, ""]
     lines += table(BUS_HEADERS, bus_rows(results, sections["test"]), BUS_WIDTHS)
 
     worst_paths = []
@@ -1369,11 +1394,14 @@ def write_summary(results, path, command, top_def):
              "generated by "
              f"``{command}`` (``scripts/bus_plan.py``) from the flat timing logs of commit {results.run}. Edit "
              "the script, not this page.", ""]
-    rows, failed = [], []
+    rows, failed, listed = [], [], 0
     for (mode, corner), (figures, _) in sorted(results.flat.items()):
         setup, hold = figures["setup"], figures["hold"]
         verdict = "met" if setup[0] >= 0 and hold[0] >= 0 else "violated"
-        if figures["unclocked"]:
+        unlisted = [name for name in figures["unclocked_names"]
+                    if not any(flat_sta.named(name, pattern) for pattern, _ in results.allowed)]
+        listed = max(listed, len(figures["unclocked_names"]) - len(unlisted))
+        if unlisted:
             verdict = "unclocked registers"
         if verdict != "met":
             failed.append(f"{mode} {CORNERS[corner]}")
@@ -1382,8 +1410,14 @@ def write_summary(results, path, command, top_def):
     lines += ["Results", "-------", ""]
     lines += table(["mode", "corner", "setup WNS (ps)", "setup TNS (ps)", "hold WNS (ps)", "hold TNS (ps)",
                     "unclocked registers", "verdict"], rows)
-    lines += [("Every mode and corner meets setup and hold, with every register clocked." if not failed else
-               f"Timing is violated or registers are left unclocked in {', '.join(failed)}."), ""]
+    if failed:
+        lines += [f"Timing is violated or registers are left unclocked in {', '.join(failed)}.", ""]
+    elif listed:
+        reasons = "; ".join(f"``{pattern}``, {reason}" for pattern, reason in results.allowed)
+        lines += [f"Every mode and corner meets setup and hold. Every register is clocked but {listed:,} that the "
+                  f"list of registers allowed to stay unclocked names ({reasons}).", ""]
+    else:
+        lines += ["Every mode and corner meets setup and hold, with every register clocked.", ""]
 
     paths = [(path_item["slack"], mode, corner, path_item) for (mode, corner), (_, found) in results.flat.items()
              for path_item in found]
@@ -1484,6 +1518,8 @@ def main():
     step.add_argument("--top-def", required=True)
     step.add_argument("--block-def", required=True)
     step.add_argument("--lef", action="append", required=True)
+    step.add_argument("--scan-segments", action="store_true",
+                      help="each partition's chains enter it from a segment of spine flops")
     step.add_argument("--out", required=True)
 
     step = steps.add_parser("timing", help="flat timing through every bus, one session per mode and corner")
@@ -1511,6 +1547,8 @@ def main():
     step.add_argument("--bus-plan", required=True)
     step.add_argument("--budgets", required=True)
     step.add_argument("--summary", required=True)
+    step.add_argument("--unclocked-allowed", metavar="FILE",
+                      help="registers that may stay unclocked, as flat timing takes them")
     step.add_argument("--command", default="make reports")
 
     args = parser.parse_args()
