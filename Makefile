@@ -570,10 +570,8 @@ handoff: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 
 # Generated tables of the integration notes, from the routed levels, a flat
 # clock run of their own and the last sign-off reports. Their clock run
-# reads the flow's own netlists and parasitics.
-INTEGRATION_FLAT_INPUTS := --top-netlist $(CHECKED_TOP)/greenfinch_dpc.v --top-spef $(CHECKED_TOP)/greenfinch_dpc.spef \
-  --block-netlist $(CORRECTOR_FINAL)/corrector.v --block-spef $(CORRECTOR_FINAL)/corrector.spef \
-  --macro-lib $(CORRECTOR_MACRO_LIBS) --macro-lib $(TOP_MACRO_LIB) --flow-home $(FLOW_HOME) --out $(FLAT)
+# reads the netlists and parasitics that each level's sign-off wrote.
+INTEGRATION_FLAT_INPUTS := $(FLAT_INPUTS)
 .PHONY: integration-tables
 integration-tables: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	python3 scripts/pin_map.py --def $(CHECKED_TOP)/greenfinch_dpc.def --stamp $(CHECKED_TOP_STAMPS)/6_final \

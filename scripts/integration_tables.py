@@ -3,6 +3,7 @@
 
 import argparse
 import datetime
+import fnmatch
 import hashlib
 import json
 import os
@@ -289,7 +290,15 @@ def scan_region(args):
         table.append([chains_text, path or "spine", f"``{clock}``", length, polarity])
     lines += list_table(["chains", "through", "clock", "flops each", "scan_out against scan_in"], table)
     # Register names carry the synthesis cell suffix after a dollar sign
-    off_names = [f"``{name.split()[0].partition('$')[0]}``" for name in off]
+    off_names = [name.split()[0].partition('$')[0] for name in off]
+    # A pattern that names many flops (the spares) is given with its count
+    shown = []
+    for pattern in args.off_chain:
+        matched = [name for name in off_names if fnmatch.fnmatchcase(name, pattern)]
+        if len(matched) > 4:
+            shown.append(f"{len(matched):,} flops named ``{pattern}``, the partition's netlist counted once")
+            off_names = [name for name in off_names if name not in matched]
+    off_names = [f"``{name}``" for name in off_names] + shown
     longest, longest_chain, mean, ratio = balance
     lines.append(f"{len(chains)} chains, {sum(chain['length'] for chain in chains):,} scan flops in all. "
                  f"The longest, chain {longest_chain}, has {longest:,} flops, {ratio:.3f} times the mean of "
@@ -372,14 +381,25 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    for path in (args.top_netlist, args.top_spef, args.block_netlist, args.block_spef, args.top_lef, args.block_lef,
-                 *args.macro_lib):
+    # A {corner} in a parasitics path stands for SS or FF, as the sign-off
+    # writes them.
+    spefs = [path.replace("{corner}", corner) for path in (args.top_spef, args.block_spef) for corner in ("SS", "FF")]
+    for path in (args.top_netlist, *spefs, args.block_netlist, args.top_lef, args.block_lef, *args.macro_lib):
         if not Path(path).is_file():
             print(f"integration_tables: missing input {path}", file=sys.stderr)
             return 1
 
-    levels = [(args.block, args.block_lef, Path(args.reports) / args.block / "report.json"),
-              (Path(args.top_netlist).stem, args.top_lef, Path(args.reports) / Path(args.top_netlist).stem / "report.json")]
+    # Each level's report lies under the name of its sign-off configuration
+    names = []
+    for config_path in args.signoff:
+        with open(config_path, "rb") as config_file:
+            names.append(tomllib.load(config_file).get("name", Path(config_path).stem))
+    if len(names) != 2:
+        print("integration_tables: give the partition's and the top's sign-off configurations, in that order",
+              file=sys.stderr)
+        return 1
+    levels = [(names[0], args.block_lef, Path(args.reports) / names[0] / "report.json"),
+              (names[1], args.top_lef, Path(args.reports) / names[1] / "report.json")]
     regions = {
         "layers": lambda: layers_region(levels),
         "clock": lambda: clock_region(args),
@@ -388,7 +408,7 @@ def main():
     }
     # The layout may be rebuilt while the flat runs read it, so a region is
     # written only if its inputs are the same after the run as before it.
-    watched = [args.top_netlist, args.top_spef, args.block_netlist, args.block_spef, args.top_lef, args.block_lef]
+    watched = [args.top_netlist, *spefs, args.block_netlist, args.top_lef, args.block_lef]
     watched += [args.stamp] if args.stamp else []
 
     def snapshot():
