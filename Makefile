@@ -526,6 +526,10 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
   netlist:$(level):$(LEVEL_FINAL.$(level))/$(level).v \
   spef:$(level):$(LEVEL_FINAL.$(level))/$(level).spef \
   sdc:$(level):constraints/$(level).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
+
+# Release 2.0 also lists each level's spare cells, with their places
+SPARE_LISTS := $(if $(filter 2.0,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
+HANDOFF_VIEWS += $(foreach list,$(SPARE_LISTS),spares:$(firstword $(subst _spares, ,$(notdir $(list)))):$(list))
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
 
 gds: $(CHECKED_ROUTES)
@@ -556,14 +560,14 @@ HANDOFF_RUNS := --stamp corrector $(CHECKED_BLOCK_STAMPS)/6_final --stamp correc
   $(if $(filter 1.1,$(RELEASE)),--log greenfinch_dpc $(ECO_RESULTS)/eco.log) \
   $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(BUILD)/$(word 2,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 2,$(CHECKED_LEVELS))/base/$(log).log)
 
-# Release 2.0 also lists each level's spare cells, with their places.
 handoff: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
+	if [ "$(RELEASE)" = 2.0 ]; then \
+	  mkdir -p $(BUILD)/spares && \
+	  python3 scripts/spare_list.py --def $(CHECKED_BLOCK)/corrector.def --out $(BUILD)/spares/corrector_spares.csv && \
+	  python3 scripts/spare_list.py --def $(CHECKED_TOP)/greenfinch_dpc.def --out $(BUILD)/spares/greenfinch_dpc_spares.csv; \
+	fi
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(foreach view,$(HANDOFF_VIEWS),$(word 3,$(subst :, ,$(view)))) $(HANDOFF)
-	if [ "$(RELEASE)" = 2.0 ]; then \
-	  python3 scripts/spare_list.py --def $(CHECKED_BLOCK)/corrector.def --out $(HANDOFF)/corrector_spares.csv && \
-	  python3 scripts/spare_list.py --def $(CHECKED_TOP)/greenfinch_dpc.def --out $(HANDOFF)/greenfinch_dpc_spares.csv; \
-	fi
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(addprefix --view ,$(HANDOFF_VIEWS)) \
 	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) $(HANDOFF_RUNS) \
 	  $(addprefix --typical-only ,$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)) $(if $(HANDOFF_UNJUDGED),--allow-unjudged)
