@@ -251,3 +251,28 @@ sign-off command once it ran and from the flow's placement report before.
      - 18
      - 0
      -
+   * - ``outline_2``, compact top without a skew bound
+     - whole sign-off PASS; flat clock FAIL (pin spread 44.1 ps, spine
+       offset 33.9 ps)
+     - +17.4
+     - 0
+     - +11.8
+     - 104
+     - 0
+     - 6,205
+   * - ``outline_2``, six clock tree trials
+     - routed, parasitics and flat clock only; the last passes
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``release_2``
+     - clean-checkout release sign-off of both compact levels
+     - +17.2
+     - 0
+     - +7.2
+     - 4
+     - 0
+     - 6,181
