@@ -276,3 +276,11 @@ sign-off command once it ran and from the flow's placement report before.
      - 4
      - 0
      - 6,181
+   * - ``release_2``, release 1.1 rebuilt by its own target
+     - clean-checkout release sign-off of the partition and the ECO top
+     - +35.6
+     - 0
+     - +6.7
+     -
+     - 0
+     -
