@@ -4,11 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
-# The project's own checks, reports and hand-off take release 2.0, the
-# compact derivative: both compact levels, their layouts and the folders of
-# their sign-off, whose netlists and parasitics the flat runs read.
-# RELEASE=1.1 takes release 1.0's partition and the ECO top instead.
-RELEASE ?= 2.0
+# The project's own checks, reports and hand-off take release 2.1, the
+# metal-only ECO on the compact derivative: the ECO partition, release 2.0's
+# top, and the folders of their sign-off, whose netlists and parasitics the
+# flat runs read. RELEASE=2.0 takes both compact levels as laid out, and
+# RELEASE=1.1 release 1.0's partition and the ECO top.
+RELEASE ?= 2.1
 ifeq ($(RELEASE),1.1)
 CHECKED_LEVELS := corrector greenfinch_dpc_eco
 CHECKED_BLOCK_CONFIG := flow/corrector/config.mk
@@ -27,8 +28,17 @@ TOP_SIGNOFF := build/signoff/greenfinch_dpc_compact
 CHECKED_SIGNOFF_CONFIGS := signoff/corrector_compact.toml signoff/greenfinch_dpc_compact.toml
 CHECKED_ROUTES := route-corrector-compact route-top-compact
 CHECKED_VIEWS := views-corrector-compact views-top-compact
+else ifeq ($(RELEASE),2.1)
+CHECKED_LEVELS := corrector_metal greenfinch_dpc_metal
+CHECKED_BLOCK_CONFIG := flow/corrector_compact/config.mk
+CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CORRECTOR_SIGNOFF := build/signoff/corrector_metal
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_metal
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector_metal.toml signoff/greenfinch_dpc_metal.toml
+CHECKED_ROUTES := route-corrector-metal route-top-metal
+CHECKED_VIEWS := views-corrector-metal views-top-metal
 else
-$(error RELEASE is 2.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 2.1, 2.0 or 1.1, not $(RELEASE))
 endif
 CHECKED_BLOCK := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/final
 CHECKED_BLOCK_VIEWS := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/views
@@ -428,6 +438,140 @@ signoff-corrector-compact: route-corrector-compact $(COMPACT_DESIGNS)
 signoff-top-compact: route-top-compact views-corrector-compact synth-top-compact $(COMPACT_DESIGNS)
 	signoff run signoff/greenfinch_dpc_compact.toml --out build/signoff/greenfinch_dpc_compact $(SIGNOFF_FLAGS)
 
+# Release 2.1: metal-only ECO on release 2.0's routed partition
+# The corrected code saturates at [-8191, 8191]. Release 2.0's sources and
+# layout stay as they are; a fourth and fifth patch give the 2.1 copy of the
+# sources, bench and model. The ECO script wires spares of the routed
+# partition into the logic and routes the changed nets. The top keeps
+# release 2.0's layout and takes the ECO partition's views.
+ECO21 := build/eco_2_1
+ECO21_PATCHES := $(ECO_PATCHES) eco/symmetric_code.patch eco/symmetric_code_bench.patch
+ECO21_SOURCE := $(ECO21)/source
+ECO21_DESIGN := $(ECO21)/greenfinch_dpc.json
+ECO21_CORRECTOR_RTL := $(addprefix $(ECO21_SOURCE)/,$(CORRECTOR_RTL))
+METAL_DESIGNS := $(ECO21)/corrector_metal.json $(ECO21)/greenfinch_dpc_metal.json
+.PHONY: eco-source-2.1 synth-corrector-metal route-corrector-metal views-corrector-metal route-top-metal views-top-metal
+.PHONY: signoff-corrector-metal signoff-top-metal
+
+$(ECO21)/stamps/source: FORCE
+	$(call stage,$@,$(ECO21_PATCHES) scripts/eco_source.py design.json $$(find $(ECO_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(ECO21_SOURCE) $(addprefix --copy ,$(ECO_COPY)) \
+	    $(addprefix --patch ,$(ECO21_PATCHES)) --design design.json --design-out $(ECO21_DESIGN) \
+	    --bench-define 'CASE_FOLDER="$(ECO21_SOURCE)/tests/cases"')
+
+$(ECO21)/corrector_metal.json: $(ECO21)/stamps/source designs/corrector.json scripts/variant_design.py
+	python3 scripts/variant_design.py --design designs/corrector.json --config flow/corrector_metal/config.mk \
+	  --source $(ECO21_SOURCE) --bench-from $(ECO21_DESIGN) --out $@
+
+$(ECO21)/greenfinch_dpc_metal.json: $(ECO21)/stamps/source scripts/variant_design.py
+	python3 scripts/variant_design.py --design $(ECO21_DESIGN) --config flow/greenfinch_dpc_compact/config.mk --out $@
+
+eco-source-2.1: $(ECO21)/stamps/source $(METAL_DESIGNS)
+
+# The resynthesis of the patched partition builds its operators as release
+# 2.0's synthesis did, so that the unchanged logic keeps its structure and
+# the ECO's netlist can be proved against it. A synthesis of release 2.0's
+# partition writes that record and must give its netlist byte for byte.
+ECO21_REFERENCE := $(ECO21)/reference
+ECO21_SYNTH := $(ECO21)/synth
+
+$(ECO21)/stamps/reference: $(BUILD)/corrector_compact/stamps/synth FORCE
+	$(call stage,$@,$(ECO)/stamps/source $(CORRECTOR_SDC) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(ECO21_REFERENCE) && \
+	  $(call synthesize,corrector,$(CORRECTOR_SDC),$(ECO21_REFERENCE),$(CORRECTOR_MACROS) -choices $(ECO21_REFERENCE)/choices.txt,$(COMPACT_CORRECTOR_RTL)) && \
+	  cmp $(ECO21_REFERENCE)/corrector.v $(CORRECTOR_COMPACT_SYNTH)/corrector.v)
+
+$(ECO21)/stamps/synth: $(ECO21)/stamps/source $(ECO21)/stamps/reference FORCE
+	$(call stage,$@,$(ECO21)/stamps/source $(ECO21_REFERENCE)/choices.txt $(CORRECTOR_SDC) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(ECO21_SYNTH) && \
+	  $(call synthesize,corrector,$(CORRECTOR_SDC),$(ECO21_SYNTH),$(CORRECTOR_MACROS) -like $(ECO21_REFERENCE)/choices.txt,$(ECO21_CORRECTOR_RTL)))
+
+synth-corrector-metal: $(ECO21)/stamps/synth
+
+# Parasitics of release 2.0's partition as its sign-off extracts them
+METAL_START := $(CORRECTOR_COMPACT_FINAL)
+METAL_START_SIGNOFF := build/signoff/corrector_compact-parasitics
+$(ECO21)/stamps/start_parasitics: $(BUILD)/corrector_compact/stamps/6_final $(ECO)/corrector_compact.json FORCE
+	$(call stage,$@,$(METAL_START)/corrector.def signoff/corrector_compact.toml, \
+	  signoff run signoff/corrector_compact.toml --only parasitics --out $(METAL_START_SIGNOFF))
+
+# The ECO script writes the filled database, and the stock flow's final
+# report and GDS merge finish it as for any routed level. ECO_LAYERS are
+# the metal layers that the changed nets may use.
+METAL_SCRIPT := eco/release_2_1.tcl
+METAL_LAYERS := M2-M4
+METAL_WORK := $(BUILD)/corrector_metal/orfs
+METAL_RESULTS := $(METAL_WORK)/results/asap7/corrector_metal/base
+METAL_FINAL := $(BUILD)/corrector_metal/final
+METAL_VIEWS := $(BUILD)/corrector_metal/views
+METAL_STAMPS := $(BUILD)/corrector_metal/stamps
+METAL_REPORTS := $(METAL_RESULTS)/eco
+
+$(METAL_STAMPS)/6_final: $(ECO21)/stamps/start_parasitics FORCE
+	$(call stage,$@,$(METAL_START)/corrector.odb $(METAL_START)/corrector.sdc $(METAL_SCRIPT) flow/corrector_metal/config.mk \
+	    $(METAL_START_SIGNOFF)/parasitics/SS.spef $(METAL_START_SIGNOFF)/parasitics/FF.spef $(corrector_compact_FLOW_FILES), \
+	  rm -rf $(METAL_WORK) && mkdir -p $(METAL_RESULTS) && \
+	  ECO_START_DB=$(abspath $(METAL_START))/corrector.odb ECO_SDC=$(abspath $(METAL_START))/corrector.sdc \
+	  ECO_SLOW_LIBS="$(call kit_libs,SS) $(CORRECTOR_MACRO_LIBS)" ECO_FAST_LIBS="$(call kit_libs,FF) $(CORRECTOR_MACRO_LIBS)" \
+	  ECO_SLOW_SPEF=$(abspath $(METAL_START_SIGNOFF))/parasitics/SS.spef ECO_FAST_SPEF=$(abspath $(METAL_START_SIGNOFF))/parasitics/FF.spef \
+	  ECO_REPORTS=$(abspath $(METAL_REPORTS)) ECO_OUT_DB=$(abspath $(METAL_RESULTS))/6_1_fill.odb \
+	  ECO_LAYERS=$(METAL_LAYERS) NUM_CORES=$(TOOL_THREADS) \
+	  $(call layout_script,$(METAL_SCRIPT),$(METAL_RESULTS)/eco.log) && \
+	  cp $(METAL_START)/corrector.sdc $(METAL_RESULTS)/6_1_fill.sdc && \
+	  cp $(METAL_START)/corrector.sdc $(METAL_RESULTS)/6_final.sdc && \
+	  $(call layout_step,flow/corrector_metal/config.mk,$(METAL_WORK),$(CORRECTOR_COMPACT_SYNTH)/corrector.v,do-6_report do-gds) && \
+	  mkdir -p $(METAL_FINAL) && \
+	  for kind in odb def v sdc spef gds; do cp $(METAL_RESULTS)/6_final.$$kind $(METAL_FINAL)/corrector.$$kind || exit 1; done)
+
+$(METAL_STAMPS)/image_routed: $(METAL_STAMPS)/6_final FORCE
+	$(call stage,$@,$(METAL_FINAL)/corrector.def flow/scripts/save_image.py, \
+	  IMAGE_LEFS="$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	  IMAGE_DEF=$(METAL_FINAL)/corrector.def IMAGE_PNG=$(abspath $(BUILD)/corrector_metal/corrector_metal_routed.png) \
+	  IMAGE_WIDTH=560 IMAGE_HEIGHT=720 klayout -zz -r flow/scripts/save_image.py)
+
+$(eval $(call views_rule,corrector_metal,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),corrector))
+
+route-corrector-metal: $(METAL_STAMPS)/6_final $(METAL_STAMPS)/image_routed
+views-corrector-metal: $(METAL_STAMPS)/views
+
+# The top of release 2.1 is release 2.0's routed top, whose GDS holds none
+# of the partition's layout, with views written against the ECO partition's
+TOP_METAL_FINAL := $(BUILD)/greenfinch_dpc_metal/final
+$(BUILD)/greenfinch_dpc_metal/stamps/6_final: $(BUILD)/greenfinch_dpc_compact/stamps/6_final FORCE
+	$(call stage,$@,$(foreach kind,odb def v sdc spef gds,$(TOP_COMPACT_FINAL)/greenfinch_dpc.$(kind)), \
+	  mkdir -p $(TOP_METAL_FINAL) && \
+	  for kind in odb def v sdc spef gds; do cp $(TOP_COMPACT_FINAL)/greenfinch_dpc.$$kind $(TOP_METAL_FINAL)/ || exit 1; done)
+
+$(eval $(call views_rule,greenfinch_dpc_metal,$(TOP_SDC),$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ff.lib,greenfinch_dpc))
+$(BUILD)/greenfinch_dpc_metal/stamps/views: $(METAL_STAMPS)/views
+
+route-top-metal: $(BUILD)/greenfinch_dpc_metal/stamps/6_final
+views-top-metal: $(BUILD)/greenfinch_dpc_metal/stamps/views
+
+signoff-corrector-metal: route-corrector-metal synth-corrector-metal $(METAL_DESIGNS)
+	signoff run signoff/corrector_metal.toml --out build/signoff/corrector_metal $(SIGNOFF_FLAGS)
+
+signoff-top-metal: route-top-metal views-corrector-metal synth-top-compact $(METAL_DESIGNS)
+	signoff run signoff/greenfinch_dpc_metal.toml --out build/signoff/greenfinch_dpc_metal $(SIGNOFF_FLAGS)
+
+# Release 2.1's bench on routed netlists: the ECO partition's netlist in
+# all eight places passes the workload (latency 12 on every phase), capture
+# and directed runs; release 2.0's netlist fails the directed run's new
+# cases; and every mutant of the ECO's gates fails it.
+NETLIST_BENCH := build/netlist_bench
+.PHONY: netlist-bench metal-mutants bench-on-2.0-netlist
+netlist-bench: eco-source-2.1 route-corrector-metal
+	python3 scripts/netlist_bench.py --design $(ECO21_DESIGN) --block-netlist $(METAL_FINAL)/corrector.v \
+	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/metal --expect pass
+
+bench-on-2.0-netlist: eco-source-2.1 route-corrector-compact
+	python3 scripts/netlist_bench.py --design $(ECO21_DESIGN) --block-netlist $(CORRECTOR_COMPACT_FINAL)/corrector.v \
+	  --run directed --build $(NETLIST_BENCH)/compact --expect fail
+
+metal-mutants: eco-source-2.1 route-corrector-metal
+	python3 scripts/netlist_bench.py --design $(ECO21_DESIGN) --block-netlist $(METAL_FINAL)/corrector.v \
+	  --mutants $(METAL_REPORTS)/connections.csv --run directed --build $(NETLIST_BENCH)/mutants
+
 # Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
 CORRECTOR_FINAL := $(CHECKED_BLOCK)
@@ -449,7 +593,7 @@ $(FLAT_SIGNOFF_FILES):
 
 # Release 2.0's spare flops have their clock pins tied, so they may stay
 # unclocked.
-FLAT_UNCLOCKED := $(if $(filter 2.0,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
+FLAT_UNCLOCKED := $(if $(filter 2.0 2.1,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
 
 flat-timing: flat-inputs
 	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) $(FLAT_UNCLOCKED) \
@@ -461,6 +605,8 @@ flat-clock: flat-inputs
 STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
 
+SPARES_USED_CHECK := $(if $(filter 2.1,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
+
 # Release 2.0 adds its spares at both levels. The top's own cells are the
 # spine's, so the partitions' LEF only keeps them out of the count.
 check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
@@ -469,30 +615,40 @@ check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	  $(STD_LEFS) --lef $(CHECKED_SRAM_LEF) || status=1; \
 	python3 scripts/check_targets.py slvt --top-def $(CHECKED_TOP)/greenfinch_dpc.def --block-def $(CORRECTOR_FINAL)/corrector.def || status=1; \
 	python3 scripts/check_targets.py floorplan --def $(CHECKED_TOP)/greenfinch_dpc.def --lef $(CHECKED_BLOCK_VIEWS)/corrector.lef || status=1; \
-	if [ "$(RELEASE)" = 2.0 ]; then \
-	  python3 scripts/check_targets.py spares --def $(CORRECTOR_FINAL)/corrector.def $(STD_LEFS) --lef $(CHECKED_SRAM_LEF) || status=1; \
+	if [ "$(RELEASE)" != 1.1 ]; then \
+	  python3 scripts/check_targets.py spares --def $(CORRECTOR_FINAL)/corrector.def $(STD_LEFS) --lef $(CHECKED_SRAM_LEF) $(SPARES_USED_CHECK) || status=1; \
 	  python3 scripts/check_targets.py spares --def $(CHECKED_TOP)/greenfinch_dpc.def $(STD_LEFS) \
 	    --lef $(REGFILE_LEF) --lef $(CHECKED_BLOCK_VIEWS)/corrector.lef || status=1; \
 	fi; \
 	exit $$status
 
-# Sign-off of release 2.0: both compact levels built from the patched
-# sources, the command on each, then the project's own checks on them.
-# signoff-release-1.1 does the same for release 1.1: release 1.0 rebuilt, the
-# ECO on its top, the command on the partition and on the ECO top, and the
-# checks on those. Every part runs even when an earlier one fails, and the
+# Sign-off of release 2.1: release 2.0 rebuilt, the ECO on its partition,
+# the command on the ECO partition and on the top with its views, then the
+# project's own checks on them. signoff-release-2.0 does the same for both
+# compact levels as laid out, and signoff-release-1.1 for release 1.1:
+# release 1.0 rebuilt, the ECO on its top, the command on the partition and
+# on the ECO top. Every part runs even when an earlier one fails, and the
 # target fails if any did. signoff-top signs off the release 1.0 top alone.
 # SIGNOFF_FLAGS passes options to the command (--release for a release).
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := flat-timing flat-clock check-targets scan-shift reset-check
-.PHONY: signoff-release-1.1
+METAL_CHECKS := netlist-bench metal-mutants
+.PHONY: signoff-release-2.0 signoff-release-1.1
 signoff-corrector: route-corrector
 	signoff run signoff/corrector.toml --out build/signoff/corrector $(SIGNOFF_FLAGS)
 
 signoff-top: route-top views-corrector
 	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
-signoff: route-corrector-compact views-corrector-compact synth-top-compact route-top-compact views-top-compact \
+signoff: route-corrector-metal synth-corrector-metal views-corrector-metal route-top-metal views-top-metal \
+  synth-top-compact $(METAL_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector-metal || status=1; \
+	$(MAKE) --no-print-directory signoff-top-metal || status=1; \
+	for check in $(PROJECT_CHECKS) $(METAL_CHECKS); do $(MAKE) --no-print-directory RELEASE=2.1 $$check || status=1; done; \
+	exit $$status
+
+signoff-release-2.0: route-corrector-compact views-corrector-compact synth-top-compact route-top-compact views-top-compact \
   $(COMPACT_DESIGNS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-corrector-compact || status=1; \
@@ -527,8 +683,10 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
   spef:$(level):$(LEVEL_FINAL.$(level))/$(level).spef \
   sdc:$(level):constraints/$(level).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
 
-# Release 2.0 also lists each level's spare cells, with their places
-SPARE_LISTS := $(if $(filter 2.0,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
+# Releases 2.0 and 2.1 also list each level's spare cells, with their
+# places. Release 2.1 lists the partition's spares that its ECO left.
+SPARE_LISTS := $(if $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
+SPARES_USED := $(if $(filter 2.1,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
 HANDOFF_VIEWS += $(foreach list,$(SPARE_LISTS),spares:$(firstword $(subst _spares, ,$(notdir $(list)))):$(list))
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
 
@@ -554,16 +712,20 @@ sdc:
 # The manifest fails when a GDS is not the one that the level's last
 # sign-off report judged. HANDOFF_UNJUDGED=1 writes it all the same, with
 # those files marked.
+# Release 2.1's top is release 2.0's layout, whose logs it keeps
+TOP_LOG_LEVEL := $(if $(filter 2.1,$(RELEASE)),greenfinch_dpc_compact,$(word 2,$(CHECKED_LEVELS)))
 HANDOFF_RUNS := --stamp corrector $(CHECKED_BLOCK_STAMPS)/6_final --stamp corrector $(CHECKED_BLOCK_STAMPS)/views \
   $(foreach log,6_1_merge 6_report,--log corrector $(BUILD)/$(word 1,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 1,$(CHECKED_LEVELS))/base/$(log).log) \
   --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/6_final --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/views \
   $(if $(filter 1.1,$(RELEASE)),--log greenfinch_dpc $(ECO_RESULTS)/eco.log) \
-  $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(BUILD)/$(word 2,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 2,$(CHECKED_LEVELS))/base/$(log).log)
+  $(if $(filter 2.1,$(RELEASE)),--log corrector $(METAL_RESULTS)/eco.log) \
+  $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(BUILD)/$(TOP_LOG_LEVEL)/orfs/logs/asap7/$(TOP_LOG_LEVEL)/base/$(log).log)
 
 handoff: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
-	if [ "$(RELEASE)" = 2.0 ]; then \
+	if [ "$(RELEASE)" != 1.1 ]; then \
 	  mkdir -p $(BUILD)/spares && \
-	  python3 scripts/spare_list.py --def $(CHECKED_BLOCK)/corrector.def --out $(BUILD)/spares/corrector_spares.csv && \
+	  python3 scripts/spare_list.py --def $(CHECKED_BLOCK)/corrector.def --out $(BUILD)/spares/corrector_spares.csv \
+	    $(SPARES_USED) && \
 	  python3 scripts/spare_list.py --def $(CHECKED_TOP)/greenfinch_dpc.def --out $(BUILD)/spares/greenfinch_dpc_spares.csv; \
 	fi
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
@@ -594,19 +756,21 @@ SCAN_BUILD := build/scan
 
 # Release 2.0's spares stay off the chains too, and its longest chain at the
 # top may be at most 10% longer than the mean.
-OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0,$(RELEASE)),'spare_*')
-SCAN_BALANCE := $(if $(filter 2.0,$(RELEASE)),--max-over-mean 1.10)
+OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.1,$(RELEASE)),'spare_*')
+SCAN_BALANCE := $(if $(filter 2.0 2.1,$(RELEASE)),--max-over-mean 1.10)
 
 scan-shift: $(CHECKED_ROUTES)
 	status=0; \
 	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
-	  $(if $(filter 2.0,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
+	  $(if $(filter 2.0 2.1,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(CHECKED_TOP)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
 	  $(addprefix --off-chain ,$(OFF_CHAIN)) $(SCAN_BALANCE) --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
 	exit $$status
 
-reset-check: eco-source
-	SIM_RESET_CHECK=$(abspath tools/sim_reset_check.sh) python3 $(ECO_SOURCE)/tests/reset_check/run.py --build build/reset_check_eco
+RESET_SOURCE := $(if $(filter 2.1,$(RELEASE)),$(ECO21_SOURCE),$(ECO_SOURCE))
+reset-check: eco-source eco-source-2.1
+	SIM_RESET_CHECK=$(abspath tools/sim_reset_check.sh) python3 $(RESET_SOURCE)/tests/reset_check/run.py \
+	  --build build/reset_check_$(RELEASE)
 
 # Gate on the placed partition: no constraint that matches nothing, no
 # unconstrained endpoint, no illegal macro and no supply pin on no net
@@ -628,11 +792,13 @@ check-placed-bad: place-corrector
 	@echo "check-placed-bad: the gate failed as it should"
 
 # Continuous integration: unit benches, both levels' function checks, the
-# partition's flow to placement with its gates, equivalence and the early
-# sign-off runs, and the ECO's bench. Every part runs, and the target fails
-# if any did.
+# current release's partition (release 2.0's compact layout, which release
+# 2.1 changes only in metal) placed with its gates, equivalence and the
+# early sign-off runs, and the benches of releases 1.1 and 2.1. Every part
+# runs, and the target fails if any did.
 CI := build/ci
-.PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco
+.PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco check-eco-2.1
+.PHONY: check-placed-compact check-placed-bad-compact equiv-corrector-compact
 
 check-units:
 	python3 tests/unit/corrector/run.py
@@ -668,6 +834,30 @@ check-layout: place-corrector
 	signoff run signoff/greenfinch_dpc.toml --early $(TOP_SYNTH)/greenfinch_dpc.v --out $(CI)/greenfinch_dpc-early || status=1; \
 	exit $$status
 
+# The same gates on the compact partition, the current release's
+check-placed-compact: place-corrector-compact
+	$(call check_placed,$(corrector_compact_RESULTS)/3_5_place_dp.odb,$(corrector_compact_RESULTS)/3_place.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+
+check-placed-bad-compact: place-corrector-compact
+	mkdir -p $(PLACED_BAD)
+	grep -v create_clock $(corrector_compact_RESULTS)/3_place.sdc > $(PLACED_BAD)/broken.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(PLACED_BAD)/broken.sdc
+	if $(call check_placed,$(corrector_compact_RESULTS)/3_5_place_dp.odb,$(PLACED_BAD)/broken.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef) > $(PLACED_BAD)/gate.log 2>&1; then \
+	  echo "check-placed-bad-compact: the gate passed a broken SDC"; exit 1; \
+	fi
+	grep -q "CHECK FAIL constraint matches nothing" $(PLACED_BAD)/gate.log
+	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)/gate.log
+	@echo "check-placed-bad-compact: the gate failed as it should"
+
+CORRECTOR_COMPACT_EQUIV := $(BUILD)/corrector_compact/equiv
+equiv-corrector-compact: place-corrector-compact
+	rm -rf $(CORRECTOR_COMPACT_EQUIV) && mkdir -p $(CORRECTOR_COMPACT_EQUIV)/in
+	$(call equiv_reference,corrector,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_COMPACT_EQUIV)/in/reference.v,$(COMPACT_CORRECTOR_RTL))
+	$(call equiv_netlist,$(corrector_compact_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_COMPACT_EQUIV)/in/placed.v)
+	cp -r $(CORRECTOR_COMPACT_SYNTH)/stages $(CORRECTOR_COMPACT_EQUIV)/in/stages
+	$(call equiv_job,corrector,clk,rst_n,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_COMPACT_EQUIV)/job.yaml)
+	$(call equiv_check,$(CORRECTOR_COMPACT_EQUIV))
+
 # The compact partition's floorplan and scan targets, and the early sign-off
 # runs of both compact levels
 .PHONY: check-floorplan-compact check-layout-compact
@@ -677,7 +867,10 @@ check-floorplan-compact: place-corrector-compact
 
 check-layout-compact: place-corrector-compact $(COMPACT_DESIGNS)
 	status=0; \
+	$(MAKE) --no-print-directory check-placed-compact || status=1; \
+	$(MAKE) --no-print-directory check-placed-bad-compact || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-compact || status=1; \
+	$(MAKE) --no-print-directory equiv-corrector-compact || status=1; \
 	rm -rf $(CI)/corrector_compact-early $(CI)/greenfinch_dpc_compact-early; \
 	signoff run signoff/corrector_compact.toml --early $(corrector_compact_RESULTS)/3_5_place_dp.def \
 	  --out $(CI)/corrector_compact-early || status=1; \
@@ -691,9 +884,14 @@ check-eco: eco-source
 	rm -rf $(CI)/greenfinch_dpc_eco-function
 	signoff run signoff/greenfinch_dpc_eco.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_eco-function
 
+# Release 2.1's bench on its patched copy
+check-eco-2.1: eco-source-2.1
+	rm -rf $(CI)/greenfinch_dpc_metal-function
+	signoff run signoff/greenfinch_dpc_metal.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_metal-function
+
 check:
 	passed=0; failed=0; \
-	for part in check-units check-layout check-function check-eco check-layout-compact; do \
+	for part in check-units check-function check-eco check-eco-2.1 check-layout-compact; do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: $$part failed"; fi; \
 	done; \
 	echo "check: $$passed passed, $$failed failed"; \

@@ -2,6 +2,7 @@
 """Floorplan and cell targets of the routed levels; exits 1 on a miss."""
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -196,9 +197,21 @@ def nearest_distances(points, targets, bin_size):
     return distances
 
 
+def used_spares(path):
+    """Instances of an ECO's record of the spares that it wired into the logic."""
+    if not path:
+        return set()
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or "instance" not in rows[0]:
+        raise SystemExit(f"spares: {path} lists no instance column")
+    return {row["instance"] for row in rows}
+
+
 def spares(args):
     cells = read_lefs(args.lef)
     directions = pin_directions(args.lef)
+    used = used_spares(args.used)
 
     # Components, placed or not
     units = None
@@ -224,7 +237,9 @@ def spares(args):
             print(f"spares: no LEF for {master}")
             return 1
         match = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
-        if name.startswith(SPARE):
+        if name in used:
+            used.discard(name)
+        elif name.startswith(SPARE):
             spare_names.add(name)
             if not match:
                 print(f"spares: {name} is not placed")
@@ -236,8 +251,12 @@ def spares(args):
             width, height = height, width
         centre = (int(match.group(1)) / units + width / 2, int(match.group(2)) / units + height / 2)
         placed[name] = (master, centre)
-        if cells[master]["class"] == "CORE" and not name.startswith(SPARE):
+        if cells[master]["class"] == "CORE" and name not in spare_names:
             logic.append(centre)
+
+    if used:
+        print(f"spares: used spares not in {args.def_file}: {', '.join(sorted(used))}")
+        return 1
 
     spare_cells = sorted(name for name in spare_names if not name.startswith(SPARE_TIE))
     if not spare_cells:
@@ -337,6 +356,7 @@ def main():
     check.add_argument("--min-share", type=float, default=0.8)
     check.add_argument("--max-share", type=float, default=1.5)
     check.add_argument("--max-distance", type=float, default=20.0)
+    check.add_argument("--used", help="an ECO's record of the spares that it used, which count as logic")
 
     args = parser.parse_args()
     checks = {"utilization": utilization, "slvt": slvt, "floorplan": floorplan, "spares": spares}

@@ -3,17 +3,32 @@
 
 import argparse
 import json
+import os
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design file that the variant derives from")
     parser.add_argument("--config", required=True, help="the variant's flow settings")
+    parser.add_argument("--source", help="folder of a patched copy that the sources are taken from")
+    parser.add_argument("--bench-from", help="design file whose bench the variant takes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
+    if args.source:
+        design["files"] = [os.path.join(args.source, path) for path in design["files"]]
+        design["inc"] = [os.path.join(args.source, path) for path in design.get("inc", [])]
+        if design.get("model"):
+            design["model"] = os.path.join(args.source, design["model"])
+    if args.bench_from:
+        with open(args.bench_from) as handle:
+            other = json.load(handle)
+        instance = design["bench"].get("instance")
+        design["bench"] = dict(other["bench"])
+        if instance:
+            design["bench"]["instance"] = instance
     if "flow" not in design or "config" not in design["flow"]:
         raise SystemExit(f"variant_design: {args.design} names no flow settings")
     design["flow"]["config"] = args.config

@@ -1,0 +1,425 @@
+# Release 2.1: metal-only ECO on the routed partition of release 2.0
+#
+# The output register's bit 0 takes valid AND NOT (pass AND NOT odd), where
+# pass is the saturation's in-range select and odd is bit 0 of the sum OR
+# (negative AND bits 12 to 1 of the sum all zero). So -8192 leaves as
+# -8191, a clipped negative value too, and every other code is unchanged.
+# The gates are spare cells of release 2.0, found by type and distance. Base
+# layers stay as they are: no cell is added, moved or resized, the fill is
+# untouched, and only the nets whose pins change are routed again, on the
+# metal layers that ECO_LAYERS names.
+
+# Design with the sign-off parasitics
+set_thread_count $::env(NUM_CORES)
+define_corners ss ff
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner ss $::env(ECO_SLOW_SPEF)
+read_spef -corner ff $::env(ECO_FAST_SPEF)
+
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Output register and its saturation
+# Bits 0 to 12 each come from an AO21 of (pass AND sum bit) OR high clip,
+# with pass and the high clip shared by all thirteen. Bit 13 is the sign of
+# a valid sample. Anything else means the netlist is not the one this ECO
+# was written for.
+set output_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_round_sat\.cor_code\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    dict set output_flops $bit $inst
+  }
+}
+if {[dict size $output_flops] != 14} {
+  error "ECO: found [dict size $output_flops] output flops, not 14"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "ECO: net [$net getName] has no driving cell"
+}
+
+proc timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {\[ \\[ \] \\]} $name]]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+set sum_bits {}
+set pass_net ""
+set clip_net ""
+for {set bit 0} {$bit < 13} {incr bit} {
+  set gate [[driver_of [pin_net [dict get $output_flops $bit] D]] getInst]
+  if {![string match AO21x* [[$gate getMaster] getName]]} {
+    error "ECO: bit $bit of the output register is driven by [[$gate getMaster] getName], not an AO21"
+  }
+  set pass [pin_net $gate A1]
+  set clip [pin_net $gate B]
+  if {$bit == 0} {
+    set pass_net $pass
+    set clip_net $clip
+    set old_gate $gate
+  } elseif {$pass ne $pass_net || $clip ne $clip_net} {
+    error "ECO: bit $bit does not share the pass and clip selects of bit 0"
+  }
+  dict set sum_bits $bit [pin_net $gate A2]
+}
+set sign_net [pin_net [dict get $output_flops 13] D]
+set output_d [[dict get $output_flops 0] findITerm D]
+
+set valid_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_sum_tree.valid_r7*} [$inst getName]]} {
+    lappend valid_flops $inst
+  }
+}
+if {[llength $valid_flops] != 1} {
+  error "ECO: found [llength $valid_flops] flops for the sum's valid, not 1"
+}
+set invalid_net [pin_net [lindex $valid_flops 0] QN]
+puts "ECO: pass [$pass_net getName], high clip [$clip_net getName], sign [$sign_net getName],\
+  not valid [$invalid_net getName], old bit 0 gate [$old_gate getName]"
+
+# Slack before the change
+foreach corner {ss ff} {
+  foreach check {max min} {
+    puts "ECO before $corner $check"
+    report_checks -path_delay $check -corner $corner -format end
+  }
+}
+report_checks -to [timing_pin $output_d] -corner ss -path_delay max -fields {cap slew fanout} > $reports/bit0_before.txt
+
+# Arrival of each sum bit at the slow corner, to pair the bits
+proc arrival {net} {
+  set pin [timing_pin [driver_of $net]]
+  set times {}
+  foreach edge {arrival_max_rise arrival_max_fall} {
+    lappend times [get_property $pin $edge]
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+set by_arrival {}
+for {set bit 1} {$bit < 13} {incr bit} {
+  lappend by_arrival [list $bit [arrival [dict get $sum_bits $bit]]]
+}
+set by_arrival [lsort -real -index 1 $by_arrival]
+set order {}
+foreach entry $by_arrival {
+  lappend order [lindex $entry 0]
+  puts "ECO: sum bit [lindex $entry 0] arrives at [format %.1f [lindex $entry 1]] ps"
+}
+
+# The fix as gates
+# Each node: name, function, inputs (nets or nodes). The zero test of bits
+# 12 to 1 pairs them by arrival, so the latest pair goes through the fewest
+# gates. Functions: nor and or take two true inputs, nand two active-low
+# ones, aoi21 is NOT ((A1 AND A2) OR B).
+set nodes {}
+proc node {name function inputs} {
+  global nodes
+  dict set nodes $name [dict create function $function inputs $inputs]
+}
+for {set pair 0} {$pair < 6} {incr pair} {
+  set first [lindex $order [expr {2 * $pair}]]
+  set second [lindex $order [expr {2 * $pair + 1}]]
+  node zero_pair_$pair nor [list bit:$first bit:$second]
+}
+node nonzero_low nand {node:zero_pair_0 node:zero_pair_1}
+node nonzero_middle nand {node:zero_pair_2 node:zero_pair_3}
+node nonzero_high nand {node:zero_pair_4 node:zero_pair_5}
+node nonzero_early or {node:nonzero_low node:nonzero_middle}
+node zero_bits nor {node:nonzero_early node:nonzero_high}
+node not_odd aoi21 {net:sign node:zero_bits bit:0}
+node bit0 aoi21 {net:pass node:not_odd net:invalid}
+
+# Masters that serve each function, and how their pins are used: an input
+# name, or hi for the constant one
+set forms [dict create \
+  nor {{NOR2x1_ASAP7_75t_L {A B}} {AOI21x1_ASAP7_75t_L {A1 B A2:hi}}} \
+  nand {{NAND2x1_ASAP7_75t_L {A B}}} \
+  or {{AO22x1_ASAP7_75t_L {A1 B1 A2:hi B2:hi}}} \
+  aoi21 {{AOI21x1_ASAP7_75t_L {A1 A2 B}}}]
+
+# Free spares by master, with their places
+set free {}
+set tie_high {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[string match TIEHI* $master]} {
+    lappend tie_high [list $inst $place]
+  } else {
+    dict lappend free $master [list $inst $place]
+  }
+}
+
+proc place_of_iterm {iterm} {
+  global dbu
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre {places} {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+# Net of an input reference, and the places of its driver
+proc input_net {reference} {
+  global sum_bits pass_net sign_net invalid_net
+  lassign [split $reference :] kind name
+  switch $kind {
+    bit { return [dict get $sum_bits $name] }
+    net {
+      return [dict get [dict create pass $pass_net sign $sign_net invalid $invalid_net] $name]
+    }
+  }
+  return ""
+}
+
+# Places of the drivers of the inputs under a node
+proc input_places {name} {
+  global nodes
+  set places {}
+  foreach reference [dict get $nodes $name inputs] {
+    lassign [split $reference :] kind target
+    if {$kind eq "node"} {
+      lappend places {*}[input_places $target]
+    } else {
+      lappend places [place_of_iterm [driver_of [input_net $reference]]]
+    }
+  }
+  return $places
+}
+
+# Spares chosen from the output back, each as near as it can be to the
+# cell that it drives and the drivers of its own inputs. The later input of
+# a node is served first, so the late sum bits get the nearer spares.
+set chosen {}
+proc choose {name target_places} {
+  global nodes forms free chosen
+  set function [dict get $nodes $name function]
+  set target [centre $target_places]
+  set best ""
+  foreach form [dict get $forms $function] {
+    lassign $form master pins
+    if {![dict exists $free $master]} {
+      continue
+    }
+    set index 0
+    foreach candidate [dict get $free $master] {
+      set reach [distance [lindex $candidate 1] $target]
+      if {$best eq "" || $reach < [lindex $best 0]} {
+        set best [list $reach $master $index $candidate $pins]
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free spare for $name ($function)"
+  }
+  lassign $best reach master index candidate pins
+  dict set free $master [lreplace [dict get $free $master] $index $index]
+  dict set chosen $name [dict create inst [lindex $candidate 0] place [lindex $candidate 1] pins $pins master $master]
+  puts "ECO: $name ($function) on [[lindex $candidate 0] getName] $master at [lindex $candidate 1],\
+    [format %.1f $reach] um from its target"
+}
+
+proc choose_tree {name target_places} {
+  global nodes chosen
+  choose $name $target_places
+  set place [dict get $chosen $name place]
+  foreach reference [lreverse [dict get $nodes $name inputs]] {
+    lassign [split $reference :] kind target
+    if {$kind eq "node"} {
+      choose_tree $target [concat [input_places $target] [list $place $place]]
+    }
+  }
+}
+
+# The last gate sits between the pass select, the critical input, and the
+# register's D pin
+choose_tree bit0 [list [place_of_iterm [driver_of $pass_net]] [place_of_iterm $output_d]]
+
+# Netlist edits
+# Used inputs leave their tie cell, A2 and B2 of an OR take the nearest
+# constant one, and every node's output gets a net of its own.
+set touched [dict create]
+set connections {}
+proc touch {net} {
+  global touched
+  dict set touched [$net getName] 1
+}
+
+proc join_pin {inst pin net role} {
+  global connections
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+  lappend connections [list [$inst getName] [[$inst getMaster] getName] $pin \
+    [expr {[$iterm isOutputSignal] ? "output" : "input"}] [$net getName] $role]
+}
+
+proc high_net {place} {
+  global tie_high block
+  set best ""
+  foreach entry $tie_high {
+    set reach [distance [lindex $entry 1] $place]
+    if {$best eq "" || $reach < [lindex $best 0]} {
+      set best [list $reach [lindex $entry 0]]
+    }
+  }
+  set tie [lindex $best 1]
+  $tie setDoNotTouch 0
+  set iterm [$tie findITerm H]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block eco_[$tie getName]]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+dict for {name entry} $chosen {
+  set net [odb::dbNet_create $block eco_$name]
+  dict set chosen $name net $net
+}
+dict for {name entry} $chosen {
+  set inst [dict get $entry inst]
+  set inputs [dict get $nodes $name inputs]
+  set index 0
+  foreach pin [dict get $entry pins] {
+    if {[string match *:hi $pin]} {
+      join_pin $inst [lindex [split $pin :] 0] [high_net [dict get $entry place]] tie
+      continue
+    }
+    set reference [lindex $inputs $index]
+    incr index
+    lassign [split $reference :] kind target
+    if {$kind eq "node"} {
+      set net [dict get $chosen $target net]
+    } else {
+      set net [input_net $reference]
+    }
+    join_pin $inst $pin $net detector
+  }
+  set role [expr {$name in {bit0 not_odd} ? "fix" : "detector"}]
+  join_pin $inst Y [dict get $entry net] $role
+}
+touch [$output_d getNet]
+$output_d disconnect
+$output_d connect [dict get $chosen bit0 net]
+lappend connections [list [[$output_d getInst] getName] [[[$output_d getInst] getMaster] getName] D input \
+  [[dict get $chosen bit0 net] getName] fix]
+
+# Records: spares used with their distance to the pins of the nets they
+# join, every connection made, and the spares left
+set out [open $reports/spares_used.csv w]
+puts $out "node,instance,master,x_um,y_um,distance_um"
+dict for {name entry} $chosen {
+  set inst [dict get $entry inst]
+  set place [dict get $entry place]
+  set reach 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set reach [expr {max($reach, [distance $place [place_of_iterm $other]])}]
+      }
+    }
+  }
+  puts $out [format "%s,%s,%s,%.3f,%.3f,%.1f" $name [$inst getName] [dict get $entry master] {*}$place $reach]
+}
+close $out
+
+set out [open $reports/connections.csv w]
+puts $out "instance,master,pin,direction,net,role"
+foreach connection $connections {
+  puts $out [join $connection ,]
+}
+close $out
+
+set out [open $reports/spares_left.csv w]
+puts $out "instance,master,x_um,y_um"
+dict for {master entries} $free {
+  foreach entry $entries {
+    puts $out [format "%s,%s,%.3f,%.3f" [[lindex $entry 0] getName] $master {*}[lindex $entry 1]]
+  }
+}
+close $out
+
+# Routes of the touched nets only
+set layers [split $::env(ECO_LAYERS) -]
+set_routing_layers -signal $::env(ECO_LAYERS)
+global_route -start_incremental
+set touched_names [lsort [dict keys $touched]]
+foreach name $touched_names {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $layers 0] \
+  -top_routing_layer [lindex $layers 1] -verbose 1
+set out [open $reports/touched_nets.txt w]
+puts $out [join $touched_names "\n"]
+close $out
+puts "ECO: [dict size $chosen] spares used, [llength $touched_names] nets touched"
+
+# Slack after, with the new wires estimated from the routing
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  foreach check {max min} {
+    puts "ECO after $corner $check"
+    report_checks -path_delay $check -corner $corner -format end
+  }
+}
+report_checks -to [timing_pin $output_d] -corner ss -path_delay max -fields {cap slew fanout} > $reports/bit0_after.txt
+report_checks -to [timing_pin $output_d] -corner ff -path_delay min -fields {cap slew fanout} > $reports/bit0_hold_after.txt
+
+write_db $::env(ECO_OUT_DB)

@@ -1,0 +1,6 @@
+# corrector partition, release 2.1: release 2.0's compact layout with the
+# metal-only ECO, finished by the stock final report and GDS merge
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../corrector_compact/config.mk
+
+export DESIGN_NICKNAME = corrector_metal
