@@ -813,6 +813,7 @@ check-units:
 	python3 tests/test_handoff_manifest.py
 	python3 tests/test_bus_plan.py
 	python3 tests/test_eco_source.py
+	python3 tests/test_netlist_bench.py
 	python3 tests/reset_check/run.py --build build/reset_check
 
 check-function:
