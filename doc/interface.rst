@@ -7,10 +7,12 @@ from it and from the specification. Times are in clocks of the named clock.
 Codes are 14-bit two's complement. Phase P occupies bits [14P+13:14P] of a
 code bus.
 
-It describes release 1.1. Release 1.0 differs in two places, which the
-design review gives with their failing cases (T4 and T5): its ``hreadyout``
-can be low on the first edges of an ``hresetn`` that meets a held transfer,
-and its slots take an error registered on S - 5 without testing it.
+It describes release 2.1. Releases 1.1 and 2.0 have the same function and
+differ from it in one place: their corrected code can be -8192 (see Sample
+path). Release 1.0 differs in two more places, which the design review
+gives with their failing cases (T4 and T5): its ``hreadyout`` can be low on
+the first edges of an ``hresetn`` that meets a held transfer, and its slots
+take an error registered on S - 5 without testing it.
 
 Top-level ports
 ---------------
@@ -153,11 +155,12 @@ and so on. After reset the previous word is taken as zero.
 
 The output of phase P is
 
-    y = sat14(x0 + ((sum over k < K of c[k] * t[k] + 2^15) >> 16))
+    y = sat14s(x0 + ((sum over k < K of c[k] * t[k] + 2^15) >> 16))
 
 with K = ``NUM_TERMS``, 16-bit two's complement coefficients ``c[k]`` from
-the active bank, and ``>>`` an arithmetic shift. ``sat14`` limits to
-[-8192, 8191]. The terms are:
+the active bank, and ``>>`` an arithmetic shift. ``sat14s`` limits to the
+symmetric range [-8191, 8191], so a sum of -8192 or below gives -8191 and
+``y`` is never -8192. The terms are:
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +199,12 @@ the active bank, and ``>>`` an arithmetic shift. ``sat14`` limits to
      - x3 * x3
 
 A product term is the full 28-bit product ``p`` rounded at 2^-13 and
-saturated: ``t = sat14((p + 2^12) >> 13)``. So (-8192) * (-8192) gives
-+8191, not -8192.
+saturated: ``t = sat14((p + 2^12) >> 13)``, where ``sat14`` limits to
+[-8192, 8191]. So (-8192) * (-8192) gives +8191, not -8192.
 
 After reset every coefficient of both banks is zero, so ``out_code`` equals
-the input code delayed by 12 clocks.
+the input code delayed by 12 clocks, except that an input of -8192 leaves
+as -8191.
 
 Loopback port
 -------------
@@ -472,10 +476,11 @@ gets the new value only if the write came on edge K + 5 or earlier.
 
 CAPTURE. Writing 1 to bit 0 clears DONE, sets BUSY and records the next 512
 consecutive samples of phase P, valid or not, as pairs of the input code
-``x0`` and its corrected code. BUSY falls and DONE rises when the last pair
-is written. Arming while BUSY restarts the capture. A read of CAPTURE_MEM
-while BUSY ends with ERROR, because the capture owns the memory. Pairs not
-yet written since reset read an unknown value.
+``x0`` and the corrected code that left on ``cor_code`` for it. BUSY falls
+and DONE rises when the last pair is written. Arming while BUSY restarts
+the capture. A read of CAPTURE_MEM while BUSY ends with ERROR, because the
+capture owns the memory. Pairs not yet written since reset read an unknown
+value.
 
 Partition ``corrector``
 -----------------------

@@ -490,3 +490,21 @@ beside them. Spare cells, about 1% of each level's own cells, stand on a
 grid of at most 25 um. The spine's ``clk`` flops are spread over the chains
 that run through the partitions, so that every ``clk`` chain holds 851 or
 852 flops, against 1,843 for the longest chain of release 1.1.
+
+Symmetric output range (release 2.1)
+------------------------------------
+
+Release 2.1 is the first change after release 2.0. Up to release 2.0 the
+corrected code saturated to [-8192, 8191], so a waveform driven into the
+clip was cut one LSB deeper on its negative side than on its positive side,
+and that difference adds an even-order term to the output. Release 2.1
+limits the corrected code to [-8191, 8191] (``sat14s`` in the interface
+document, section Sample path), so a clipped waveform is clipped at the
+same magnitude on both sides. Where release 2.0 gives -8192 on
+``cor_code``, release 2.1 gives -8191, and every other code is unchanged.
+
+The change lies in the partition's output stage alone. The capture memory
+copies the output register, so its corrected codes follow. The product
+terms keep their own saturation to [-8192, 8191], which the engine's terms
+share. Latency, throughput, the register map, the reset behaviour and the
+scan chains are those of release 2.0.
