@@ -570,7 +570,7 @@ bench-on-2.0-netlist: eco-source-2.1 route-corrector-compact
 
 metal-mutants: eco-source-2.1 route-corrector-metal
 	python3 scripts/netlist_bench.py --design $(ECO21_DESIGN) --block-netlist $(METAL_FINAL)/corrector.v \
-	  --mutants $(METAL_REPORTS)/connections.csv --run directed --build $(NETLIST_BENCH)/mutants
+	  --mutants $(METAL_REPORTS)/connections.csv --run directed --run extremes --build $(NETLIST_BENCH)/mutants
 
 # Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final

@@ -4,7 +4,9 @@
 # pass is the saturation's in-range select and odd is bit 0 of the sum OR
 # (negative AND bits 12 to 1 of the sum all zero). So -8192 leaves as
 # -8191, a clipped negative value too, and every other code is unchanged.
-# The gates are spare cells of release 2.0, found by type and distance. Base
+# ECO_FIX_AT=output instead leaves the register as it is and puts the same
+# test on its outputs, ahead of the port and of the capture's copy. The
+# gates are spare cells of release 2.0, found by type and distance. Base
 # layers stay as they are: no cell is added, moved or resized, the fill is
 # untouched, and only the nets whose pins change are routed again, on the
 # metal layers that ECO_LAYERS names.
@@ -109,6 +111,7 @@ foreach corner {ss ff} {
   }
 }
 report_checks -to [timing_pin $output_d] -corner ss -path_delay max -fields {cap slew fanout} > $reports/bit0_before.txt
+report_checks -to [get_ports {cor_code[0]}] -corner ss -path_delay max -fields {cap slew fanout} > $reports/port0_before.txt
 
 # Arrival of each sum bit at the slow corner, to pair the bits
 proc arrival {net} {
@@ -136,23 +139,57 @@ foreach entry $by_arrival {
 # 12 to 1 pairs them by arrival, so the latest pair goes through the fewest
 # gates. Functions: nor and or take two true inputs, nand two active-low
 # ones, aoi21 is NOT ((A1 AND A2) OR B).
+set fix_at [expr {[info exists ::env(ECO_FIX_AT)] ? $::env(ECO_FIX_AT) : "input"}]
 set nodes {}
 proc node {name function inputs} {
   global nodes
   dict set nodes $name [dict create function $function inputs $inputs]
 }
-for {set pair 0} {$pair < 6} {incr pair} {
-  set first [lindex $order [expr {2 * $pair}]]
-  set second [lindex $order [expr {2 * $pair + 1}]]
-  node zero_pair_$pair nor [list bit:$first bit:$second]
+if {$fix_at eq "input"} {
+  for {set pair 0} {$pair < 6} {incr pair} {
+    set first [lindex $order [expr {2 * $pair}]]
+    set second [lindex $order [expr {2 * $pair + 1}]]
+    node zero_pair_$pair nor [list bit:$first bit:$second]
+  }
+  node nonzero_low nand {node:zero_pair_0 node:zero_pair_1}
+  node nonzero_middle nand {node:zero_pair_2 node:zero_pair_3}
+  node nonzero_high nand {node:zero_pair_4 node:zero_pair_5}
+  node nonzero_early or {node:nonzero_low node:nonzero_middle}
+  node zero_bits nor {node:nonzero_early node:nonzero_high}
+  node not_odd aoi21 {net:sign node:zero_bits bit:0}
+  node bit0 aoi21 {net:pass node:not_odd net:invalid}
+  set fix_nodes {bit0 not_odd}
+} elseif {$fix_at eq "output"} {
+  for {set pair 0} {$pair < 6} {incr pair} {
+    node nonzero_pair_$pair nand [list low:[expr {2 * $pair + 1}] low:[expr {2 * $pair + 2}]]
+  }
+  for {set quad 0} {$quad < 3} {incr quad} {
+    node zero_quad_$quad nor [list node:nonzero_pair_[expr {2 * $quad}] node:nonzero_pair_[expr {2 * $quad + 1}]]
+  }
+  node zero_low and {node:zero_quad_0 node:zero_quad_1}
+  node zero_bits and {node:zero_low node:zero_quad_2}
+  node bit0 ao21 {high:13 node:zero_bits high:0}
+  node capture_low inv {node:bit0}
+  set fix_nodes {bit0 capture_low}
+} else {
+  error "ECO: ECO_FIX_AT is input or output, not $fix_at"
 }
-node nonzero_low nand {node:zero_pair_0 node:zero_pair_1}
-node nonzero_middle nand {node:zero_pair_2 node:zero_pair_3}
-node nonzero_high nand {node:zero_pair_4 node:zero_pair_5}
-node nonzero_early or {node:nonzero_low node:nonzero_middle}
-node zero_bits nor {node:nonzero_early node:nonzero_high}
-node not_odd aoi21 {net:sign node:zero_bits bit:0}
-node bit0 aoi21 {net:pass node:not_odd net:invalid}
+
+# Register outputs, for the fix on the output side: each flop's QN net
+# (low), and the net of the inverter that it drives (high)
+proc register_net {polarity bit} {
+  global output_flops
+  set low [pin_net [dict get $output_flops $bit] QN]
+  if {$polarity eq "low"} {
+    return $low
+  }
+  foreach iterm [$low getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      return [pin_net [$iterm getInst] Y]
+    }
+  }
+  error "ECO: no inverter on the QN net of output bit $bit"
+}
 
 # Masters that serve each function, and how their pins are used: an input
 # name, or hi for the constant one
@@ -160,6 +197,9 @@ set forms [dict create \
   nor {{NOR2x1_ASAP7_75t_L {A B}} {AOI21x1_ASAP7_75t_L {A1 B A2:hi}}} \
   nand {{NAND2x1_ASAP7_75t_L {A B}}} \
   or {{AO22x1_ASAP7_75t_L {A1 B1 A2:hi B2:hi}}} \
+  and {{AO22x1_ASAP7_75t_L {A1 A2}}} \
+  ao21 {{AO22x1_ASAP7_75t_L {A1 A2 B1 B2:hi}}} \
+  inv {{INVx1_ASAP7_75t_L {A}}} \
   aoi21 {{AOI21x1_ASAP7_75t_L {A1 A2 B}}}]
 
 # Free spares by master, with their places
@@ -205,6 +245,7 @@ proc input_net {reference} {
   lassign [split $reference :] kind name
   switch $kind {
     bit { return [dict get $sum_bits $name] }
+    low - high { return [register_net $kind $name] }
     net {
       return [dict get [dict create pass $pass_net sign $sign_net invalid $invalid_net] $name]
     }
@@ -262,6 +303,9 @@ proc choose {name target_places} {
 
 proc choose_tree {name target_places} {
   global nodes chosen
+  if {[dict exists $chosen $name]} {
+    return
+  }
   choose $name $target_places
   set place [dict get $chosen $name place]
   foreach reference [lreverse [dict get $nodes $name inputs]] {
@@ -272,9 +316,31 @@ proc choose_tree {name target_places} {
   }
 }
 
-# The last gate sits between the pass select, the critical input, and the
-# register's D pin
-choose_tree bit0 [list [place_of_iterm [driver_of $pass_net]] [place_of_iterm $output_d]]
+# On the input side the last gate sits between the pass select, the
+# critical input, and the register's D pin. On the output side it sits by
+# the port's buffer, and the capture's inverted copy next to it.
+set port_loads {}
+set capture_loads {}
+if {$fix_at eq "input"} {
+  choose_tree bit0 [list [place_of_iterm [driver_of $pass_net]] [place_of_iterm $output_d]]
+} else {
+  foreach iterm [[register_net high 0] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_loads $iterm
+    }
+  }
+  foreach iterm [[register_net low 0] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match INV* $master] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend capture_loads $iterm
+    }
+  }
+  if {$port_loads eq "" || $capture_loads eq ""} {
+    error "ECO: output bit 0 has no port load or no capture load"
+  }
+  choose_tree bit0 [list [place_of_iterm [lindex $port_loads 0]] [place_of_iterm [driver_of [register_net high 0]]]]
+  choose_tree capture_low [list [place_of_iterm [lindex $capture_loads 0]] [dict get $chosen bit0 place]]
+}
 
 # Netlist edits
 # Used inputs leave their tie cell, A2 and B2 of an OR take the nearest
@@ -344,14 +410,29 @@ dict for {name entry} $chosen {
     }
     join_pin $inst $pin $net detector
   }
-  set role [expr {$name in {bit0 not_odd} ? "fix" : "detector"}]
+  set role [expr {$name in $fix_nodes ? "fix" : "detector"}]
   join_pin $inst Y [dict get $entry net] $role
 }
-touch [$output_d getNet]
-$output_d disconnect
-$output_d connect [dict get $chosen bit0 net]
-lappend connections [list [[$output_d getInst] getName] [[[$output_d getInst] getMaster] getName] D input \
-  [[dict get $chosen bit0 net] getName] fix]
+proc move_load {iterm net} {
+  global connections
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  lappend connections [list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] \
+    [[$iterm getMTerm] getName] input [$net getName] fix]
+}
+
+if {$fix_at eq "input"} {
+  move_load $output_d [dict get $chosen bit0 net]
+} else {
+  foreach iterm $port_loads {
+    move_load $iterm [dict get $chosen bit0 net]
+  }
+  foreach iterm $capture_loads {
+    move_load $iterm [dict get $chosen capture_low net]
+  }
+}
 
 # Records: spares used with their distance to the pins of the nets they
 # join, every connection made, and the spares left
@@ -421,5 +502,8 @@ foreach corner {ss ff} {
 }
 report_checks -to [timing_pin $output_d] -corner ss -path_delay max -fields {cap slew fanout} > $reports/bit0_after.txt
 report_checks -to [timing_pin $output_d] -corner ff -path_delay min -fields {cap slew fanout} > $reports/bit0_hold_after.txt
+report_checks -to [get_ports {cor_code[0]}] -corner ss -path_delay max -fields {cap slew fanout} > $reports/port0_after.txt
+report_checks -through [get_nets [[dict get $chosen bit0 net] getName]] -corner ss -path_delay max -format end -group_path_count 5 \
+  > $reports/fix_paths_after.txt
 
 write_db $::env(ECO_OUT_DB)
