@@ -496,10 +496,11 @@ $(ECO21)/stamps/start_parasitics: $(BUILD)/corrector_compact/stamps/6_final $(EC
 	  signoff run signoff/corrector_compact.toml --only parasitics --out $(METAL_START_SIGNOFF))
 
 # The ECO script writes the filled database, and the stock flow's final
-# report and GDS merge finish it as for any routed level. ECO_LAYERS are
-# the metal layers that the changed nets may use.
+# report and GDS merge finish it as for any routed level. The ECO's
+# layers are set in its config.mk, which the stage's hash covers.
 METAL_SCRIPT := eco/release_2_1.tcl
-METAL_LAYERS := M2-M4
+METAL_LAYERS := $(shell sed -n 's/^export ECO_LAYERS = //p' flow/corrector_metal/config.mk)
+METAL_ROUTE_LAYERS := $(shell sed -n 's/^export ECO_ROUTE_LAYERS = //p' flow/corrector_metal/config.mk)
 METAL_WORK := $(BUILD)/corrector_metal/orfs
 METAL_RESULTS := $(METAL_WORK)/results/asap7/corrector_metal/base
 METAL_FINAL := $(BUILD)/corrector_metal/final
@@ -515,7 +516,7 @@ $(METAL_STAMPS)/6_final: $(ECO21)/stamps/start_parasitics FORCE
 	  ECO_SLOW_LIBS="$(call kit_libs,SS) $(CORRECTOR_MACRO_LIBS)" ECO_FAST_LIBS="$(call kit_libs,FF) $(CORRECTOR_MACRO_LIBS)" \
 	  ECO_SLOW_SPEF=$(abspath $(METAL_START_SIGNOFF))/parasitics/SS.spef ECO_FAST_SPEF=$(abspath $(METAL_START_SIGNOFF))/parasitics/FF.spef \
 	  ECO_REPORTS=$(abspath $(METAL_REPORTS)) ECO_OUT_DB=$(abspath $(METAL_RESULTS))/6_1_fill.odb \
-	  ECO_LAYERS=$(METAL_LAYERS) NUM_CORES=$(TOOL_THREADS) \
+	  ECO_LAYERS=$(METAL_LAYERS) ECO_ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) NUM_CORES=$(TOOL_THREADS) \
 	  $(call layout_script,$(METAL_SCRIPT),$(METAL_RESULTS)/eco.log) && \
 	  cp $(METAL_START)/corrector.sdc $(METAL_RESULTS)/6_1_fill.sdc && \
 	  cp $(METAL_START)/corrector.sdc $(METAL_RESULTS)/6_final.sdc && \
@@ -553,6 +554,13 @@ signoff-corrector-metal: route-corrector-metal synth-corrector-metal $(METAL_DES
 
 signoff-top-metal: route-top-metal views-corrector-metal synth-top-compact $(METAL_DESIGNS)
 	signoff run signoff/greenfinch_dpc_metal.toml --out build/signoff/greenfinch_dpc_metal $(SIGNOFF_FLAGS)
+
+# The third attempt's count: spare logic of release 2.0's top beside the
+# stations that register the corrected codes
+.PHONY: eco-spine-spares
+eco-spine-spares: route-top-compact
+	SPINE_DB=$(abspath $(TOP_COMPACT_FINAL))/greenfinch_dpc.odb $(call layout_script,eco/spine_spares.tcl,$(ECO21)/spine_spares.log)
+	grep -e '^stations' -e '^spare logic' $(ECO21)/spine_spares.log.out
 
 # Release 2.1's bench on routed netlists: the ECO partition's netlist in
 # all eight places passes the workload (latency 12 on every phase), capture

@@ -1,9 +1,11 @@
 # Release 2.1: metal-only ECO on the routed partition of release 2.0
 #
-# The output register's bit 0 takes valid AND NOT (pass AND NOT odd), where
-# pass is the saturation's in-range select and odd is bit 0 of the sum OR
-# (negative AND bits 12 to 1 of the sum all zero). So -8192 leaves as
-# -8191, a clipped negative value too, and every other code is unchanged.
+# The output register's bit 0 takes running AND NOT (pass AND NOT odd),
+# where running is a valid sample out of reset. Pass
+# is the saturation's select for every code but the low clip, and odd is
+# bit 0 of the sum OR the high clip OR (negative AND bits 12 to 1 of the
+# sum all zero). So -8192 leaves as -8191, a value clipped low too, and
+# every other code is unchanged.
 # ECO_FIX_AT=output instead leaves the register as it is and puts the same
 # test on its outputs, ahead of the port and of the capture's copy. The
 # gates are spare cells of release 2.0, found by type and distance. Base
@@ -100,8 +102,27 @@ if {[llength $valid_flops] != 1} {
   error "ECO: found [llength $valid_flops] flops for the sum's valid, not 1"
 }
 set invalid_net [pin_net [lindex $valid_flops 0] QN]
+
+# The register's synchronous reset joins valid in the gate ahead of the
+# sign bit: its input that reads valid's QN is low only for a valid sample
+# out of reset, which bit 0 needs too
+set idle_net ""
+set sign_gate [[driver_of $sign_net] getInst]
+foreach iterm [$sign_gate getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach other [[[driver_of [$iterm getNet]] getInst] getITerms] {
+    if {[$other isInputSignal] && [$other getNet] eq $invalid_net} {
+      set idle_net [$iterm getNet]
+    }
+  }
+}
+if {$idle_net eq ""} {
+  error "ECO: no input of the sign bit's gate reads the sum's valid"
+}
 puts "ECO: pass [$pass_net getName], high clip [$clip_net getName], sign [$sign_net getName],\
-  not valid [$invalid_net getName], old bit 0 gate [$old_gate getName]"
+  idle [$idle_net getName], old bit 0 gate [$old_gate getName]"
 
 # Slack before the change
 foreach corner {ss ff} {
@@ -156,8 +177,9 @@ if {$fix_at eq "input"} {
   node nonzero_high nand {node:zero_pair_4 node:zero_pair_5}
   node nonzero_early or {node:nonzero_low node:nonzero_middle}
   node zero_bits nor {node:nonzero_early node:nonzero_high}
-  node not_odd aoi21 {net:sign node:zero_bits bit:0}
-  node bit0 aoi21 {net:pass node:not_odd net:invalid}
+  node odd_or_high or {bit:0 net:clip}
+  node not_odd aoi21 {net:sign node:zero_bits node:odd_or_high}
+  node bit0 aoi21 {net:pass node:not_odd net:idle}
   set fix_nodes {bit0 not_odd}
 } elseif {$fix_at eq "output"} {
   for {set pair 0} {$pair < 6} {incr pair} {
@@ -192,19 +214,20 @@ proc register_net {polarity bit} {
 }
 
 # Masters that serve each function, and how their pins are used: an input
-# name, or hi for the constant one
+# name, or a pin that repeats the input before it. A repeated input stands
+# in for a constant one, since the spares' tie-high cells have no net, and
+# a new net on one counts as an added cell. Pins left out keep their tie.
 set forms [dict create \
-  nor {{NOR2x1_ASAP7_75t_L {A B}} {AOI21x1_ASAP7_75t_L {A1 B A2:hi}}} \
+  nor {{NOR2x1_ASAP7_75t_L {A B}} {AOI21x1_ASAP7_75t_L {A1 A2:same B}}} \
   nand {{NAND2x1_ASAP7_75t_L {A B}}} \
-  or {{AO22x1_ASAP7_75t_L {A1 B1 A2:hi B2:hi}}} \
+  or {{AO22x1_ASAP7_75t_L {A1 A2:same B1 B2:same}}} \
   and {{AO22x1_ASAP7_75t_L {A1 A2}}} \
-  ao21 {{AO22x1_ASAP7_75t_L {A1 A2 B1 B2:hi}}} \
+  ao21 {{AO22x1_ASAP7_75t_L {A1 A2 B1 B2:same}}} \
   inv {{INVx1_ASAP7_75t_L {A}}} \
   aoi21 {{AOI21x1_ASAP7_75t_L {A1 A2 B}}}]
 
 # Free spares by master, with their places
 set free {}
-set tie_high {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -212,11 +235,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  if {[string match TIEHI* $master]} {
-    lappend tie_high [list $inst $place]
-  } else {
-    dict lappend free $master [list $inst $place]
-  }
+  dict lappend free $master [list $inst $place]
 }
 
 proc place_of_iterm {iterm} {
@@ -241,13 +260,13 @@ proc centre {places} {
 
 # Net of an input reference, and the places of its driver
 proc input_net {reference} {
-  global sum_bits pass_net sign_net invalid_net
+  global sum_bits pass_net sign_net idle_net clip_net
   lassign [split $reference :] kind name
   switch $kind {
     bit { return [dict get $sum_bits $name] }
     low - high { return [register_net $kind $name] }
     net {
-      return [dict get [dict create pass $pass_net sign $sign_net invalid $invalid_net] $name]
+      return [dict get [dict create pass $pass_net sign $sign_net idle $idle_net clip $clip_net] $name]
     }
   }
   return ""
@@ -268,9 +287,7 @@ proc input_places {name} {
   return $places
 }
 
-# Spares chosen from the output back, each as near as it can be to the
-# cell that it drives and the drivers of its own inputs. The later input of
-# a node is served first, so the late sum bits get the nearer spares.
+# A spare of one of the node's forms, nearest the centre of the given places
 set chosen {}
 proc choose {name target_places} {
   global nodes forms free chosen
@@ -301,6 +318,9 @@ proc choose {name target_places} {
     [format %.1f $reach] um from its target"
 }
 
+# Spares chosen from the output back, each as near as it can be to the
+# cell that it drives and the drivers under it. The later input of a node
+# is served first, so the late sum bits get the nearer spares.
 proc choose_tree {name target_places} {
   global nodes chosen
   if {[dict exists $chosen $name]} {
@@ -343,13 +363,18 @@ if {$fix_at eq "input"} {
 }
 
 # Netlist edits
-# Used inputs leave their tie cell, A2 and B2 of an OR take the nearest
-# constant one, and every node's output gets a net of its own.
+# Used inputs leave their tie cell, and every node's output gets a net of
+# its own.
 set touched [dict create]
 set connections {}
 proc touch {net} {
   global touched
   dict set touched [$net getName] 1
+}
+
+# Names as the netlist writes them, without the database's escapes
+proc plain {name} {
+  return [string map {\\[ [ \\] ]} $name]
 }
 
 proc join_pin {inst pin net role} {
@@ -364,27 +389,8 @@ proc join_pin {inst pin net role} {
   }
   $iterm connect $net
   touch $net
-  lappend connections [list [$inst getName] [[$inst getMaster] getName] $pin \
-    [expr {[$iterm isOutputSignal] ? "output" : "input"}] [$net getName] $role]
-}
-
-proc high_net {place} {
-  global tie_high block
-  set best ""
-  foreach entry $tie_high {
-    set reach [distance [lindex $entry 1] $place]
-    if {$best eq "" || $reach < [lindex $best 0]} {
-      set best [list $reach [lindex $entry 0]]
-    }
-  }
-  set tie [lindex $best 1]
-  $tie setDoNotTouch 0
-  set iterm [$tie findITerm H]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block eco_[$tie getName]]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
+  lappend connections [list [plain [$inst getName]] [[$inst getMaster] getName] $pin \
+    [expr {[$iterm isOutputSignal] ? "output" : "input"}] [plain [$net getName]] $role]
 }
 
 dict for {name entry} $chosen {
@@ -395,9 +401,10 @@ dict for {name entry} $chosen {
   set inst [dict get $entry inst]
   set inputs [dict get $nodes $name inputs]
   set index 0
+  set net ""
   foreach pin [dict get $entry pins] {
-    if {[string match *:hi $pin]} {
-      join_pin $inst [lindex [split $pin :] 0] [high_net [dict get $entry place]] tie
+    if {[string match *:same $pin]} {
+      join_pin $inst [lindex [split $pin :] 0] $net tie
       continue
     }
     set reference [lindex $inputs $index]
@@ -419,8 +426,8 @@ proc move_load {iterm net} {
   $iterm disconnect
   $iterm connect $net
   touch $net
-  lappend connections [list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] \
-    [[$iterm getMTerm] getName] input [$net getName] fix]
+  lappend connections [list [plain [[$iterm getInst] getName]] [[[$iterm getInst] getMaster] getName] \
+    [[$iterm getMTerm] getName] input [plain [$net getName]] fix]
 }
 
 if {$fix_at eq "input"} {
@@ -474,7 +481,10 @@ dict for {master entries} $free {
 close $out
 
 # Routes of the touched nets only
-set layers [split $::env(ECO_LAYERS) -]
+# Their guides keep to ECO_LAYERS. The detailed router keeps the level's
+# own layer range, since it routes anew every net that has wire above its
+# top layer.
+set layers [split $::env(ECO_ROUTE_LAYERS) -]
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -start_incremental
 set touched_names [lsort [dict keys $touched]]

@@ -22,13 +22,17 @@ def main():
         design["inc"] = [os.path.join(args.source, path) for path in design.get("inc", [])]
         if design.get("model"):
             design["model"] = os.path.join(args.source, design["model"])
+        for key in ("files", "inc", "data"):
+            design["bench"][key] = [os.path.join(args.source, path) for path in design["bench"].get(key, [])]
+
+    # The runs, their defines and time come from the other design, whose
+    # bench is the same top-level testbench
     if args.bench_from:
         with open(args.bench_from) as handle:
-            other = json.load(handle)
-        instance = design["bench"].get("instance")
-        design["bench"] = dict(other["bench"])
-        if instance:
-            design["bench"]["instance"] = instance
+            other = json.load(handle)["bench"]
+        for key in ("plusargs", "defines", "seconds", "timescale"):
+            if key in other:
+                design["bench"][key] = other[key]
     if "flow" not in design or "config" not in design["flow"]:
         raise SystemExit(f"variant_design: {args.design} names no flow settings")
     design["flow"]["config"] = args.config

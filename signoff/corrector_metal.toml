@@ -12,12 +12,16 @@ gds = "build/flow/corrector_metal/final/corrector.gds"
 
 # Only metal changes: every cell of release 2.0, fill included, stays where
 # it was with its size, and the clock tree keeps its cells and sinks. The
-# changed nets are routed on M2 to M4 (with V1 to V3 and the pins' M1).
+# command holds every layer named here unchanged, so the list names the
+# layers that the ECO leaves alone. The changed nets' guides keep to M2 to
+# M4, but the detailed router, which keeps the partition's own range up to
+# M6 (a lower top layer routes anew every net with wire above it), takes
+# some of them up to M6: M1 to M6 with V1 to V5 change.
 [frozen]
 start = "build/flow/corrector_compact/final/corrector.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
-reason = "release 2.1 is a metal-only change on release 2.0's base layers"
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 2.1 is a metal-only change on release 2.0's base layers, in M1 to M6"
 
 [[goal]]
 figure = "cells_added"
@@ -35,14 +39,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The fix joins 13 spares with 13 new nets, adds a load to each of the 16
-# nets that it reads (sum bits 0 to 12, pass, sign and not valid), takes
-# the register's old D net off its pin, and moves used inputs from 6 tie
-# nets to 6 others: 42 nets whose pins change. The router may move a few
-# wires of their neighbours as well (runs/release_2_1.rst).
+# The fix joins 14 spares with 14 new nets, adds a load to each of the 17
+# nets that it reads (sum bits 0 to 12, pass, high clip, sign and idle),
+# and takes the register's old D net off its pin: 32 nets. Their used
+# inputs leave the tie nets of the 6 clusters that hold them: 38 nets whose
+# pins change. The goal leaves 20 for neighbours that the router may move
+# (runs/release_2_1.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 58
 
 [[macro]]
 name = "fakeram_256x64"

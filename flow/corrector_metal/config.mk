@@ -4,3 +4,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../corrector_compact/config.mk
 
 export DESIGN_NICKNAME = corrector_metal
+
+# ECO routing: the changed nets' guides keep to ECO_LAYERS, and the
+# detailed router keeps the partition's own range
+export ECO_LAYERS = M2-M4
+export ECO_ROUTE_LAYERS = M2-M6
