@@ -404,7 +404,7 @@ dict for {name entry} $chosen {
   set net ""
   foreach pin [dict get $entry pins] {
     if {[string match *:same $pin]} {
-      join_pin $inst [lindex [split $pin :] 0] $net tie
+      join_pin $inst [lindex [split $pin :] 0] $net repeat
       continue
     }
     set reference [lindex $inputs $index]

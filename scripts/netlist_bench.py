@@ -18,7 +18,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from scan_shift import TOKEN, NetlistError, build_cell_models  # noqa: E402
 
 RECORD_HEADER = ["instance", "master", "pin", "direction", "net", "role"]
-ROLES = ("detector", "fix", "tie")
+ROLES = ("detector", "fix", "tie", "repeat")
 SELECT = "eco_mutant"
 DEFAULT_RUN = "directed"
 
@@ -197,20 +197,37 @@ def read_record(path):
 
 
 def list_mutants(rows):
-    """Every input pin outside the ties and every output of a fix gate,
-    each held at 0 and at 1. Mutant numbers start at 1, because 0 selects
-    the netlist as routed."""
+    """Every input pin outside the ties and repeats, and every output of a
+    fix gate, each held at 0 and at 1. A repeat is an input that carries the
+    same net as an earlier input of the same instance (it stands in for a
+    constant one); it is held together with that input, since holding one
+    pin of the pair alone leaves the gate's function unchanged. Mutant
+    numbers start at 1, because 0 selects the netlist as routed."""
+    partners = {}
+    for row in rows:
+        if row["role"] != "repeat":
+            continue
+        if row["direction"] != "input":
+            raise BenchError(f"line {row['line']}: {row['instance']}/{row['pin']} is a repeat but not an input")
+        earlier = [other for other in rows if other["line"] < row["line"] and other["instance"] == row["instance"]
+                   and other["direction"] == "input" and other["net"] == row["net"]
+                   and other["role"] not in ("tie", "repeat")]
+        if not earlier:
+            raise BenchError(f"line {row['line']}: {row['instance']}/{row['pin']} repeats no earlier input "
+                             f"of its instance on net {row['net']}")
+        partners.setdefault(earlier[-1]["line"], []).append(row["pin"])
     mutants = []
     for row in rows:
         if row["direction"] == "input":
-            mutable = row["role"] != "tie"
+            mutable = row["role"] not in ("tie", "repeat")
         else:
             mutable = row["role"] == "fix"
         if not mutable:
             continue
+        pins = [row["pin"]] + partners.get(row["line"], [])
         for value in (0, 1):
-            mutants.append({**row, "number": len(mutants) + 1, "value": value,
-                            "name": f"{row['instance']}/{row['pin']} held at {value}"})
+            mutants.append({**row, "number": len(mutants) + 1, "value": value, "pins": pins,
+                            "name": f"{row['instance']}/{'+'.join(pins)} held at {value}"})
     if not mutants:
         raise BenchError("the record lists no pin to mutate")
     return mutants
@@ -262,7 +279,8 @@ def mutable_netlist(text, modules, mutants):
         raise BenchError(f"the netlist already holds {SELECT}; give the routed netlist, not a mutable copy")
     groups = {}
     for mutant in mutants:
-        groups.setdefault((mutant["instance"], mutant["pin"]), []).append(mutant)
+        for pin in mutant.get("pins", [mutant["pin"]]):
+            groups.setdefault((mutant["instance"], pin), []).append(mutant)
 
     edits = []
     wires = {}
@@ -464,7 +482,7 @@ def mutant_table(simulator, runs, mutants, build):
                 verdict, detail = result["verdict"], f"{run['name']}: {result['note']}"
             break
         caught += verdict == "caught"
-        pin = f"{mutant['instance']}/{mutant['pin']} ({mutant['role']})"
+        pin = f"{mutant['instance']}/{'+'.join(mutant['pins'])} ({mutant['role']})"
         print(f"{mutant['number']:6d}  {pin:44s} {mutant['value']:4d}  {verdict:10s} {seconds:8.1f}  {detail[:90]}",
               flush=True)
     print(f"{caught} of {len(mutants)} mutants caught")

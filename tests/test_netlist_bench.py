@@ -32,6 +32,15 @@ module BUFx2_ASAP7_75t_L(A, Y);
   assign Y = A;
 endmodule
 
+module AO22x1_ASAP7_75t_L(A1, A2, B1, B2, Y);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
 module TIELOx1_ASAP7_75t_L(L);
   output L;
   assign L = 1'b0;
@@ -60,6 +69,7 @@ module small_block (a,
  INVx1_ASAP7_75t_L spare_0 (.A(\\u_x.q[0] ),
     .Y());
  BUFx2_ASAP7_75t_L u_buf (.A(b), .Y(z[1]));
+ AO22x1_ASAP7_75t_L u_or (.A1(a), .A2(a), .B1(b), .B2(b), .Y());
  assign z[0] = n1;
 endmodule
 """
@@ -74,6 +84,8 @@ u_x.inv,INVx1_ASAP7_75t_L,Y,output,y,fix
 tie_0,TIELOx1_ASAP7_75t_L,L,output,u_x.q[0],tie
 spare_0,INVx1_ASAP7_75t_L,A,input,u_x.q[0],tie
 u_buf,BUFx2_ASAP7_75t_L,Y,output,z[1],fix
+u_or,AO22x1_ASAP7_75t_L,A1,input,a,detector
+u_or,AO22x1_ASAP7_75t_L,A2,input,a,repeat
 """
 
 
@@ -100,7 +112,7 @@ def refused(function, *arguments):
 def test_record_and_mutants():
     with tempfile.TemporaryDirectory() as folder:
         rows = netlist_bench.read_record(record_file(folder, RECORD))
-        assert len(rows) == 8
+        assert len(rows) == 10
         assert rows[3]["instance"] == "u_x.inv"
         mutants = netlist_bench.list_mutants(rows)
 
@@ -108,8 +120,9 @@ def test_record_and_mutants():
     names = [mutant["name"] for mutant in mutants]
     assert names == ["u_nand/A held at 0", "u_nand/A held at 1", "u_nand/B held at 0", "u_nand/B held at 1",
                      "u_x.inv/A held at 0", "u_x.inv/A held at 1", "u_x.inv/Y held at 0", "u_x.inv/Y held at 1",
-                     "u_buf/Y held at 0", "u_buf/Y held at 1"]
-    assert [mutant["number"] for mutant in mutants] == list(range(1, 11))
+                     "u_buf/Y held at 0", "u_buf/Y held at 1",
+                     "u_or/A1+A2 held at 0", "u_or/A1+A2 held at 1"]
+    assert [mutant["number"] for mutant in mutants] == list(range(1, 13))
 
 
 def test_netlist_rewrite():
@@ -120,7 +133,7 @@ def test_netlist_rewrite():
     modules = netlist_bench.index_netlist(NETLIST)
     assert list(modules) == ["small_block"]
     block = modules["small_block"]
-    assert sorted(block.instances) == ["spare_0", "tie_0", "u_buf", "u_nand", "u_x.inv"]
+    assert sorted(block.instances) == ["spare_0", "tie_0", "u_buf", "u_nand", "u_or", "u_x.inv"]
     assert block.instances["u_nand"].pins["B"][2] == "u_x.q[0]"
     assert block.instances["spare_0"].pins["Y"][2] == ""
     netlist_bench.check_record(rows, modules, cell_ports)
@@ -142,7 +155,10 @@ def test_netlist_rewrite():
     for line in (" TIELOx1_ASAP7_75t_L tie_0 (.L(\\u_x.q[0] ));", "    .Y(n1));", " assign z[0] = n1;",
                  " INVx1_ASAP7_75t_L spare_0 (.A(\\u_x.q[0] ),"):
         assert line in text.splitlines(), line
-    assert text.count("eco_mutant ==") == 10
+    # A repeated input is held with the pin it repeats, by the same mutant
+    assert ".A1(eco_mutant == 11 ? 1'b0 : eco_mutant == 12 ? 1'b1 : a )" in text
+    assert ".A2(eco_mutant == 11 ? 1'b0 : eco_mutant == 12 ? 1'b1 : a )" in text
+    assert text.count("eco_mutant ==") == 14
 
     # A mutable copy is not taken as a routed netlist
     assert "already holds" in refused(netlist_bench.mutable_netlist, text, modules, mutants)
@@ -162,6 +178,12 @@ def test_bad_records_fail():
         assert "listed twice" in refused(read, record_file(folder, twice))
         ties = read(record_file(folder, HEADER + "tie_0,TIELOx1_ASAP7_75t_L,L,output,u_x.q[0],tie\n"))
         assert "no pin to mutate" in refused(netlist_bench.list_mutants, ties)
+        for lines, message in (("u_or,AO22x1_ASAP7_75t_L,A2,input,a,repeat\n", "repeats no earlier input"),
+                               ("u_or,AO22x1_ASAP7_75t_L,A1,input,b,detector\n"
+                                "u_or,AO22x1_ASAP7_75t_L,A2,input,a,repeat\n", "repeats no earlier input"),
+                               ("u_or,AO22x1_ASAP7_75t_L,Y,output,n3,repeat\n", "not an input")):
+            rows = read(record_file(folder, HEADER + lines))
+            assert message in refused(netlist_bench.list_mutants, rows), lines
 
         # Rows that do not match the netlist, each alone
         modules = netlist_bench.index_netlist(NETLIST)
