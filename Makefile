@@ -1,6 +1,7 @@
 # greenfinch-dpc implementation: synthesis to GDS, views and sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
@@ -824,12 +825,20 @@ check-units:
 	python3 tests/test_netlist_bench.py
 	python3 tests/reset_check/run.py --build build/reset_check
 
+.PHONY: check-function-corrector check-function-top
 check-function:
-	rm -rf $(CI)/corrector-function $(CI)/greenfinch_dpc-function
 	status=0; \
-	signoff run signoff/corrector.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector-function || status=1; \
-	signoff run signoff/greenfinch_dpc.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc-function || status=1; \
+	$(MAKE) --no-print-directory check-function-corrector || status=1; \
+	$(MAKE) --no-print-directory check-function-top || status=1; \
 	exit $$status
+
+check-function-corrector:
+	rm -rf $(CI)/corrector-function
+	signoff run signoff/corrector.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector-function
+
+check-function-top:
+	rm -rf $(CI)/greenfinch_dpc-function
+	signoff run signoff/greenfinch_dpc.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc-function
 
 check-layout: place-corrector
 	status=0; \
@@ -898,10 +907,24 @@ check-eco-2.1: eco-source-2.1
 	rm -rf $(CI)/greenfinch_dpc_metal-function
 	signoff run signoff/greenfinch_dpc_metal.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_metal-function
 
-check:
-	passed=0; failed=0; \
-	for part in check-units check-function check-eco check-eco-2.1 check-layout-compact; do \
-	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: $$part failed"; fi; \
+# The parts run side by side, each with its own output folder and log, once
+# the patched copies that several of them read are made. Each log is printed
+# whole when every part has ended; a part that leaves no exit status fails.
+CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 check-layout-compact
+CHECK_LOGS := $(CI)/logs
+check: eco-source eco-source-2.1 $(COMPACT_DESIGNS)
+	rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
+	start=$$(date +%s); \
+	for part in $(CHECK_PARTS); do \
+	  ( $(MAKE) --no-print-directory $$part > $(CHECK_LOGS)/$$part.log 2>&1; echo $$? > $(CHECK_LOGS)/$$part.status; \
+	    echo "check: $$part ended after $$(( $$(date +%s) - start )) s" ) & \
 	done; \
-	echo "check: $$passed passed, $$failed failed"; \
+	wait; \
+	passed=0; failed=0; \
+	for part in $(CHECK_PARTS); do \
+	  echo "==== $$part"; cat $(CHECK_LOGS)/$$part.log; \
+	  if [ "$$(cat $(CHECK_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check: $$part failed"; fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed = 0 ]
