@@ -44,6 +44,40 @@ foreach match $empty_matches {
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [string trim [sta::redirect_string_end]]
+# Spare flops keep their clock pins on a tie cell until an ECO uses them,
+# so they are left out of the unclocked list, and only they: a section
+# whose every pin is a spare flop's clock is dropped, any other pin stays.
+set kept {}
+set section {}
+set spare_clocks 0
+proc flush_section {} {
+  upvar kept kept section section
+  if {[llength $section] > 1} {
+    lappend kept {*}$section
+  }
+  set section {}
+}
+foreach line [split $setup_report "\n"] {
+  if {![string match " *" $line]} {
+    flush_section
+    set section [list $line]
+    if {![string match "*unclocked register/latch pins*" $line]} {
+      lappend kept $line
+      set section {}
+    }
+  } elseif {[llength $section] > 0 && [string match {spare_*/CLK} [string trim $line]]} {
+    incr spare_clocks
+  } elseif {[llength $section] > 0} {
+    lappend section $line
+  } else {
+    lappend kept $line
+  }
+}
+flush_section
+if {$spare_clocks > 0} {
+  puts "check_placed: $spare_clocks clock pins of spare flops are unclocked by design and not counted"
+}
+set setup_report [string trim [join $kept "\n"]]
 if {$setup_report ne ""} {
   puts "CHECK FAIL timing setup:"
   puts $setup_report
