@@ -376,3 +376,94 @@ changes the function. Each was seen to fail in a layout or sign-off run
        drives each partition clock pin, and a branch of their own for the
        register file clock buffers.
      - flat clock check of release 2.0 (run record outline_2)
+
+Metal-only change (release 2.1)
+-------------------------------
+
+These cases were found while making release 2.1 in metal and vias only, on
+release 2.0's routed partition. Each was seen in a run recorded in the run
+record of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The symmetric range needs bit 0 of the output register set when the
+       sum is exactly -8192 or clipped low. The saturation's selects (pass,
+       high clip, sign) reach the register's bit 0 about 80 ps before it
+       captures, and the nearest free spares are x1 gates up to 17 um
+       away. The fix at the register's input misses setup by 55 ps at the
+       SS corner; at the register's output it misses the port budget by
+       315 ps; at the spine's south station 12 of the 96 gates needed lie
+       within 50 um, and the capture's copy in the partition would still
+       hold -8192.
+     - high
+     - Open. Three attempts are recorded; closing it needs a change of the
+       base layers (the saturation written as [-8191, +8191] in the RTL,
+       or spares of a stronger drive placed at the output register).
+     - slack check of the partition's sign-off, release 2.1 (fails)
+   * - M2
+     - With the detailed router's top layer set to M4 to keep the fix low,
+       every net of release 2.0 with wire above M4 was routed anew: 2,177
+       nets changed where 38 were meant to.
+     - medium
+     - The router keeps the partition's own layer range, M2 to M6; only the
+       changed nets' guides are held to M2 to M4.
+     - ``nets_rerouted`` goal of the partition's frozen check
+   * - M3
+     - The spares' tie-high cells have no net. Taking an input onto one
+       gives it a new net, and the frozen check counts such a cell as
+       added (3 cells added).
+     - medium
+     - Where a gate needs a constant one, the input repeats the net of the
+       pin beside it (A1 = A2 of an AO22 or an AOI21), so no tie-high cell
+       is used.
+     - ``cells_added`` goal of the partition's frozen check
+   * - M4
+     - The first ECO netlists left out the high clip's term and the
+       register's reset term on bit 0: the gate-level bench read 8190 where
+       8191 was expected, and the equivalence check against the
+       resynthesized patched RTL failed on both.
+     - high
+     - Bit 0 takes the high clip through the same OR as the sum's bit 0,
+       and the idle term (reset or no valid input) into its final gate.
+     - equiv check of the partition, ``make netlist-bench``
+   * - M5
+     - Holding one pin of a repeated pair at 1 leaves the gate's function
+       as it was: 7 of 66 mutants of the ECO's gates survived for that
+       reason alone.
+     - low
+     - The ECO's record marks the second pin of a pair as a repeat, and a
+       mutant holds the pair together.
+     - ``make metal-mutants``, whose unit test refuses a repeat without
+       a partner
+   * - M6
+     - The frozen check's layer list names the layers that it holds
+       unchanged, not those that the change uses.
+     - low
+     - The partition's configuration lists V0, V6 to V9, M7 to M9 and Pad,
+       so that the masks that change are M1 to M6 and V1 to V5.
+     - frozen check of the partition's sign-off
+   * - M7
+     - The top's stage for release 2.1 copies release 2.0's routed top, so
+       its GDS still draws release 2.0's partition inside, where the
+       sign-off reads the ECO partition's GDS: DRC and LVS of the top fail
+       with "corrector is not drawn as in its library".
+     - high
+     - Open: the top's GDS must be merged again with the ECO partition's
+       GDS by a stage of its own.
+     - drc and lvs checks of the top's sign-off, release 2.1 (fail)
+   * - M8
+     - The top's final DEF for release 2.1 is the frozen start itself, and
+       the command refuses to compare a layout with itself, so the top's
+       frozen check and its goals do not run.
+     - medium
+     - Open: the top's stage should write its final layout anew (same
+       content, its own file) from the merged database.
+     - frozen check of the top's sign-off, release 2.1 (error)

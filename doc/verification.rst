@@ -369,6 +369,56 @@ these inputs:
    * - a second swap predicted for the crossing write
      - phase 7 showed 2 of its 3 predicted sets
 
+Release 2.1: symmetric range
+----------------------------
+
+Release 2.1's bench is release 2.0's with ``eco/symmetric_code_bench.patch``
+applied to a copy, as for release 1.1; the frozen bench is not edited. The
+patch changes the model's final saturation to [-8191, +8191] (the product
+terms keep their own ``sat14``), regenerates the ``extremes`` cases, and adds
+a section to the ``directed`` run:
+
+* input -8192 at zero coefficients, which leaves as -8191 12 clocks later,
+  and -8192 + 2^k for k = 0 to 12, which leave unchanged;
+* coefficients that drive the sum below -8192, to exactly -8192, to
+  exactly -8191 and -8190, and to +8191 and above, on all eight phases;
+* two sets, one clock after the other, whose sums on each phase go
+  between the two limits and just beyond them;
+* a capture of phases 5 and 2 armed over these words, whose pairs are read
+  back: the corrected code in bits [29:16] must equal the code that left on
+  ``cor_code`` for that sample.
+
+The RTL bench ran the patched bench on the patched RTL (``make
+check-eco-2.1``, in CI). The gate-level bench (``scripts/netlist_bench.py``)
+runs the top-level bench with the routed partition netlist in all eight
+places and the spine's RTL, in the project's simulator, without delays:
+
+* ``make netlist-bench``: the ECO partition's netlist passes the
+  ``workload`` (latency 12 on every phase), ``capture`` and ``directed``
+  runs;
+* ``make bench-on-2.0-netlist``: release 2.0's routed netlist fails the
+  ``directed`` run on the new cases, as it must (run record of release 2.1);
+* ``make metal-mutants``: every input pin that the ECO joined, and the fix's
+  output, is held at 0 and at 1 in turn, switched at run time, and the
+  ``directed`` and ``extremes`` runs must fail. An input that repeats the
+  net of another pin of its gate (the ECO's stand-in for a tie-high) is
+  held together with that pin, because holding one of the pair alone
+  leaves the gate's function as it was.
+
+Gaps of release 2.1's checks:
+
+* The gate-level bench starts from X and runs without cell or wire delays;
+  timing is the sign-off's.
+* A mutant is applied to all eight partitions at once, since they share one
+  netlist.
+* The corrector's unit bench (``tests/unit/corrector``) tests the frozen
+  RTL, whose saturation is release 2.0's; release 2.1 is checked at the
+  top only.
+* The INFO register's version field is not changed by the metal fix, so
+  software cannot tell release 2.0 from release 2.1 by reading it.
+* The clock on which a capture starts is not specified; the capture
+  check searches three pairs either side of the expected one.
+
 Known gaps
 ----------
 

@@ -1,0 +1,326 @@
+Release 2.1: metal-only change on release 2.0
+=============================================
+
+Release 2.1 limits the corrected code to [-8191, +8191] (specification,
+Symmetric output range) with a change in metal and vias only on release
+2.0's routed partition. It is not signed off: the partition misses setup
+by 55.4 ps at the SS corner on the path into bit 0 of the output register.
+Three attempts are recorded below; the miss stays open.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit
+c46660b with an empty build folder. It applied the patches in ``eco/`` to a
+copy of the sources for release 2.0 and for release 2.1, rebuilt release
+2.0's compact partition and top from them, ran the ECO stage on the routed
+partition, wrote the ECO partition's views, signed off the partition and
+the top, and ran the project's checks with ``RELEASE=2.1``.
+The run exited 2 after 5,701 s (95 minutes): release 2.1 is not signed
+off at either level. Verdicts::
+
+    SIGNOFF FAIL corrector_metal (not signed off): 28 passed; failed: slack,
+    record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL greenfinch_dpc_metal (not signed off): 24 passed; failed:
+    frozen, drc, lvs, slack, levels, goals, record; not applicable: antenna,
+    rebuilt, faults
+
+From the partition's report::
+
+    FAIL  slack   fail setup/func/SS: -0.055435 ns (at least 0),
+          u_sum_tree.sum_r7[16]$_DFF_P_/QN to u_round_sat.cor_code[0]$_SDFF_PP0_/D;
+          1 of 5966 endpoints miss
+    PASS  frozen       15 of 15 items passed
+    PASS  goals        6 of 6 items passed   (cells added, removed, moved and
+                                              resized 0; nets rerouted at most 58)
+    PASS  equiv        6 of 6 items passed   (against the patched RTL, resynthesized)
+    PASS  rtl, bench, coverage, gatesim, mutants, drc, lvs, power (26.51 mW), ir
+    ERROR record  runs/signoff.csv has no row for corrector_metal
+
+The record check fails because no passing run of ``corrector_metal`` was
+recorded with ``--record``; none was, since the level does not pass.
+
+From the top's report::
+
+    FAIL  slack   fail min_period/func/SS: -0.016984 ns, u_corr0/clk (the
+          partition's Liberty carries its internal miss as a minimum period)
+    ERROR frozen  frozen.start is the final layout itself
+    FAIL  lvs, drc  fail gds/cells: corrector is not drawn as in its library
+    FAIL  levels  build/signoff/corrector_metal/report.json says FAIL
+    ERROR goals   this run measured no figure cells_added (and the other
+                  frozen figures), since the frozen check did not run
+
+Two of these are faults of the project's top stage for release 2.1, found
+in this run and not yet mended (design review, M7 and M8): the stage copies
+release 2.0's routed top, so its GDS still holds release 2.0's drawing of
+the partition where the sign-off reads the ECO partition's GDS, and its DEF
+is the frozen start itself, which the command refuses to compare. The top
+needs its GDS merged again with the ECO partition's GDS, and a final
+layout written by its own stage.
+
+The project's checks in the same run (``RELEASE=2.1``)::
+
+    mode     corner  setup WNS  setup TNS   hold WNS   hold TNS  unclocked  (ps)
+    func     slow        -55.4     -443.5       41.4        0.0        725
+    func     fast        261.9        0.0        7.2        0.0        725
+    shift    slow       3542.1        0.0       28.8        0.0        725
+    shift    fast       3721.5        0.0        6.8        0.0        725
+    flat timing: FAIL          (the partition's miss, on all eight instances)
+    flat clock: PASS           insertion 422.4 ps, skew 44.1 ps
+    check-targets: PASS        utilization 54.02%, SLVT 11.16%, aspect 1.31,
+                               188 spares left in the partition, farthest
+                               logic cell from a spare 16.82 um
+    scan shift: PASS           4 of 4 partition chains, 37 of 37 top chains
+    reset check: PASS          1072 clk and 381 hclk checks, 0 unknown
+    netlist bench: PASS        workload, capture, directed on the ECO netlist
+    metal mutants: PASS        66 of 66 caught (directed, extremes)
+
+Release 2.0 against release 2.1, from the two release runs' reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - release 2.0
+     - release 2.1
+   * - setup, SS (partition, top, flat)
+     - +38.0 ps, +17.2 ps, +17.2 ps
+     - -55.4 ps, +17.2 ps (min period -17.0 ps at the partition pins), -55.4 ps
+   * - hold (partition, top, flat)
+     - +10.6 ps, +7.2 ps, +7.2 ps
+     - +11.3 ps, +7.2 ps, +6.8 ps
+   * - spares used in each partition
+     - 0 of 202
+     - 14 of 202
+   * - nets rerouted in the partition
+     - 
+     - 38 touched by the stage, goal at most 58 passed
+   * - masks changed
+     - 
+     - 11: M1 to M6, V1 to V5
+   * - IR drop (partition, top)
+     - 0.47%, 1.89%
+     - 0.47%, 1.89%
+   * - power at TT in the workload (partition, whole block)
+     - 26.49 mW, 252.41 mW
+     - 26.51 mW, 252.58 mW
+
+How the fix was placed
+----------------------
+
+Release 2.0's netlist of the saturation (read from the routed partition):
+bits 0 to 12 of the output register each take an AO21 of (pass AND sum
+bit) OR high clip, where pass (an AO21x2 with 13 loads) is high for every
+valid code but the low clip, and the high clip is an OA21x2. Bit 13 is a
+NOR2 of the idle term (reset or no valid input) and "running positive".
+The capture memory takes its corrected code from the same register's
+outputs, so a fix at the register's input changes the port and the capture
+alike. At release 2.0's sign-off the path into bit 0 has 63.6 ps of slack;
+pass and the high clip arrive about 0.90 ns and the sign 0.86 ns after the
+clock edge, against a required time of about 0.98 ns, and the sum bits
+between 0.35 ns (bit 0) and 0.74 ns (bit 12).
+
+Bit 0 of release 2.1 is
+
+    running AND NOT (pass AND NOT (sum[0] OR high clip OR (sign AND sum[12:1] = 0)))
+
+so -8192 and the low clip leave as -8191, and every other code is
+unchanged. The ECO script (``eco/release_2_1.tcl``, stage
+``route-corrector-metal``) finds the register, its saturation and the
+sum bits by their connections, builds the zero test of sum bits 1 to 12 as
+pairs chosen by arrival, takes for each gate the nearest free spare of a
+type that serves it, joins the gates' inputs to the nets and takes them
+off their tie nets, moves the register's D pin to the new bit 0, and routes
+only the nets whose pins changed.
+
+.. list-table:: Attempts
+   :header-rows: 1
+   :widths: 6 44 20 30
+
+   * - #
+     - where the fix went
+     - result (SS)
+     - why it was set aside
+   * - 1
+     - At the register's input, from the saturation's own selects (pass,
+       high clip, sign) and the sum bits: 14 spare gates, the release's
+       stage. Two variants of the choice of spares were also run: a
+       placement-driven repair of the new nets' loads (a cell moved, so
+       not allowed) at -60 ps, and leaves chosen by arrival first at
+       -105 ps; both were dropped.
+     - setup -55.4 ps, hold met (sign-off)
+     - The late selects leave room for about one gate and its wires before
+       the register. Every form of the function puts the high clip or the
+       sign through two gates ahead of the last one, and the x1 spares
+       stand 23 to 58 um from the pins of the nets that they join; the
+       worst path runs through sum bit 8's full adder, whose weak output
+       drives 8.2 fF to a cluster 13 um away (209 ps).
+   * - 2
+     - At the register's output (``ECO_FIX_AT=output``): the same test on
+       the register's Q side, ahead of the port's buffer and of the
+       capture's copy.
+     - port ``cor_code[0]`` output setup -315 ps (-144 ps TT, -45 ps FF)
+     - The partition keeps 30% of the period for its output; the test
+       adds three gates and two long wires inside that budget. The top
+       path from ``u_corr1`` to ``u_row0`` has 132 ps of slack, so the
+       budget cannot simply be moved to the spine.
+   * - 3
+     - At the spine's south station with the spine's spares (``make
+       eco-spine-spares``): the test on each of the eight lanes' code
+       between the station's two registers.
+     - not built: 12 of the 96 gates needed (8 lanes x 12) have a spare
+       within 50 um, 24 within 100 um, 54 within 200 um
+     - The spares stand too far from the station for a path of 675 to
+       710 ps, and the capture memory in the partition would still hold
+       -8192, so port and capture would disagree.
+
+Closing the miss needs a change of the base layers: the saturation
+written as [-8191, +8191] in the RTL, or spares of a stronger drive placed
+beside the output register. Either is a new base-layer release.
+
+Cost of the change
+------------------
+
+The partition's frozen check (release run) passed with cells added,
+removed, moved and resized all 0, ports, pins, pin order, outline, base
+layers and clock tree unchanged, and no change on the layers that the
+configuration holds (V0, V6 to V9, M7 to M9, Pad). The masks that change
+are therefore M1 to M6 and V1 to V5: 11 masks. The ECO stage touched 38
+nets (14 new, 17 joined, the register's old D net, 6 tie nets); the
+partition's LEF is byte for byte release 2.0's.
+
+Derivation of the ``nets_rerouted`` goal (partition configuration): the fix
+joins 14 spares with 14 new nets, adds a load to each of the 17 nets that it
+reads (sum bits 0 to 12, pass, high clip, sign and the idle term), and takes
+the register's D pin off its old net: 32 nets. The used inputs leave the
+tie-low nets of the 6 clusters that hold the spares: 38 nets whose pins
+change (``touched_nets.txt`` of the ECO stage lists them). The goal allows
+20 more, for neighbours that the detailed router may have to move.
+
+Spares used, each with its distance to the farthest pin of the nets that
+it joins (``spares_used.csv`` of the ECO stage, from the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - spare
+     - cell
+     - place (um)
+     - distance (um)
+   * - bit0
+     - ``spare_15_1``
+     - AOI21x1
+     - 54.3, 78.4
+     - 36.7
+   * - not_odd
+     - ``spare_10_6``
+     - AOI21x1
+     - 56.5, 52.8
+     - 30.3
+   * - odd_or_high
+     - ``spare_10_4``
+     - AO22x1
+     - 55.4, 53.6
+     - 23.5
+   * - zero_bits
+     - ``spare_9_10``
+     - NOR2x1
+     - 29.8, 53.6
+     - 27.6
+   * - nonzero_high
+     - ``spare_9_5``
+     - NAND2x1
+     - 29.9, 53.3
+     - 25.9
+   * - zero_pair_5
+     - ``spare_9_0``
+     - AOI21x1
+     - 28.5, 52.5
+     - 32.3
+   * - zero_pair_4
+     - ``spare_14_5``
+     - NOR2x1
+     - 30.1, 79.0
+     - 32.9
+   * - nonzero_early
+     - ``spare_14_10``
+     - AO22x1
+     - 29.1, 79.0
+     - 26.9
+   * - nonzero_middle
+     - ``spare_14_0``
+     - NAND2x1
+     - 29.1, 78.4
+     - 25.1
+   * - zero_pair_3
+     - ``spare_13_7``
+     - AOI21x1
+     - 5.4, 78.7
+     - 57.5
+   * - zero_pair_2
+     - ``spare_13_0``
+     - NOR2x1
+     - 4.3, 78.2
+     - 58.4
+   * - nonzero_low
+     - ``spare_15_6``
+     - NAND2x1
+     - 55.5, 78.4
+     - 26.9
+   * - zero_pair_1
+     - ``spare_16_0``
+     - NOR2x1
+     - 78.9, 78.2
+     - 48.9
+   * - zero_pair_0
+     - ``spare_16_7``
+     - AOI21x1
+     - 80.8, 78.2
+     - 51.6
+
+188 spares are left in each partition: 72 flops, 72 inverters, 11 buffers,
+10 AO22, 9 NAND2, 8 NOR2 and 6 AOI21 (``make check-targets``, release run).
+
+Release 2.0's scan patterns still fit release 2.1: no flop was added,
+moved or restitched, no scan connection changed (frozen check: ports,
+pins, cells and clock tree unchanged), and the project's scan shift passes
+through every chain of release 2.1 with release 2.0's chain lengths. No
+spare flop was used.
+
+Gate-level bench
+----------------
+
+In the release run, ``make netlist-bench`` passed the ``workload``,
+``capture`` and ``directed`` runs with the ECO partition's routed netlist in
+all eight places, and ``make metal-mutants`` caught 66 of 66 mutants (each
+joined input, a repeated pair held together, and the fix's output, at 0
+and at 1). An earlier run, before repeated pairs were held together, had
+counted 7 survivors, each a single pin of a repeated pair held at 1, which
+leaves the gate's function unchanged (design review, M5).
+
+``make bench-on-2.0-netlist`` ran release 2.1's directed run on release
+2.0's routed netlist in an earlier build of the same sources, and it failed
+as it must: ``phase 0 word 233: out -8192, expected -8191``. It was not
+run again in the release run, which does not include it.
+
+Release 2.0 rebuilt
+-------------------
+
+``make signoff-release-2.0 SIGNOFF_FLAGS=--release`` was run on a fresh
+clone of commit 5e5d1d7 in /tmp with an empty build folder. It exited 0
+after 4,669 s (78 minutes)::
+
+    SIGNOFF PASS corrector_compact: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS greenfinch_dpc_compact: 29 passed; not applicable: lock,
+    frozen, antenna, rebuilt, faults
+    setup/func/SS 0.03801 ns (partition), 0.017212 ns (top)
+    hold 0.010625 ns (partition), 0.007198 ns (top)
+    flat timing: PASS (func slow setup 17.2 ps, fast hold 7.2 ps)
+    flat clock: PASS (insertion 422.4 ps, skew 44.1 ps)
+    check-targets, scan shift (4 of 4 and 37 of 37 chains), reset check: PASS
+
+The figures are release 2.0's as recorded in its own run record. The lock
+check was not applicable there, because the clone's parent folder held no
+lock to compare with; ``signoff lock`` in the working checkout passed.
