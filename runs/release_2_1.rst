@@ -105,6 +105,13 @@ Release 2.0 against release 2.1, from the two release runs' reports:
      - 26.49 mW, 252.41 mW
      - 26.51 mW, 252.58 mW
 
+.. image:: ../doc/images/corrector_metal_routed.png
+   :width: 60%
+
+The routed ECO partition of the release run (``build/flow/corrector_metal``,
+drawn by the layout stage's picture step); the change itself, 14 cells'
+wiring, is too small to see at this scale.
+
 How the fix was placed
 ----------------------
 
