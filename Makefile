@@ -536,13 +536,24 @@ $(eval $(call views_rule,corrector_metal,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS
 route-corrector-metal: $(METAL_STAMPS)/6_final $(METAL_STAMPS)/image_routed
 views-corrector-metal: $(METAL_STAMPS)/views
 
-# The top of release 2.1 is release 2.0's routed top, whose GDS holds none
-# of the partition's layout, with views written against the ECO partition's
+# The top of release 2.1 is release 2.0's routed top, whose own layers do not
+# change. Its stage starts from release 2.0's filled database and runs the
+# final report and the GDS merge again in a work folder of its own, so that
+# the top's GDS holds the ECO partition's drawing and its final DEF is
+# written by this stage; views are written against the ECO partition's.
+TOP_METAL_WORK := $(BUILD)/greenfinch_dpc_metal/orfs
+TOP_METAL_RESULTS := $(TOP_METAL_WORK)/results/asap7/greenfinch_dpc_metal/base
 TOP_METAL_FINAL := $(BUILD)/greenfinch_dpc_metal/final
-$(BUILD)/greenfinch_dpc_metal/stamps/6_final: $(BUILD)/greenfinch_dpc_compact/stamps/6_final FORCE
-	$(call stage,$@,$(foreach kind,odb def v sdc spef gds,$(TOP_COMPACT_FINAL)/greenfinch_dpc.$(kind)), \
+$(BUILD)/greenfinch_dpc_metal/stamps/6_final: $(BUILD)/greenfinch_dpc_compact/stamps/6_final $(METAL_STAMPS)/6_final $(METAL_STAMPS)/views FORCE
+	$(call stage,$@,$(greenfinch_dpc_compact_RESULTS)/6_1_fill.odb $(greenfinch_dpc_compact_RESULTS)/6_1_fill.sdc \
+	    $(greenfinch_dpc_compact_RESULTS)/6_final.sdc $(METAL_FINAL)/corrector.gds $(METAL_VIEWS)/corrector_ss.lib \
+	    $(METAL_VIEWS)/corrector_ff.lib $(METAL_VIEWS)/corrector.lef flow/greenfinch_dpc_metal/config.mk $(greenfinch_dpc_compact_FLOW_FILES), \
+	  rm -rf $(TOP_METAL_WORK) && mkdir -p $(TOP_METAL_RESULTS) && \
+	  for kind in odb sdc; do cp $(greenfinch_dpc_compact_RESULTS)/6_1_fill.$$kind $(TOP_METAL_RESULTS)/ || exit 1; done && \
+	  cp $(greenfinch_dpc_compact_RESULTS)/6_final.sdc $(TOP_METAL_RESULTS)/ && \
+	  $(call layout_step,flow/greenfinch_dpc_metal/config.mk,$(TOP_METAL_WORK),$(TOP_COMPACT_SYNTH)/greenfinch_dpc.v,do-6_report do-gds) && \
 	  mkdir -p $(TOP_METAL_FINAL) && \
-	  for kind in odb def v sdc spef gds; do cp $(TOP_COMPACT_FINAL)/greenfinch_dpc.$$kind $(TOP_METAL_FINAL)/ || exit 1; done)
+	  for kind in odb def v sdc spef gds; do cp $(TOP_METAL_RESULTS)/6_final.$$kind $(TOP_METAL_FINAL)/greenfinch_dpc.$$kind || exit 1; done)
 
 $(eval $(call views_rule,greenfinch_dpc_metal,$(TOP_SDC),$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ff.lib,greenfinch_dpc))
 $(BUILD)/greenfinch_dpc_metal/stamps/views: $(METAL_STAMPS)/views
@@ -721,8 +732,8 @@ sdc:
 # The manifest fails when a GDS is not the one that the level's last
 # sign-off report judged. HANDOFF_UNJUDGED=1 writes it all the same, with
 # those files marked.
-# Release 2.1's top is release 2.0's layout, whose logs it keeps
-TOP_LOG_LEVEL := $(if $(filter 2.1,$(RELEASE)),greenfinch_dpc_compact,$(word 2,$(CHECKED_LEVELS)))
+# Release 2.1's top has the final report and GDS merge of its own stage
+TOP_LOG_LEVEL := $(word 2,$(CHECKED_LEVELS))
 HANDOFF_RUNS := --stamp corrector $(CHECKED_BLOCK_STAMPS)/6_final --stamp corrector $(CHECKED_BLOCK_STAMPS)/views \
   $(foreach log,6_1_merge 6_report,--log corrector $(BUILD)/$(word 1,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 1,$(CHECKED_LEVELS))/base/$(log).log) \
   --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/6_final --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/views \

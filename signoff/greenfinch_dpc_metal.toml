@@ -10,9 +10,12 @@ def = "build/flow/greenfinch_dpc_metal/final/greenfinch_dpc.def"
 gds = "build/flow/greenfinch_dpc_metal/final/greenfinch_dpc.gds"
 
 # The top's layout is release 2.0's: the partition keeps its pins and
-# abstract, so nothing of the top changes.
+# abstract, so nothing of the top changes. The top's stage starts from
+# release 2.0's filled database (6_1_fill), whose DEF is the start here; the
+# command refuses a start whose content is the final DEF itself, which
+# release 2.0's final DEF is, byte for byte.
 [frozen]
-start = "build/flow/greenfinch_dpc_compact/final/greenfinch_dpc.def"
+start = "build/flow/greenfinch_dpc_compact/orfs/results/asap7/greenfinch_dpc_compact/base/6_1_fill.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = []
 reason = "release 2.1 changes only the partition's metal"
