@@ -396,9 +396,9 @@ record of release 2.1.
    * - M1
      - The symmetric range needs bit 0 of the output register set when the
        sum is exactly -8192 or clipped low. The saturation's selects (pass,
-       high clip, sign) reach the register's bit 0 about 80 ps before it
-       captures, and the nearest free spares are x1 gates up to 17 um
-       away. The fix at the register's input misses setup by 55 ps at the
+       high clip, sign) reach the register's bit 0 80 to 120 ps before it
+       captures, and the nearest spare clusters (x1 gates) stand 19 to
+       25 um from the adder and the register. The fix at the register's input misses setup by 55 ps at the
        SS corner; at the register's output it misses the port budget by
        315 ps; at the spine's south station 12 of the 96 gates needed lie
        within 50 um, and the capture's copy in the partition would still
@@ -451,19 +451,25 @@ record of release 2.1.
        so that the masks that change are M1 to M6 and V1 to V5.
      - frozen check of the partition's sign-off
    * - M7
-     - The top's stage for release 2.1 copies release 2.0's routed top, so
-       its GDS still draws release 2.0's partition inside, where the
+     - The top's stage for release 2.1 copied release 2.0's routed top, so
+       its GDS still drew release 2.0's partition inside, where the
        sign-off reads the ECO partition's GDS: DRC and LVS of the top fail
        with "corrector is not drawn as in its library".
      - high
-     - Open: the top's GDS must be merged again with the ECO partition's
-       GDS by a stage of its own.
-     - drc and lvs checks of the top's sign-off, release 2.1 (fail)
+     - The top's stage starts from release 2.0's filled top database and
+       runs the final report and the GDS merge again with the ECO
+       partition's views and GDS.
+     - drc and lvs checks of the top's sign-off, release 2.1 (pass since
+       commit 9f2a71f)
    * - M8
-     - The top's final DEF for release 2.1 is the frozen start itself, and
+     - The top's final DEF for release 2.1 was the frozen start itself, and
        the command refuses to compare a layout with itself, so the top's
        frozen check and its goals do not run.
      - medium
-     - Open: the top's stage should write its final layout anew (same
-       content, its own file) from the merged database.
-     - frozen check of the top's sign-off, release 2.1 (error)
+     - The top's final DEF is written by its own stage, and the frozen
+       start is the DEF of release 2.0's filled top database, from which
+       that stage starts; the two differ in a header line and the order of
+       one row, and the final DEF is byte for byte release 2.0's.
+     - frozen check and goals of the top's sign-off, release 2.1 (pass
+       since commit 9f2a71f: no cell added, removed, moved or resized, no
+       net rerouted)

@@ -50,13 +50,12 @@ From the top's report::
     ERROR goals   this run measured no figure cells_added (and the other
                   frozen figures), since the frozen check did not run
 
-Two of these are faults of the project's top stage for release 2.1, found
-in this run and not yet mended (design review, M7 and M8): the stage copies
-release 2.0's routed top, so its GDS still holds release 2.0's drawing of
+Two of these were faults of the project's top stage for release 2.1, found
+in this run and mended since (design review, M7 and M8; see "Top stage
+rebuilt" below): the stage copied
+release 2.0's routed top, so its GDS still held release 2.0's drawing of
 the partition where the sign-off reads the ECO partition's GDS, and its DEF
-is the frozen start itself, which the command refuses to compare. The top
-needs its GDS merged again with the ECO partition's GDS, and a final
-layout written by its own stage.
+was the frozen start itself, which the command refuses to compare.
 
 The project's checks in the same run (``RELEASE=2.1``)::
 
@@ -111,6 +110,57 @@ Release 2.0 against release 2.1, from the two release runs' reports:
 The routed ECO partition of the release run (``build/flow/corrector_metal``,
 drawn by the layout stage's picture step); the change itself, 14 cells'
 wiring, is too small to see at this scale.
+
+Top stage rebuilt
+-----------------
+
+Commit 9f2a71f gives the top of release 2.1 a stage of its own
+(``make route-top-metal``, settings in ``flow/greenfinch_dpc_metal``): it
+starts from release 2.0's filled top database (``6_1_fill``), runs the
+stock final report with the ECO partition's timing views, and merges the
+GDS with the ECO partition's GDS. Its final DEF is byte for byte release
+2.0's final DEF, and its GDS differs from release 2.0's in the partition's
+drawing. The frozen start of the top is now the DEF of that filled
+database, which differs from the final DEF only in a header line and the
+order of one row; the command refuses a start with the final DEF's own
+content, as the release run showed.
+
+On a build of commit 9f2a71f in the working checkout (empty build folder,
+every stage rebuilt from the sources, 8 threads), ``make
+signoff-corrector-metal`` and then ``make signoff-top-metal`` (without
+``--release``) gave::
+
+    SIGNOFF FAIL corrector_metal (not signed off): 28 passed; failed: slack,
+    record; not applicable: antenna, rebuilt, levels, faults     (637 s)
+    SIGNOFF FAIL greenfinch_dpc_metal (not signed off): 28 passed; failed:
+    slack, levels, record; not applicable: antenna, rebuilt, faults  (1,332 s)
+
+From the partition's report (the same figures as the release run)::
+
+    FAIL  slack   fail setup/func/SS: -0.055435 ns (at least 0),
+          u_sum_tree.sum_r7[16]$_DFF_P_/QN to u_round_sat.cor_code[0]$_SDFF_PP0_/D;
+          1 of 5966 endpoints miss
+    PASS  frozen  15 of 15 items passed
+    PASS  goals   6 of 6 items passed   (cells added, removed, moved and
+                                         resized 0; nets_rerouted 39, at most 58)
+
+From the top's report::
+
+    PASS  frozen  6 of 6 items passed   (cells added, removed, moved and
+                                         resized 0; nets_rerouted 0)
+    PASS  drc     3 of 3 items passed
+    PASS  lvs     7 of 7 items passed
+    PASS  goals   11 of 11 items passed
+    FAIL  slack   fail min_period/func/SS: -0.016984 ns, u_corr0/clk;
+          8 of 8 endpoints miss (setup slack +17.2 ps, hold +7.2 ps)
+    FAIL  levels  build/signoff/corrector_metal/report.json says FAIL
+    ERROR record  runs/signoff.csv has no row for greenfinch_dpc_metal
+
+The top's DRC, LVS, frozen check and goals, which failed or could not run
+in the release run, pass. What fails at the top is the partition's miss:
+its Liberty view carries the internal -55.4 ps path as a minimum period on
+the clock pin, and the levels check reads the partition's FAIL. No passing
+run exists, so neither level has a row in ``runs/signoff.csv``.
 
 How the fix was placed
 ----------------------
@@ -184,6 +234,30 @@ only the nets whose pins changed.
 Closing the miss needs a change of the base layers: the saturation
 written as [-8191, +8191] in the RTL, or spares of a stronger drive placed
 beside the output register. Either is a new base-layer release.
+
+A fourth attempt was weighed from the placed netlist and not run. Read
+from release 2.0's routed partition with its sign-off parasitics (a probe
+script run on the rebuild of commit 9f2a71f, not kept in the project): the
+full adders of sum bits 0 to 12 stand at x 45.8 to 47.3 um, y 60.1 to
+63.9 um, and the saturation's gates and the output register within 12 um
+of them. The nearest spare clusters stand about 19 um (cluster 10: AO22,
+AOI21, buffer, inverters) and 25 um (clusters 9 and 15) away. The selects
+arrive at 0.860 ns (sign), 0.894 ns (pass) and 0.897 ns (high clip)
+against a required time of about 0.979 ns at the register. A form that
+keeps the high clip on the old AO21 of bit 0 and takes the idle term from
+the existing inverter beside it still needs pass through one spare hop
+(about 20 um each way) and the zero test of sum bits 1 to 12 ahead of that
+hop. Sum bits 9 to 12 arrive between 0.663 and 0.738 ns from x1 full
+adders; in the release run's worst path one such output took 209 ps to
+drive 8.2 fF to a spare 40 um away, against about 40 ps for the adders in
+the chain ahead of it. With the nearest cluster 19 um away, the latest
+bits reach the first gate of the test at about 0.85 ns. From there the
+path holds three gates of the test (a pair, the join with the earlier
+bits, and the gate with the sign), the hop's NAND2 with pass, the wire
+back and the AO21: at about 35 ps a gate (the spares in the worst path
+read 18 to 50 ps, short wires included), the D pin is reached near
+1.02 ns, about 40 ps late. This is an estimate by hand, not a timing run,
+and the attempt was not built.
 
 Cost of the change
 ------------------
