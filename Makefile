@@ -574,6 +574,16 @@ eco-spine-spares: route-top-compact
 	SPINE_DB=$(abspath $(TOP_COMPACT_FINAL))/greenfinch_dpc.odb $(call layout_script,eco/spine_spares.tcl,$(ECO21)/spine_spares.log)
 	grep -e '^stations' -e '^spare logic' $(ECO21)/spine_spares.log.out
 
+# The fourth form's measure: when the late inputs of the bit-0 logic reach
+# the nearest spares of release 2.0's routed partition
+.PHONY: eco-bit0-reach
+eco-bit0-reach: $(BUILD)/corrector_compact/stamps/6_final
+	mkdir -p $(ECO21) && \
+	ECO_START_DB=$(abspath $(METAL_START))/corrector.odb ECO_SDC=$(abspath $(METAL_START))/corrector.sdc \
+	  ECO_SLOW_LIBS="$(call kit_libs,SS) $(CORRECTOR_MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,eco/bit0_reach.tcl,$(ECO21)/bit0_reach.log)
+	grep -e '^bit 0' -e '^reach' $(ECO21)/bit0_reach.log.out
+
 # Release 2.1's bench on routed netlists: the ECO partition's netlist in
 # all eight places passes the workload (latency 12 on every phase), capture
 # and directed runs; release 2.0's netlist fails the directed run's new

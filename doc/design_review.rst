@@ -402,9 +402,14 @@ record of release 2.1.
        SS corner; at the register's output it misses the port budget by
        315 ps; at the spine's south station 12 of the 96 gates needed lie
        within 50 um, and the capture's copy in the partition would still
-       hold -8192.
+       hold -8192. A fourth form, with the old bit-0 gate kept by the
+       register, was measured at the nearest spares and not built: the
+       late sum bits reach them at 800 to 829 ps and the selects at 880 to
+       900 ps, against about 968 ps at that gate's input, and the two
+       clusters within 22 um hold only four logic gates.
      - high
-     - Open. Three attempts are recorded; closing it needs a change of the
+     - Open. Three attempts and the fourth form's measure
+       (``make eco-bit0-reach``) are recorded; closing it needs a change of the
        base layers (the saturation written as [-8191, +8191] in the RTL,
        or spares of a stronger drive placed at the output register).
      - slack check of the partition's sign-off, release 2.1 (fails)

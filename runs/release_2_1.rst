@@ -235,29 +235,50 @@ Closing the miss needs a change of the base layers: the saturation
 written as [-8191, +8191] in the RTL, or spares of a stronger drive placed
 beside the output register. Either is a new base-layer release.
 
-A fourth attempt was weighed from the placed netlist and not run. Read
-from release 2.0's routed partition with its sign-off parasitics (a probe
-script run on the rebuild of commit 9f2a71f, not kept in the project): the
-full adders of sum bits 0 to 12 stand at x 45.8 to 47.3 um, y 60.1 to
-63.9 um, and the saturation's gates and the output register within 12 um
-of them. The nearest spare clusters stand about 19 um (cluster 10: AO22,
-AOI21, buffer, inverters) and 25 um (clusters 9 and 15) away. The selects
-arrive at 0.860 ns (sign), 0.894 ns (pass) and 0.897 ns (high clip)
-against a required time of about 0.979 ns at the register. A form that
-keeps the high clip on the old AO21 of bit 0 and takes the idle term from
-the existing inverter beside it still needs pass through one spare hop
-(about 20 um each way) and the zero test of sum bits 1 to 12 ahead of that
-hop. Sum bits 9 to 12 arrive between 0.663 and 0.738 ns from x1 full
-adders; in the release run's worst path one such output took 209 ps to
-drive 8.2 fF to a spare 40 um away, against about 40 ps for the adders in
-the chain ahead of it. With the nearest cluster 19 um away, the latest
-bits reach the first gate of the test at about 0.85 ns. From there the
-path holds three gates of the test (a pair, the join with the earlier
-bits, and the gate with the sign), the hop's NAND2 with pass, the wire
-back and the AO21: at about 35 ps a gate (the spares in the worst path
-read 18 to 50 ps, short wires included), the D pin is reached near
-1.02 ns, about 40 ps late. This is an estimate by hand, not a timing run,
-and the attempt was not built.
+A fourth form was weighed and not built. Its measure is
+``make eco-bit0-reach`` (``eco/bit0_reach.tcl``), run in the working
+checkout on release 2.0's routed partition as make rebuilds it. The
+probe finds the bit-0 logic as the ECO script does. It gives each late
+input one extra load, the nearest free spare inverter, and reports the
+slow-corner arrival there. Wires are estimated from the placement for every net, so its
+figures compare with each other and not with sign-off's extraction::
+
+    bit 0 D pin: required 993.5 ps, slack 55.1 ps before, 23.2 ps with the probe loads
+    signal             at its driver  spare        distance  at the spare
+    sum bit 12         756.7          spare_10_10  18.1 um   824.7
+    sum bit 11         741.2          spare_10_3   18.5 um   829.1
+    sum bit 10         712.3          spare_10_8   18.5 um   799.8
+    sum bit 9          681.3          spare_10_1   19.4 um   772.8
+    pass               913.0          spare_15_5   20.4 um   945.3
+    pass's AND5 term   876.9          spare_15_8   20.8 um   897.5
+    high clip          916.3          spare_15_10  21.1 um   926.1
+    sign select        860.1          spare_15_3   21.8 um   878.5
+
+The form that these arrivals favour keeps the old AO21 of bit 0 beside
+the register, with running on A1, the high clip on B, and the new logic
+on A2. Pass then leaves the spare path. In its place comes the AND5
+term of pass, 36 ps earlier. That term is 1 for a negative code in range
+and 0 for a low clip; this was read from a simulation of the
+saturation's 75 gates over 6,000 codes, not kept in the project. The sign
+gate's select input is low for a negative code. With the old gate's
+25 ps, every new input must reach A2 by about 968 ps. The selects reach
+the spares at 880 to 900 ps, which leaves 70 to 90 ps for two gates and
+the wire back. Sum bits 10 to 12 reach them at 800 to 829 ps, which
+leaves 140 to 170 ps for the rest of the zero test, the join with the
+selects and the wire back.
+
+The two nearest clusters do not hold that logic. Cluster 10, by the
+adder, has one AO22, one AOI21, a buffer and four inverters. Cluster 15,
+by the register, has one AOI21, one NAND2, a buffer and five inverters.
+The zero test needs the three late bits joined by gates in cluster 10 or
+15. The join with the selects needs an AO22 or an AOI21 there as well.
+The next logic cells (clusters 9 and 14) stand 30 um away. The sum bits'
+full adders took 68 to 92 ps to reach a spare 18 to 19 um away. At that
+rate, sum bits 10 and 11 taken 30 um away arrive there at about 850 to
+880 ps. They then need a gate and the wire back, so they reach the join
+after the selects' gates must already have them. The probe loads alone
+take bit 0's slack from 55.1 to 23.2 ps before any gate is added. The
+form was therefore not built.
 
 Cost of the change
 ------------------
