@@ -402,11 +402,11 @@ record of release 2.1.
        SS corner; at the register's output it misses the port budget by
        315 ps; at the spine's south station 12 of the 96 gates needed lie
        within 50 um, and the capture's copy in the partition would still
-       hold -8192. A fourth form, with the old bit-0 gate kept by the
-       register, was measured at the nearest spares and not built: the
-       late sum bits reach them at 800 to 829 ps and the selects at 880 to
-       900 ps, against about 968 ps at that gate's input, and the two
-       clusters within 22 um hold only four logic gates.
+       hold -8192. A fourth form was measured at the nearest spares and
+       not built: pass, the only net that tells a low clip from a negative
+       code in range, reaches them at 945 ps against 993.5 ps at the D pin;
+       the late sum bits reach them at 800 to 829 ps; and the two clusters
+       within 22 um hold four logic gates.
      - high
      - Open. Three attempts and the fourth form's measure
        (``make eco-bit0-reach``) are recorded; closing it needs a change of the

@@ -240,8 +240,9 @@ A fourth form was weighed and not built. Its measure is
 checkout on release 2.0's routed partition as make rebuilds it. The
 probe finds the bit-0 logic as the ECO script does. It gives each late
 input one extra load, the nearest free spare inverter, and reports the
-slow-corner arrival there. Wires are estimated from the placement for every net, so its
-figures compare with each other and not with sign-off's extraction::
+slow-corner arrival there. Wires are estimated from the placement for
+every net, so its figures compare with each other and not with sign-off's
+extraction::
 
     bit 0 D pin: required 993.5 ps, slack 55.1 ps before, 23.2 ps with the probe loads
     signal             at its driver  spare        distance  at the spare
@@ -254,31 +255,28 @@ figures compare with each other and not with sign-off's extraction::
     high clip          916.3          spare_15_10  21.1 um   926.1
     sign select        860.1          spare_15_3   21.8 um   878.5
 
-The form that these arrivals favour keeps the old AO21 of bit 0 beside
-the register, with running on A1, the high clip on B, and the new logic
-on A2. Pass then leaves the spare path. In its place comes the AND5
-term of pass, 36 ps earlier. That term is 1 for a negative code in range
-and 0 for a low clip; this was read from a simulation of the
-saturation's 75 gates over 6,000 codes, not kept in the project. The sign
-gate's select input is low for a negative code. With the old gate's
-25 ps, every new input must reach A2 by about 968 ps. The selects reach
-the spares at 880 to 900 ps, which leaves 70 to 90 ps for two gates and
-the wire back. Sum bits 10 to 12 reach them at 800 to 829 ps, which
-leaves 140 to 170 ps for the rest of the zero test, the join with the
-selects and the wire back.
+Only pass tells a low clip from a negative code in range. A simulation
+of the saturation's 75 gates over 20,000 codes, not kept in the project,
+compared each of its nets with the two cases. Pass's AND5 term, 36 ps
+earlier, matched them for every sampled code above -32,768, but it was 1
+for 76 low clips between -40,845 and -32,820, so it cannot stand in for
+pass. The sign gate's select input is low for every negative code of a
+valid sample (it reaches the spares at 879 ps). Every form therefore takes pass into a spare gate
+about 20 um from the register. Pass reaches that gate at 945 ps and the
+high clip at 926 ps. That leaves 48 ps to the D pin (993.5 ps) for the
+gate and the wire back, or 23 ps to the old AO21's input if that gate
+stays in the path. The other inputs of the spare gate must be there by
+about 945 ps: the zero test of sum bits 1 to 12, whose last bits reach
+the spares at 800 to 829 ps, joined with the sign and bit 0.
 
-The two nearest clusters do not hold that logic. Cluster 10, by the
-adder, has one AO22, one AOI21, a buffer and four inverters. Cluster 15,
-by the register, has one AOI21, one NAND2, a buffer and five inverters.
-The zero test needs the three late bits joined by gates in cluster 10 or
-15. The join with the selects needs an AO22 or an AOI21 there as well.
-The next logic cells (clusters 9 and 14) stand 30 um away. The sum bits'
-full adders took 68 to 92 ps to reach a spare 18 to 19 um away. At that
-rate, sum bits 10 and 11 taken 30 um away arrive there at about 850 to
-880 ps. They then need a gate and the wire back, so they reach the join
-after the selects' gates must already have them. The probe loads alone
-take bit 0's slack from 55.1 to 23.2 ps before any gate is added. The
-form was therefore not built.
+The two nearest clusters cannot hold that logic. Cluster 10, by the adder,
+has one AO22, one AOI21, a buffer and four inverters. Cluster 15, by the
+register, has one AOI21, one NAND2, a buffer and five inverters. The next
+logic cells (clusters 9 and 14) stand 30 um away. The sum bits' full
+adders took 68 to 92 ps to reach a spare 18 to 19 um away, so a bit taken
+30 um away arrives at about 850 to 880 ps. The probe loads alone take
+bit 0's slack from 55.1 to 23.2 ps before any gate is added. The form was
+therefore not built.
 
 Cost of the change
 ------------------
