@@ -255,7 +255,8 @@ extraction::
     high clip          916.3          spare_15_10  21.1 um   926.1
     sign select        860.1          spare_15_3   21.8 um   878.5
 
-Only pass tells a low clip from a negative code in range. A simulation
+Of the saturation's nets, only pass tells a low clip from a negative code
+in range. A simulation
 of the saturation's 75 gates over 20,000 codes, not kept in the project,
 compared each of its nets with the two cases. Pass's AND5 term, 36 ps
 earlier, matched them for every sampled code above -32,768, but it was 1
