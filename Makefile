@@ -584,6 +584,20 @@ eco-bit0-reach: $(BUILD)/corrector_compact/stamps/6_final
 	  $(call layout_script,eco/bit0_reach.tcl,$(ECO21)/bit0_reach.log)
 	grep -e '^bit 0' -e '^reach' $(ECO21)/bit0_reach.log.out
 
+# The masks that the change costs: a copy of the partition's configuration
+# that holds every metal and via layer, whose frozen check then names each
+# layer that the ECO changed (it fails on those by design; the copy and its
+# report stay in the build folder)
+MASKS_PROBE := $(ECO21)/masks
+.PHONY: eco-masks
+eco-masks: route-corrector-metal
+	mkdir -p $(MASKS_PROBE)
+	sed 's/^layers = .*/layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]/' \
+	  signoff/corrector_metal.toml > $(MASKS_PROBE)/corrector_metal_masks.toml
+	-signoff run $(MASKS_PROBE)/corrector_metal_masks.toml --only frozen --out $(MASKS_PROBE)/signoff > $(MASKS_PROBE)/frozen.log 2>&1
+	python3 -c "import json, sys; items = json.load(open(sys.argv[1]))['checks']['frozen']['items']; \
+	  [print(i['name'], i['text'].split(':')[0]) for i in items if i['name'].startswith('layer/')]" $(MASKS_PROBE)/signoff/report.json
+
 # Release 2.1's bench on routed netlists: the ECO partition's netlist in
 # all eight places passes the workload (latency 12 on every phase), capture
 # and directed runs; release 2.0's netlist fails the directed run's new

@@ -1,14 +1,23 @@
 # Release 2.1: metal-only ECO on the routed partition of release 2.0
 #
-# The output register's bit 0 takes running AND NOT (pass AND NOT odd),
-# where running is a valid sample out of reset. Pass
-# is the saturation's select for every code but the low clip, and odd is
-# bit 0 of the sum OR the high clip OR (negative AND bits 12 to 1 of the
-# sum all zero). So -8192 leaves as -8191, a value clipped low too, and
-# every other code is unchanged.
-# ECO_FIX_AT=output instead leaves the register as it is and puts the same
-# test on its outputs, ahead of the port and of the capture's copy. The
-# gates are spare cells of release 2.0, found by type and distance. Base
+# Bit 0 of the output register must read 1 where release 2.0 gives -8192:
+# for a valid sample clipped low, and for a sum of exactly -8192. Every
+# other code is unchanged.
+#
+# ECO_FIX_AT=select (the default) keeps the register's own bit-0 gate, an
+# AO21 that gives (pass AND sum bit 0) OR high clip, and changes two of its
+# inputs: it takes running (a valid sample out of reset) and a new select,
+# NOT (pass AND NOT odd), where odd is sum bit 0 OR (sign AND sum bits 12 to
+# 1 all zero). Pass is the saturation's select for every code but the low
+# clip, and the sign is the sum's bit 13, which is the sign of every code in
+# range. The high clip keeps its path through the old gate, and the pass
+# select goes through one spare gate on its way back.
+# ECO_FIX_AT=input drives the register's D pin from a new spare gate instead,
+# running AND NOT (pass AND NOT (odd OR high clip)) (the first attempt), and
+# ECO_FIX_AT=output leaves the register as it is and puts the test on its
+# outputs, ahead of the port and of the capture's copy (the second).
+#
+# The gates are spare cells of release 2.0, found by type and distance. Base
 # layers stay as they are: no cell is added, moved or resized, the fill is
 # untouched, and only the nets whose pins change are routed again, on the
 # metal layers that ECO_LAYERS names.
@@ -121,6 +130,50 @@ foreach iterm [$sign_gate getITerms] {
 if {$idle_net eq ""} {
   error "ECO: no input of the sign bit's gate reads the sum's valid"
 }
+# Running is the inverter of the idle term that the pass select's AND term
+# reads. The sum's bit 13 is the one input of that AND term that an XOR2
+# drives: for every code in range it is the sign, and it is ready about
+# 40 ps before the sign bit's own gate.
+set running_net ""
+foreach iterm [$idle_net getITerms] {
+  if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+    set candidate [pin_net [$iterm getInst] Y]
+    foreach load [$candidate getITerms] {
+      if {[$load isInputSignal] && [string match AND* [[[$load getInst] getMaster] getName]]} {
+        set running_net $candidate
+      }
+    }
+  }
+}
+if {$running_net eq ""} {
+  error "ECO: no inverter of the idle term feeds an AND gate"
+}
+set and_term ""
+foreach iterm [[[driver_of $pass_net] getInst] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    set gate [[driver_of [$iterm getNet]] getInst]
+    if {[string match AND* [[$gate getMaster] getName]]} {
+      set and_term $gate
+    }
+  }
+}
+if {$and_term eq ""} {
+  error "ECO: the pass select has no AND term"
+}
+set s13_nets {}
+foreach iterm [$and_term getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[string match XOR2* [[[[driver_of [$iterm getNet]] getInst] getMaster] getName]]} {
+      lappend s13_nets [$iterm getNet]
+    }
+  }
+}
+if {[llength $s13_nets] != 1} {
+  error "ECO: the pass select's AND term has [llength $s13_nets] inputs from an XOR2, not 1"
+}
+set s13_net [lindex $s13_nets 0]
+puts "ECO: running [$running_net getName], sum bit 13 [$s13_net getName], AND term [$and_term getName]"
+
 puts "ECO: pass [$pass_net getName], high clip [$clip_net getName], sign [$sign_net getName],\
   idle [$idle_net getName], old bit 0 gate [$old_gate getName]"
 
@@ -160,13 +213,32 @@ foreach entry $by_arrival {
 # 12 to 1 pairs them by arrival, so the latest pair goes through the fewest
 # gates. Functions: nor and or take two true inputs, nand two active-low
 # ones, aoi21 is NOT ((A1 AND A2) OR B).
-set fix_at [expr {[info exists ::env(ECO_FIX_AT)] ? $::env(ECO_FIX_AT) : "input"}]
+set fix_at [expr {[info exists ::env(ECO_FIX_AT)] ? $::env(ECO_FIX_AT) : "select"}]
 set nodes {}
 proc node {name function inputs} {
   global nodes
   dict set nodes $name [dict create function $function inputs $inputs]
 }
-if {$fix_at eq "input"} {
+if {$fix_at eq "select"} {
+  # From the old gate back, each node before the nodes under it, latest
+  # inputs first. The sign enters two gates from the old gate's input, sum
+  # bits 12 to 9 four, bits 8 to 6 five or six, and bits 5 to 1, 150 to
+  # 350 ps earlier, take the spares that are left.
+  node select nand {net:pass node:not_odd}
+  node not_odd aoi21 {net:s13 node:zero_all bit:0}
+  node zero_all nor {node:nonzero_12_11 node:nonzero_10_1}
+  node nonzero_12_11 or {bit:12 bit:11}
+  node nonzero_10_1 nand {node:zero_10_9 node:zero_8_1}
+  node zero_10_9 nor {bit:10 bit:9}
+  node zero_8_1 nor {bit:8 node:nonzero_7_1}
+  node nonzero_7_1 nand {node:zero_7_6 node:zero_5_1}
+  node zero_7_6 nor {bit:7 bit:6}
+  node zero_5_1 and {node:zero_5_4 node:zero_3_1}
+  node zero_5_4 nor {bit:5 bit:4}
+  node zero_3_1 nor {bit:3 node:nonzero_2_1}
+  node nonzero_2_1 or {bit:2 bit:1}
+  set fix_nodes {select}
+} elseif {$fix_at eq "input"} {
   for {set pair 0} {$pair < 6} {incr pair} {
     set first [lindex $order [expr {2 * $pair}]]
     set second [lindex $order [expr {2 * $pair + 1}]]
@@ -194,7 +266,7 @@ if {$fix_at eq "input"} {
   node capture_low inv {node:bit0}
   set fix_nodes {bit0 capture_low}
 } else {
-  error "ECO: ECO_FIX_AT is input or output, not $fix_at"
+  error "ECO: ECO_FIX_AT is select, input or output, not $fix_at"
 }
 
 # Register outputs, for the fix on the output side: each flop's QN net
@@ -260,13 +332,14 @@ proc centre {places} {
 
 # Net of an input reference, and the places of its driver
 proc input_net {reference} {
-  global sum_bits pass_net sign_net idle_net clip_net
+  global sum_bits pass_net sign_net idle_net clip_net s13_net running_net
   lassign [split $reference :] kind name
   switch $kind {
     bit { return [dict get $sum_bits $name] }
     low - high { return [register_net $kind $name] }
     net {
-      return [dict get [dict create pass $pass_net sign $sign_net idle $idle_net clip $clip_net] $name]
+      return [dict get [dict create pass $pass_net sign $sign_net idle $idle_net clip $clip_net s13 $s13_net \
+        running $running_net] $name]
     }
   }
   return ""
@@ -339,9 +412,77 @@ proc choose_tree {name target_places} {
 # On the input side the last gate sits between the pass select, the
 # critical input, and the register's D pin. On the output side it sits by
 # the port's buffer, and the capture's inverted copy next to it.
+# For the select form, each node in the order given takes the free spare of
+# a type that serves it with the least sum of distances: to the spare of
+# the node that it feeds (or the old gate, for the select), to the driver
+# of each net that it reads, and to the centre of the drivers under each
+# node that it reads.
+proc choose_ordered {first_load} {
+  global nodes chosen
+  set loads [dict create]
+  dict for {name entry} $nodes {
+    foreach reference [dict get $entry inputs] {
+      lassign [split $reference :] kind target
+      if {$kind eq "node"} {
+        dict set loads $target $name
+      }
+    }
+  }
+  dict for {name entry} $nodes {
+    if {[dict exists $loads $name]} {
+      set load [dict get $chosen [dict get $loads $name] place]
+    } else {
+      set load $first_load
+    }
+    set places [list $load]
+    foreach reference [dict get $entry inputs] {
+      lassign [split $reference :] kind target
+      if {$kind eq "node"} {
+        lappend places [centre [input_places $target]]
+      } else {
+        lappend places [place_of_iterm [driver_of [input_net $reference]]]
+      }
+    }
+    choose_nearest $name $places
+  }
+}
+
+proc choose_nearest {name places} {
+  global nodes forms free chosen
+  set function [dict get $nodes $name function]
+  set best ""
+  foreach form [dict get $forms $function] {
+    lassign $form master pins
+    if {![dict exists $free $master]} {
+      continue
+    }
+    set index 0
+    foreach candidate [dict get $free $master] {
+      set reach 0.0
+      foreach place $places {
+        set reach [expr {$reach + [distance [lindex $candidate 1] $place]}]
+      }
+      if {$best eq "" || $reach < [lindex $best 0]} {
+        set best [list $reach $master $index $candidate $pins]
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free spare for $name ($function)"
+  }
+  lassign $best reach master index candidate pins
+  dict set free $master [lreplace [dict get $free $master] $index $index]
+  dict set chosen $name [dict create inst [lindex $candidate 0] place [lindex $candidate 1] pins $pins master $master]
+  puts "ECO: $name ($function) on [[lindex $candidate 0] getName] $master at [lindex $candidate 1],\
+    [format %.1f $reach] um to its load and inputs"
+}
+
 set port_loads {}
 set capture_loads {}
-if {$fix_at eq "input"} {
+if {$fix_at eq "select"} {
+  choose_ordered [place_of_iterm [$old_gate findITerm Y]]
+} elseif {$fix_at eq "input"} {
   choose_tree bit0 [list [place_of_iterm [driver_of $pass_net]] [place_of_iterm $output_d]]
 } else {
   foreach iterm [[register_net high 0] getITerms] {
@@ -430,7 +571,12 @@ proc move_load {iterm net} {
     [[$iterm getMTerm] getName] input [plain [$net getName]] fix]
 }
 
-if {$fix_at eq "input"} {
+if {$fix_at eq "select"} {
+  # The old bit-0 gate: A1 takes the new select in place of pass, and A2
+  # takes running in place of sum bit 0; B keeps the high clip
+  join_pin $old_gate A1 [dict get $chosen select net] fix
+  join_pin $old_gate A2 $running_net fix
+} elseif {$fix_at eq "input"} {
   move_load $output_d [dict get $chosen bit0 net]
 } else {
   foreach iterm $port_loads {
@@ -513,7 +659,8 @@ foreach corner {ss ff} {
 report_checks -to [timing_pin $output_d] -corner ss -path_delay max -fields {cap slew fanout} > $reports/bit0_after.txt
 report_checks -to [timing_pin $output_d] -corner ff -path_delay min -fields {cap slew fanout} > $reports/bit0_hold_after.txt
 report_checks -to [get_ports {cor_code[0]}] -corner ss -path_delay max -fields {cap slew fanout} > $reports/port0_after.txt
-report_checks -through [get_nets [[dict get $chosen bit0 net] getName]] -corner ss -path_delay max -format end -group_path_count 5 \
+set fix_net [expr {$fix_at eq "select" ? "select" : "bit0"}]
+report_checks -through [get_nets [[dict get $chosen $fix_net net] getName]] -corner ss -path_delay max -format end -group_path_count 5 \
   > $reports/fix_paths_after.txt
 
 write_db $::env(ECO_OUT_DB)

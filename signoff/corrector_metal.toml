@@ -39,15 +39,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The fix joins 14 spares with 14 new nets, adds a load to each of the 17
-# nets that it reads (sum bits 0 to 12, pass, high clip, sign and idle),
-# and takes the register's old D net off its pin: 32 nets. Their used
-# inputs leave the tie nets of the 6 clusters that hold them: 38 nets whose
-# pins change. The goal leaves 20 for neighbours that the router may move
-# (runs/release_2_1.rst).
+# The fix joins 13 spares with 13 new nets, adds a load to each of the 16
+# nets that it reads (sum bits 0 to 13, pass and running; sum bit 0 and pass
+# also leave the old bit-0 gate, whose two inputs change): 29 nets. Their
+# used inputs leave the tie nets of the 5 clusters that hold them: 34 nets
+# whose pins change. The goal leaves 20 for neighbours that the router may
+# move (runs/release_2_1.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 54
 
 [[macro]]
 name = "fakeram_256x64"
