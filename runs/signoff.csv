@@ -31,6 +31,22 @@ corrector_compact,setup_slack_ns,0.03801
 corrector_compact,synth_cells,19252
 corrector_compact,timed_endpoints,12154
 corrector_compact,wire_length_um,99858.5
+corrector_metal,bench_latency_cycles,12
+corrector_metal,bench_latency_spread_cycles,0
+corrector_metal,bench_samples_per_cycle,8
+corrector_metal,bench_update_busy_cycles,170
+corrector_metal,cell_area_um2,3228.35
+corrector_metal,core_area_um2,8648.62
+corrector_metal,die_area_um2,8896.72
+corrector_metal,excepted_endpoints,0
+corrector_metal,exceptions,4
+corrector_metal,hold_slack_ns,0.011359
+corrector_metal,period_ns,0.8888
+corrector_metal,power_mw,26.5039
+corrector_metal,setup_slack_ns,0.002045
+corrector_metal,synth_cells,19259
+corrector_metal,timed_endpoints,12154
+corrector_metal,wire_length_um,100509
 greenfinch_dpc,bench_latency_cycles,12
 greenfinch_dpc,bench_latency_spread_cycles,0
 greenfinch_dpc,bench_samples_per_cycle,8
@@ -82,3 +98,20 @@ greenfinch_dpc_eco,setup_slack_ns,0.035601
 greenfinch_dpc_eco,synth_cells,32052
 greenfinch_dpc_eco,timed_endpoints,32791
 greenfinch_dpc_eco,wire_length_um,538036
+greenfinch_dpc_metal,bench_latency_cycles,12
+greenfinch_dpc_metal,bench_latency_spread_cycles,0
+greenfinch_dpc_metal,bench_samples_per_cycle,8
+greenfinch_dpc_metal,bench_update_busy_cycles,170
+greenfinch_dpc_metal,cell_area_um2,6180.99
+greenfinch_dpc_metal,core_area_um2,95530
+greenfinch_dpc_metal,die_area_um2,96882.4
+greenfinch_dpc_metal,excepted_endpoints,586
+greenfinch_dpc_metal,exceptions,17
+greenfinch_dpc_metal,hold_slack_ns,0.007198
+greenfinch_dpc_metal,max_delays_ns,13.3888
+greenfinch_dpc_metal,period_ns,0.8888
+greenfinch_dpc_metal,power_mw,252.542
+greenfinch_dpc_metal,setup_slack_ns,0.017212
+greenfinch_dpc_metal,synth_cells,31698
+greenfinch_dpc_metal,timed_endpoints,32790
+greenfinch_dpc_metal,wire_length_um,560952
