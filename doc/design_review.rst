@@ -398,21 +398,24 @@ record of release 2.1.
        sum is exactly -8192 or clipped low. The saturation's selects (pass,
        high clip, sign) reach the register's bit 0 80 to 120 ps before it
        captures, and the nearest spare clusters (x1 gates) stand 19 to
-       25 um from the adder and the register. The fix at the register's input misses setup by 55 ps at the
-       SS corner; at the register's output it misses the port budget by
-       315 ps; at the spine's south station 12 of the 96 gates needed lie
-       within 50 um, and the capture's copy in the partition would still
-       hold -8192. A fourth form was measured at the nearest spares and
-       not built: pass, the only net that tells a low clip from a negative
-       code in range, reaches them at 945 ps against 993.5 ps at the D pin;
-       the late sum bits reach them at 800 to 829 ps; and the two clusters
-       within 22 um hold four logic gates.
+       25 um from the adder and the register. A new gate driving the D pin
+       (first attempt) put the high clip through three spare gates and
+       sent sum bits 8 and 12 to clusters 48 to 58 um away: setup -55 ps at
+       SS. At the register's output it missed the port budget by 315 ps;
+       at the spine's south station 12 of the 96 gates needed lie within
+       50 um, and the capture's copy in the partition would still hold
+       -8192.
      - high
-     - Open. Three attempts and the fourth form's measure
-       (``make eco-bit0-reach``) are recorded; closing it needs a change of the
-       base layers (the saturation written as [-8191, +8191] in the RTL,
-       or spares of a stronger drive placed at the output register).
-     - slack check of the partition's sign-off, release 2.1 (fails)
+     - Closed by the fourth attempt: the register's own bit-0 gate (an
+       AO21) keeps the high clip on its B input and takes running and a
+       new select, NOT (pass AND NOT (sum bit 0 OR (sum bit 13 AND sum
+       bits 12 to 1 all zero))), so pass and the high clip each cross at
+       most one spare gate. The zero test puts the late bits nearest the
+       select, and each gate takes the spare with the least summed
+       distance to its load and inputs. Setup +2.0 ps at SS with 13
+       spares.
+     - slack check of the partition's sign-off, release 2.1 (passes since
+       commit 3fecc23), ``make netlist-bench``, ``make metal-mutants``
    * - M2
      - With the detailed router's top layer set to M4 to keep the fix low,
        every net of release 2.0 with wire above M4 was routed anew: 2,177
@@ -453,8 +456,10 @@ record of release 2.1.
        unchanged, not those that the change uses.
      - low
      - The partition's configuration lists V0, V6 to V9, M7 to M9 and Pad,
-       so that the masks that change are M1 to M6 and V1 to V5.
-     - frozen check of the partition's sign-off
+       the layers that the ECO leaves alone. The masks that change are
+       measured by a copy of the configuration that holds every layer
+       (``make eco-masks``): M1 to M6 and V1 to V5.
+     - frozen check of the partition's sign-off, ``make eco-masks``
    * - M7
      - The top's stage for release 2.1 copied release 2.0's routed top, so
        its GDS still drew release 2.0's partition inside, where the
@@ -478,3 +483,16 @@ record of release 2.1.
      - frozen check and goals of the top's sign-off, release 2.1 (pass
        since commit 9f2a71f: no cell added, removed, moved or resized, no
        net rerouted)
+   * - M9
+     - The measures that set the fourth form aside (``make eco-bit0-reach``)
+       estimated every wire from the placement, and put a spare 20 um away
+       48 ps short of the D pin for pass. The sign-off's extraction of the
+       first attempt, read by a timing run of our own that is not kept in
+       the project, gave 29 ps from pass through a spare AOI21 20 um away
+       to the D pin, with 56 ps to spare.
+     - medium
+     - Spare choices are judged on routed and extracted trials of the ECO
+       stage (``signoff run signoff/corrector_metal.toml --only slack``,
+       under a minute), not on placement estimates; the probe's record
+       says that its figures compare only with each other.
+     - run record of release 2.1, fourth attempt
