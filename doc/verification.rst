@@ -398,9 +398,11 @@ places and the spine's RTL, in the project's simulator, without delays:
   runs;
 * ``make bench-on-2.0-netlist``: release 2.0's routed netlist fails the
   ``directed`` run on the new cases, as it must (run record of release 2.1);
-* ``make metal-mutants``: every input pin that the ECO joined, and the fix's
-  output, is held at 0 and at 1 in turn, switched at run time, and the
-  ``directed`` and ``extremes`` runs must fail. An input that repeats the
+* ``make metal-mutants``: every input pin that the ECO joined (the spares'
+  inputs and the two changed inputs of the register's own bit-0 gate), and
+  the fix's output, is held at 0 and at 1 in turn, switched at run time,
+  and the ``directed`` and ``extremes`` runs must fail (60 of 60 caught,
+  run record of release 2.1). An input that repeats the
   net of another pin of its gate (the ECO's stand-in for a tie-high) is
   held together with that pin, because holding one of the pair alone
   leaves the gate's function as it was.
