@@ -349,9 +349,14 @@ together, had counted 7 survivors, each a single pin of a repeated pair
 held at 1, which leaves the gate's function unchanged (design review, M5).
 
 ``make bench-on-2.0-netlist`` ran release 2.1's directed run on release
-2.0's routed netlist in an earlier build of the same sources, and it failed
-as it must: ``phase 0 word 233: out -8192, expected -8191``. It was not
-run again in the release runs, which do not include it.
+2.0's routed netlist in the release run's build, after that run, and it
+failed as it must::
+
+    test=directed,seed=4  fail  fail  2.0*  BENCH FAIL cycle 244: phase 0 word 233:
+    out -8192, expected -8191 with set 0 of 1 (scenario 0), x0..x3 -8192 -3041 -1456 1202
+    every run met the expectation (fail), 5 s in all
+
+The release runs do not include this target.
 
 Earlier attempts
 ----------------
