@@ -128,7 +128,9 @@ The fourth attempt
 
 Commit 3fecc23 changes the ECO stage's default form (``ECO_FIX_AT=select``
 in ``eco/release_2_1.tcl``; ``input`` and ``output`` still build the first
-two attempts). It keeps the register's own bit-0 gate, the AO21 that gives
+two attempts: at commit 23ccd27 in the working checkout they gave again
+setup -55.4 ps with 14 spares and 38 nets touched, and port ``cor_code[0]``
+output setup -315 ps, at SS, by ``--only slack``). It keeps the register's own bit-0 gate, the AO21 that gives
 (pass AND sum bit 0) OR high clip, and changes two of its inputs:
 
     bit 0 = (select AND running) OR high clip
