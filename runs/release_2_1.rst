@@ -720,6 +720,29 @@ run exists, so neither level has a row in ``runs/signoff.csv``.
 Release 2.0 rebuilt
 -------------------
 
+At the end of the work on release 2.1, ``make signoff-release-2.0
+SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit 8ee7b71 beside
+the working checkout, with an empty build folder and 8 threads. It exited 0
+after 2,434 s (41 minutes)::
+
+    SIGNOFF PASS corrector_compact: 29 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS greenfinch_dpc_compact: 30 passed; not applicable: frozen,
+    antenna, rebuilt, faults
+    setup/func/SS 0.03801 ns (partition), 0.017212 ns (top)
+    hold 0.010625 ns (partition), 0.007198 ns (top)
+    flat timing: PASS (func slow setup 17.2 ps; fast hold 7.2 ps in both modes)
+    flat clock: PASS (insertion 422.4 ps, skew 44.1 ps)
+    check-targets (utilization 54.02%, SLVT 11.16%, channel 10.20 um, aspect
+    1.31, 202 spares in the partition and 419 in the spine), scan shift (4
+    of 4 and 37 of 37 chains, longest/mean 1.025), reset check (1072 clk and
+    381 hclk checks, 0 unknown): PASS
+
+The lock check ran and passed, and the record check compared every figure
+with release 2.0's rows. The figures are release 2.0's own.
+
+An earlier run of the same target, recorded before the fourth attempt:
+
 ``make signoff-release-2.0 SIGNOFF_FLAGS=--release`` was run on a fresh
 clone of commit 5e5d1d7 in /tmp with an empty build folder. It exited 0
 after 4,669 s (78 minutes)::
