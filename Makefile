@@ -567,6 +567,119 @@ signoff-corrector-metal: route-corrector-metal synth-corrector-metal $(METAL_DES
 signoff-top-metal: route-top-metal views-corrector-metal synth-top-compact $(METAL_DESIGNS)
 	signoff run signoff/greenfinch_dpc_metal.toml --out build/signoff/greenfinch_dpc_metal $(SIGNOFF_FLAGS)
 
+# Release 3.0: the 1.25 GHz speed grade
+# Both levels are built again from RTL on release 2.0's compact outline, at
+# 800 ps. The sources are release 2.1's patched copy (the symmetric range is
+# then in the RTL) with the speed grade's own patches on top, so that the
+# sources of releases 1.1, 2.0 and 2.1 stay as they are. The layout reuses
+# the compact levels' floorplan, grid and clock scripts.
+SPEED := build/speed
+SPEED_RTL_PATCHES :=
+SPEED_BENCH_PATCHES :=
+SPEED_PATCHES := $(ECO21_PATCHES) $(SPEED_RTL_PATCHES) $(SPEED_BENCH_PATCHES)
+SPEED_NEW_RTL :=
+SPEED_SOURCE := $(SPEED)/source
+SPEED_DESIGN := $(SPEED)/greenfinch_dpc.json
+SPEED_CORRECTOR_RTL := $(addprefix $(SPEED_SOURCE)/,$(CORRECTOR_RTL))
+SPEED_TOP_RTL := $(addprefix $(SPEED_SOURCE)/,$(filter-out rtl/greenfinch_dpc.sv,$(TOP_RTL)) $(SPEED_NEW_RTL) rtl/greenfinch_dpc.sv)
+SPEED_CORRECTOR_SDC := constraints/corrector_speed.func.sdc
+SPEED_TOP_SDC := constraints/greenfinch_dpc_speed.func.sdc
+SPEED_DESIGNS := $(SPEED)/corrector_speed.json $(SPEED)/greenfinch_dpc_speed.json
+.PHONY: speed-source synth-corrector-speed place-corrector-speed route-corrector-speed views-corrector-speed
+.PHONY: synth-top-speed place-top-speed route-top-speed views-top-speed signoff-corrector-speed signoff-top-speed
+
+$(SPEED)/stamps/source: FORCE
+	$(call stage,$@,$(SPEED_PATCHES) scripts/eco_source.py design.json $$(find $(ECO_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(SPEED_SOURCE) $(addprefix --copy ,$(ECO_COPY)) \
+	    $(addprefix --patch ,$(SPEED_PATCHES)) --design design.json --design-out $(SPEED_DESIGN) \
+	    --bench-define 'CASE_FOLDER="$(SPEED_SOURCE)/tests/cases"')
+
+$(SPEED)/corrector_speed.json: $(SPEED)/stamps/source designs/corrector.json scripts/variant_design.py
+	python3 scripts/variant_design.py --design designs/corrector.json --config flow/corrector_speed/config.mk \
+	  --source $(SPEED_SOURCE) --bench-from $(SPEED_DESIGN) --out $@
+
+$(SPEED)/greenfinch_dpc_speed.json: $(SPEED)/stamps/source scripts/variant_design.py
+	python3 scripts/variant_design.py --design $(SPEED_DESIGN) --config flow/greenfinch_dpc_speed/config.mk --out $@
+
+speed-source: $(SPEED)/stamps/source $(SPEED_DESIGNS)
+
+# Partition
+CORRECTOR_SPEED_SYNTH := $(BUILD)/corrector_speed/synth
+CORRECTOR_SPEED_FINAL := $(BUILD)/corrector_speed/final
+CORRECTOR_SPEED_VIEWS := $(BUILD)/corrector_speed/views
+corrector_speed_STEM := corrector
+corrector_speed_MORE_FLOW_FILES := flow/corrector/floorplan.tcl flow/corrector/pdn.tcl $(wildcard flow/corrector_compact/*.tcl) \
+  $(COMPACT_SCRIPTS)
+
+$(BUILD)/corrector_speed/stamps/synth: $(SPEED)/stamps/source FORCE
+	$(call stage,$@,$(SPEED)/stamps/source $(SPEED_CORRECTOR_SDC) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(CORRECTOR_SPEED_SYNTH) && \
+	  $(call synthesize,corrector,$(SPEED_CORRECTOR_SDC),$(CORRECTOR_SPEED_SYNTH),$(CORRECTOR_MACROS),$(SPEED_CORRECTOR_RTL)))
+
+$(CORRECTOR_SPEED_SYNTH)/corrector.v: $(BUILD)/corrector_speed/stamps/synth
+
+$(call layout_rules,corrector_speed,$(CORRECTOR_SPEED_SYNTH)/corrector.v,$(SPEED_CORRECTOR_SDC),$(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+$(eval $(call views_rule,corrector_speed,$(SPEED_CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),corrector))
+
+synth-corrector-speed: $(BUILD)/corrector_speed/stamps/synth
+place-corrector-speed: $(BUILD)/corrector_speed/stamps/3_5_place_dp $(BUILD)/corrector_speed/stamps/image
+route-corrector-speed: $(BUILD)/corrector_speed/stamps/6_final $(BUILD)/corrector_speed/stamps/image_routed
+views-corrector-speed: $(BUILD)/corrector_speed/stamps/views
+
+# Top: the patched spine with eight speed-grade partitions
+TOP_SPEED_SYNTH := $(BUILD)/greenfinch_dpc_speed/synth
+TOP_SPEED_FINAL := $(BUILD)/greenfinch_dpc_speed/final
+TOP_SPEED_VIEWS := $(BUILD)/greenfinch_dpc_speed/views
+TOP_SPEED_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REGFILE_LEF) \
+  -macro $(CORRECTOR_SPEED_VIEWS)/corrector_ss.lib $(CORRECTOR_SPEED_VIEWS)/corrector.lef
+greenfinch_dpc_speed_STEM := greenfinch_dpc
+greenfinch_dpc_speed_MORE_FLOW_FILES := $(wildcard flow/greenfinch_dpc/*.tcl) $(wildcard flow/greenfinch_dpc_compact/*.tcl) \
+  flow/scripts/scan_stitch_balanced.tcl $(COMPACT_SCRIPTS)
+
+$(BUILD)/greenfinch_dpc_speed/stamps/synth: $(SPEED)/stamps/source $(BUILD)/corrector_speed/stamps/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(SPEED)/stamps/source $(SPEED_TOP_SDC) $(CORRECTOR_SPEED_VIEWS)/corrector_ss.lib \
+	    $(CORRECTOR_SPEED_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(TOP_SPEED_SYNTH) && \
+	  $(call synthesize,greenfinch_dpc,$(SPEED_TOP_SDC),$(TOP_SPEED_SYNTH),$(TOP_SPEED_MACROS),$(SPEED_TOP_RTL)))
+
+$(TOP_SPEED_SYNTH)/greenfinch_dpc.v: $(BUILD)/greenfinch_dpc_speed/stamps/synth
+
+$(call layout_rules,greenfinch_dpc_speed,$(TOP_SPEED_SYNTH)/greenfinch_dpc.v,$(SPEED_TOP_SDC),$(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_SPEED_VIEWS))/corrector.lef)
+$(eval $(call views_rule,greenfinch_dpc_speed,$(SPEED_TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_SPEED_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_SPEED_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_SPEED_VIEWS)/corrector_ff.lib,greenfinch_dpc))
+
+synth-top-speed: $(BUILD)/greenfinch_dpc_speed/stamps/synth
+place-top-speed: $(BUILD)/greenfinch_dpc_speed/stamps/3_5_place_dp $(BUILD)/greenfinch_dpc_speed/stamps/image
+route-top-speed: $(BUILD)/greenfinch_dpc_speed/stamps/6_final $(BUILD)/greenfinch_dpc_speed/stamps/image_routed
+views-top-speed: $(BUILD)/greenfinch_dpc_speed/stamps/views
+
+signoff-corrector-speed: route-corrector-speed synth-corrector-speed $(SPEED_DESIGNS)
+	signoff run signoff/corrector_speed.toml --out build/signoff/corrector_speed $(SIGNOFF_FLAGS)
+
+signoff-top-speed: route-top-speed views-corrector-speed synth-top-speed $(SPEED_DESIGNS)
+	signoff run signoff/greenfinch_dpc_speed.toml --out build/signoff/greenfinch_dpc_speed $(SIGNOFF_FLAGS)
+
+# The speed grade's budget: release 2.1's sign-off netlists and SS
+# parasitics timed at 800 ps, flat and the partition alone, with every
+# endpoint within 150 ps sorted into path classes (runs/speed_grade_1.rst)
+SPEED_BUDGET := build/speed_budget
+SPEED_BUDGET_ENV = BUDGET_SLACK_MAX=150 FLAT_CORNER=SS FLAT_BLOCK=corrector FLOW_HOME=$(FLOW_HOME) \
+  FLAT_BLOCK_NETLIST=$(abspath build/signoff/corrector_metal/layout/final.v) \
+  FLAT_BLOCK_SPEF=$(abspath build/signoff/corrector_metal/parasitics)/{corner}.spef
+.PHONY: speed-budget
+speed-budget: flat-inputs
+	mkdir -p $(SPEED_BUDGET)
+	status=0; \
+	env $(SPEED_BUDGET_ENV) BUDGET_LEVEL=flat FLAT_SDC=$(abspath $(SPEED_TOP_SDC)) \
+	  FLAT_TOP_NETLIST=$(abspath build/signoff/greenfinch_dpc_metal/layout/final.v) \
+	  FLAT_TOP_SPEF=$(abspath build/signoff/greenfinch_dpc_metal/parasitics)/{corner}.spef \
+	  FLAT_MACRO_LIBS="$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)" \
+	  sta -no_init -no_splash -exit scripts/speed_budget.tcl > $(SPEED_BUDGET)/flat.log 2>&1 & \
+	env $(SPEED_BUDGET_ENV) BUDGET_LEVEL=block FLAT_SDC=$(abspath $(SPEED_CORRECTOR_SDC)) \
+	  FLAT_MACRO_LIBS="$(CORRECTOR_MACRO_LIBS)" \
+	  sta -no_init -no_splash -exit scripts/speed_budget.tcl > $(SPEED_BUDGET)/block.log 2>&1 & \
+	wait; \
+	python3 scripts/speed_budget.py --log block=$(SPEED_BUDGET)/block.log --log flat=$(SPEED_BUDGET)/flat.log
+
 # The third attempt's count: spare logic of release 2.0's top beside the
 # stations that register the corrected codes
 .PHONY: eco-spine-spares

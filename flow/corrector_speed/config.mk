@@ -1,0 +1,58 @@
+# corrector partition, 1.25 GHz speed grade on the compact outline
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = corrector
+export DESIGN_NICKNAME = corrector_speed
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/corrector_speed.func.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Libraries: flops RVT, logic LVT and SLVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+# The core is 2004 sites by 296 rows (108.2 x 79.9 um), sized for 54%
+# utilization after routing with the spares. The die adds 1.08 um on the pin
+# edge, so the M6 straps stop short of the pins, and 0.54 um on the others.
+export CORE_AREA = 0.54 0.54 108.756 80.46
+export DIE_AREA = 0 0 109.836 81.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/corrector/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/corrector_compact/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/corrector/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/corrector_compact/global_place.tcl
+export SCAN_CHAINS = clk 0 4
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/corrector_compact/detail_place.tcl
+
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+
+# Repair margins
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
