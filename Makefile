@@ -949,9 +949,9 @@ check-placed-bad: place-corrector
 	@echo "check-placed-bad: the gate failed as it should"
 
 # Continuous integration: unit benches, both levels' function checks, the
-# current release's partition (release 2.0's compact layout, which release
-# 2.1 changes only in metal) placed with its gates, equivalence and the
-# early sign-off runs, and the benches of releases 1.1 and 2.1. Every part
+# current release's partition (release 3.0's speed grade) placed with its
+# gates, equivalence and the early sign-off runs, release 3.0's function
+# checks at both levels, and the benches of releases 1.1 and 2.1. Every part
 # runs, and the target fails if any did.
 CI := build/ci
 .PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco check-eco-2.1
@@ -1045,6 +1045,58 @@ check-layout-compact: place-corrector-compact $(COMPACT_DESIGNS)
 	  --out $(CI)/greenfinch_dpc_compact-early || status=1; \
 	exit $$status
 
+# The same gates on the speed grade's partition, the current release's
+.PHONY: check-placed-speed check-placed-bad-speed equiv-corrector-speed check-floorplan-speed check-layout-speed
+.PHONY: check-function-speed
+check-placed-speed: place-corrector-speed
+	$(call check_placed,$(corrector_speed_RESULTS)/3_5_place_dp.odb,$(corrector_speed_RESULTS)/3_place.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+
+check-placed-bad-speed: place-corrector-speed
+	mkdir -p $(PLACED_BAD)-speed
+	grep -v create_clock $(corrector_speed_RESULTS)/3_place.sdc > $(PLACED_BAD)-speed/broken.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(PLACED_BAD)-speed/broken.sdc
+	if $(call check_placed,$(corrector_speed_RESULTS)/3_5_place_dp.odb,$(PLACED_BAD)-speed/broken.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef) > $(PLACED_BAD)-speed/gate.log 2>&1; then \
+	  echo "check-placed-bad-speed: the gate passed a broken SDC"; exit 1; \
+	fi
+	grep -q "CHECK FAIL constraint matches nothing" $(PLACED_BAD)-speed/gate.log
+	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)-speed/gate.log
+	@echo "check-placed-bad-speed: the gate failed as it should"
+
+CORRECTOR_SPEED_EQUIV := $(BUILD)/corrector_speed/equiv
+equiv-corrector-speed: place-corrector-speed
+	rm -rf $(CORRECTOR_SPEED_EQUIV) && mkdir -p $(CORRECTOR_SPEED_EQUIV)/in
+	$(call equiv_reference,corrector,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_SPEED_EQUIV)/in/reference.v,$(SPEED_CORRECTOR_RTL))
+	$(call equiv_netlist,$(corrector_speed_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_SPEED_EQUIV)/in/placed.v)
+	cp -r $(CORRECTOR_SPEED_SYNTH)/stages $(CORRECTOR_SPEED_EQUIV)/in/stages
+	$(call equiv_job,corrector,clk,rst_n,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_SPEED_EQUIV)/job.yaml)
+	$(call equiv_check,$(CORRECTOR_SPEED_EQUIV))
+
+check-floorplan-speed: place-corrector-speed
+	python3 scripts/check_floorplan.py --def $(corrector_speed_RESULTS)/3_5_place_dp.def \
+	  --config flow/corrector_speed/config.mk --sram-arrangement pair --off-chain 'spare_*'
+
+check-layout-speed: place-corrector-speed $(SPEED_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory check-placed-speed || status=1; \
+	$(MAKE) --no-print-directory check-placed-bad-speed || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-speed || status=1; \
+	$(MAKE) --no-print-directory equiv-corrector-speed || status=1; \
+	rm -rf $(CI)/corrector_speed-early $(CI)/greenfinch_dpc_speed-early; \
+	signoff run signoff/corrector_speed.toml --early $(corrector_speed_RESULTS)/3_5_place_dp.def \
+	  --out $(CI)/corrector_speed-early || status=1; \
+	$(MAKE) --no-print-directory synth-top-speed || status=1; \
+	signoff run signoff/greenfinch_dpc_speed.toml --early $(TOP_SPEED_SYNTH)/greenfinch_dpc.v \
+	  --out $(CI)/greenfinch_dpc_speed-early || status=1; \
+	exit $$status
+
+# Release 3.0's bench, coverage and mutants on its patched copy, at both levels
+check-function-speed: speed-source
+	status=0; \
+	rm -rf $(CI)/corrector_speed-function $(CI)/greenfinch_dpc_speed-function; \
+	signoff run signoff/corrector_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector_speed-function || status=1; \
+	signoff run signoff/greenfinch_dpc_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_speed-function || status=1; \
+	exit $$status
+
 # The ECO's bench on the patched copy of the sources
 check-eco: eco-source
 	rm -rf $(CI)/greenfinch_dpc_eco-function
@@ -1058,9 +1110,10 @@ check-eco-2.1: eco-source-2.1
 # The parts run side by side, each with its own output folder and log, once
 # the patched copies that several of them read are made. Each log is printed
 # whole when every part has ended; a part that leaves no exit status fails.
-CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 check-layout-compact
+CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 check-function-speed \
+  check-layout-speed
 CHECK_LOGS := $(CI)/logs
-check: eco-source eco-source-2.1 $(COMPACT_DESIGNS)
+check: eco-source eco-source-2.1 speed-source $(COMPACT_DESIGNS)
 	rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
 	start=$$(date +%s); \
 	for part in $(CHECK_PARTS); do \
