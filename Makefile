@@ -5,12 +5,14 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
-# The project's own checks, reports and hand-off take release 2.1, the
-# metal-only ECO on the compact derivative: the ECO partition, release 2.0's
-# top, and the folders of their sign-off, whose netlists and parasitics the
-# flat runs read. RELEASE=2.0 takes both compact levels as laid out, and
-# RELEASE=1.1 release 1.0's partition and the ECO top.
-RELEASE ?= 2.1
+# The project's own checks, reports and hand-off take release 3.0, the
+# 1.25 GHz speed grade: both speed levels and the folders of their sign-off,
+# whose netlists and parasitics the flat runs read. RELEASE=2.1 takes the
+# metal-only ECO on the compact derivative (the ECO partition and release
+# 2.0's top), RELEASE=2.0 both compact levels as laid out, and RELEASE=1.1
+# release 1.0's partition and the ECO top.
+RELEASE ?= 3.0
+RELEASE_SDC :=
 ifeq ($(RELEASE),1.1)
 CHECKED_LEVELS := corrector greenfinch_dpc_eco
 CHECKED_BLOCK_CONFIG := flow/corrector/config.mk
@@ -38,9 +40,21 @@ TOP_SIGNOFF := build/signoff/greenfinch_dpc_metal
 CHECKED_SIGNOFF_CONFIGS := signoff/corrector_metal.toml signoff/greenfinch_dpc_metal.toml
 CHECKED_ROUTES := route-corrector-metal route-top-metal
 CHECKED_VIEWS := views-corrector-metal views-top-metal
+else ifeq ($(RELEASE),3.0)
+CHECKED_LEVELS := corrector_speed greenfinch_dpc_speed
+CHECKED_BLOCK_CONFIG := flow/corrector_speed/config.mk
+CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CORRECTOR_SIGNOFF := build/signoff/corrector_speed
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_speed
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector_speed.toml signoff/greenfinch_dpc_speed.toml
+CHECKED_ROUTES := route-corrector-speed route-top-speed
+CHECKED_VIEWS := views-corrector-speed views-top-speed
+RELEASE_SDC := _speed
 else
-$(error RELEASE is 2.1, 2.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 3.0, 2.1, 2.0 or 1.1, not $(RELEASE))
 endif
+# Functional constraints of the release's levels
+CHECKED_TOP_FUNC_SDC := constraints/greenfinch_dpc$(RELEASE_SDC).func.sdc
 CHECKED_BLOCK := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/final
 CHECKED_BLOCK_VIEWS := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/views
 CHECKED_BLOCK_STAMPS := $(BUILD)/$(word 1,$(CHECKED_LEVELS))/stamps
@@ -574,10 +588,10 @@ signoff-top-metal: route-top-metal views-corrector-metal synth-top-compact $(MET
 # sources of releases 1.1, 2.0 and 2.1 stay as they are. The layout reuses
 # the compact levels' floorplan, grid and clock scripts.
 SPEED := build/speed
-SPEED_RTL_PATCHES :=
-SPEED_BENCH_PATCHES :=
+SPEED_RTL_PATCHES := eco/speed_grade.patch
+SPEED_BENCH_PATCHES := eco/speed_grade_bench.patch
 SPEED_PATCHES := $(ECO21_PATCHES) $(SPEED_RTL_PATCHES) $(SPEED_BENCH_PATCHES)
-SPEED_NEW_RTL :=
+SPEED_NEW_RTL := rtl/lib/reset_bypass.sv rtl/lib/revision_ties.sv
 SPEED_SOURCE := $(SPEED)/source
 SPEED_DESIGN := $(SPEED)/greenfinch_dpc.json
 SPEED_CORRECTOR_RTL := $(addprefix $(SPEED_SOURCE)/,$(CORRECTOR_RTL))
@@ -596,7 +610,7 @@ $(SPEED)/stamps/source: FORCE
 
 $(SPEED)/corrector_speed.json: $(SPEED)/stamps/source designs/corrector.json scripts/variant_design.py
 	python3 scripts/variant_design.py --design designs/corrector.json --config flow/corrector_speed/config.mk \
-	  --source $(SPEED_SOURCE) --bench-from $(SPEED_DESIGN) --out $@
+	  --source $(SPEED_SOURCE) --bench-from $(SPEED_DESIGN) --clocks-from $(SPEED_DESIGN) --out $@
 
 $(SPEED)/greenfinch_dpc_speed.json: $(SPEED)/stamps/source scripts/variant_design.py
 	python3 scripts/variant_design.py --design $(SPEED_DESIGN) --config flow/greenfinch_dpc_speed/config.mk --out $@
@@ -634,7 +648,8 @@ TOP_SPEED_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REG
   -macro $(CORRECTOR_SPEED_VIEWS)/corrector_ss.lib $(CORRECTOR_SPEED_VIEWS)/corrector.lef
 greenfinch_dpc_speed_STEM := greenfinch_dpc
 greenfinch_dpc_speed_MORE_FLOW_FILES := $(wildcard flow/greenfinch_dpc/*.tcl) $(wildcard flow/greenfinch_dpc_compact/*.tcl) \
-  flow/scripts/scan_stitch_balanced.tcl $(COMPACT_SCRIPTS)
+  $(wildcard flow/greenfinch_dpc_speed/*.tcl) flow/scripts/scan_stitch_balanced.tcl $(COMPACT_SCRIPTS) \
+  flow/scripts/revision_place.tcl flow/scripts/revision_check.tcl
 
 $(BUILD)/greenfinch_dpc_speed/stamps/synth: $(SPEED)/stamps/source $(BUILD)/corrector_speed/stamps/views $(REGFILE_LEF) FORCE
 	$(call stage,$@,$(SPEED)/stamps/source $(SPEED_TOP_SDC) $(CORRECTOR_SPEED_VIEWS)/corrector_ss.lib \
@@ -729,6 +744,13 @@ metal-mutants: eco-source-2.1 route-corrector-metal
 	python3 scripts/netlist_bench.py --design $(ECO21_DESIGN) --block-netlist $(METAL_FINAL)/corrector.v \
 	  --mutants $(METAL_REPORTS)/connections.csv --run directed --run extremes --build $(NETLIST_BENCH)/mutants
 
+# Release 3.0's bench on the routed partition's netlist in all eight places:
+# the workload (latency on every phase), capture and directed runs
+.PHONY: netlist-bench-speed
+netlist-bench-speed: speed-source route-corrector-speed
+	python3 scripts/netlist_bench.py --design $(SPEED_DESIGN) --block-netlist $(CORRECTOR_SPEED_FINAL)/corrector.v \
+	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/speed --expect pass
+
 # Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
 CORRECTOR_FINAL := $(CHECKED_BLOCK)
@@ -750,14 +772,14 @@ $(FLAT_SIGNOFF_FILES):
 
 # Release 2.0's spare flops have their clock pins tied, so they may stay
 # unclocked.
-FLAT_UNCLOCKED := $(if $(filter 2.0 2.1,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
+FLAT_UNCLOCKED := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
 
 flat-timing: flat-inputs
 	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) $(FLAT_UNCLOCKED) \
-	  --mode func=constraints/greenfinch_dpc.func.sdc --mode shift=constraints/greenfinch_dpc.shift.sdc
+	  --mode func=$(CHECKED_TOP_FUNC_SDC) --mode shift=constraints/greenfinch_dpc.shift.sdc
 
 flat-clock: flat-inputs
-	python3 scripts/flat_sta.py clock $(FLAT_INPUTS) --mode func=constraints/greenfinch_dpc.func.sdc
+	python3 scripts/flat_sta.py clock $(FLAT_INPUTS) --mode func=$(CHECKED_TOP_FUNC_SDC)
 
 STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
@@ -779,10 +801,13 @@ check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	fi; \
 	exit $$status
 
-# Sign-off of release 2.1: release 2.0 rebuilt, the ECO on its partition,
-# the command on the ECO partition and on the top with its views, then the
-# project's own checks on them. signoff-release-2.0 does the same for both
-# compact levels as laid out, and signoff-release-1.1 for release 1.1:
+# Sign-off of release 3.0: both speed levels built from the patched sources,
+# the command on the partition and on the top with the partition's views,
+# then the project's own checks on them and the bench on the routed
+# partition. signoff-release-2.1 does the same for release 2.1: release 2.0
+# rebuilt, the ECO on its partition, the command on the ECO partition and on
+# the top with its views. signoff-release-2.0 does it for both compact
+# levels as laid out, and signoff-release-1.1 for release 1.1:
 # release 1.0 rebuilt, the ECO on its top, the command on the partition and
 # on the ECO top. Every part runs even when an earlier one fails, and the
 # target fails if any did. signoff-top signs off the release 1.0 top alone.
@@ -790,14 +815,23 @@ check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := flat-timing flat-clock check-targets scan-shift reset-check
 METAL_CHECKS := netlist-bench metal-mutants
-.PHONY: signoff-release-2.0 signoff-release-1.1
+SPEED_CHECKS := netlist-bench-speed
+.PHONY: signoff-release-2.1 signoff-release-2.0 signoff-release-1.1
 signoff-corrector: route-corrector
 	signoff run signoff/corrector.toml --out build/signoff/corrector $(SIGNOFF_FLAGS)
 
 signoff-top: route-top views-corrector
 	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
-signoff: route-corrector-metal synth-corrector-metal views-corrector-metal route-top-metal views-top-metal \
+signoff: route-corrector-speed synth-corrector-speed views-corrector-speed route-top-speed views-top-speed \
+  synth-top-speed $(SPEED_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector-speed || status=1; \
+	$(MAKE) --no-print-directory signoff-top-speed || status=1; \
+	for check in $(PROJECT_CHECKS) $(SPEED_CHECKS); do $(MAKE) --no-print-directory RELEASE=3.0 $$check || status=1; done; \
+	exit $$status
+
+signoff-release-2.1: route-corrector-metal synth-corrector-metal views-corrector-metal route-top-metal views-top-metal \
   synth-top-compact $(METAL_DESIGNS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-corrector-metal || status=1; \
@@ -838,11 +872,11 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
   $(foreach corner,ss tt ff,liberty:$(level):$(LEVEL_VIEWS.$(level))/$(level)_$(corner).lib) \
   netlist:$(level):$(LEVEL_FINAL.$(level))/$(level).v \
   spef:$(level):$(LEVEL_FINAL.$(level))/$(level).spef \
-  sdc:$(level):constraints/$(level).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
+  sdc:$(level):constraints/$(level)$(RELEASE_SDC).func.sdc sdc:$(level):constraints/$(level).shift.sdc)
 
 # Releases 2.0 and 2.1 also list each level's spare cells, with their
 # places. Release 2.1 lists the partition's spares that its ECO left.
-SPARE_LISTS := $(if $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
+SPARE_LISTS := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
 SPARES_USED := $(if $(filter 2.1,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
 HANDOFF_VIEWS += $(foreach list,$(SPARE_LISTS),spares:$(firstword $(subst _spares, ,$(notdir $(list)))):$(list))
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
@@ -899,7 +933,7 @@ INTEGRATION_FLAT_INPUTS := $(FLAT_INPUTS)
 integration-tables: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	python3 scripts/pin_map.py --def $(CHECKED_TOP)/greenfinch_dpc.def --stamp $(CHECKED_TOP_STAMPS)/6_final \
 	  --doc doc/integration.rst
-	python3 scripts/integration_tables.py $(INTEGRATION_FLAT_INPUTS) --sdc constraints/greenfinch_dpc.func.sdc \
+	python3 scripts/integration_tables.py $(INTEGRATION_FLAT_INPUTS) --sdc $(CHECKED_TOP_FUNC_SDC) \
 	  --stamp $(CHECKED_TOP_STAMPS)/6_final \
 	  --top-lef $(CHECKED_TOP_VIEWS)/greenfinch_dpc.lef --block-lef $(CHECKED_BLOCK_VIEWS)/corrector.lef \
 	  $(foreach level,$(LEVELS),--signoff $(LEVEL_SIGNOFF.$(level))) --scan-build $(SCAN_BUILD)/trace \
@@ -913,19 +947,19 @@ SCAN_BUILD := build/scan
 
 # Release 2.0's spares stay off the chains too, and its longest chain at the
 # top may be at most 10% longer than the mean.
-OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.1,$(RELEASE)),'spare_*')
-SCAN_BALANCE := $(if $(filter 2.0 2.1,$(RELEASE)),--max-over-mean 1.10)
+OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.1 3.0,$(RELEASE)),'spare_*')
+SCAN_BALANCE := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--max-over-mean 1.10)
 
 scan-shift: $(CHECKED_ROUTES)
 	status=0; \
 	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
-	  $(if $(filter 2.0 2.1,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
+	  $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(CHECKED_TOP)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
 	  $(addprefix --off-chain ,$(OFF_CHAIN)) $(SCAN_BALANCE) --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
 	exit $$status
 
-RESET_SOURCE := $(if $(filter 2.1,$(RELEASE)),$(ECO21_SOURCE),$(ECO_SOURCE))
-reset-check: eco-source eco-source-2.1
+RESET_SOURCE := $(if $(filter 2.1,$(RELEASE)),$(ECO21_SOURCE),$(if $(filter 3.0,$(RELEASE)),$(SPEED_SOURCE),$(ECO_SOURCE)))
+reset-check: eco-source eco-source-2.1 speed-source
 	SIM_RESET_CHECK=$(abspath tools/sim_reset_check.sh) python3 $(RESET_SOURCE)/tests/reset_check/run.py \
 	  --build build/reset_check_$(RELEASE)
 

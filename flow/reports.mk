@@ -10,7 +10,7 @@ REPORT_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef a
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 REPORT_NETLISTS := --top-netlist $(TOP_SIGNOFF_NETLIST) --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
   --block-netlist $(CORRECTOR_SIGNOFF)/layout/final.v --block-spef '$(CORRECTOR_SIGNOFF)/parasitics/{corner}.spef'
-REPORT_TIMED := $(FLAT_SIGNOFF_FILES) constraints/greenfinch_dpc.func.sdc constraints/greenfinch_dpc.shift.sdc
+REPORT_TIMED := $(FLAT_SIGNOFF_FILES) $(CHECKED_TOP_FUNC_SDC) constraints/greenfinch_dpc.shift.sdc
 
 .PHONY: reports test-reports
 
@@ -28,14 +28,14 @@ $(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_ti
 # changed), then the three documents. The timing step also times the
 # endpoints that the last sign-off report names.
 reports: $(CHECKED_ROUTES) $(REPORTS)/flat_timing.done
-	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) $(if $(filter 2.0,$(RELEASE)),--scan-segments) \
+	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--scan-segments) \
 	  --out $(REPORTS)
 	python3 scripts/bus_plan.py timing --layout $(REPORTS)/buses.json $(REPORT_NETLISTS) \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-	  --mode func=constraints/greenfinch_dpc.func.sdc --mode shift=constraints/greenfinch_dpc.shift.sdc \
+	  --mode func=$(CHECKED_TOP_FUNC_SDC) --mode shift=constraints/greenfinch_dpc.shift.sdc \
 	  --signoff-report $(REPORT_SIGNOFF) --flow-home $(FLOW_HOME) --out $(REPORTS)
 	python3 scripts/bus_plan.py write --layout $(REPORTS)/buses.json --timing $(REPORTS) --flat $(REPORT_FLAT) \
-	  $(REPORT_DEFS) $(REPORT_NETLISTS) --block-sdc func=constraints/corrector.func.sdc \
+	  $(REPORT_DEFS) $(REPORT_NETLISTS) --block-sdc func=constraints/corrector$(RELEASE_SDC).func.sdc \
 	  --block-sdc shift=constraints/corrector.shift.sdc --signoff-report $(REPORT_SIGNOFF) \
 	  $(FLAT_UNCLOCKED) --bus-plan doc/bus_plan.rst --budgets doc/budgets.rst --summary runs/flat_timing.rst
 

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--config", required=True, help="the variant's flow settings")
     parser.add_argument("--source", help="folder of a patched copy that the sources are taken from")
     parser.add_argument("--bench-from", help="design file whose bench the variant takes")
+    parser.add_argument("--clocks-from", help="design file whose clock periods the variant takes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -33,6 +34,15 @@ def main():
         for key in ("plusargs", "defines", "seconds", "timescale"):
             if key in other:
                 design["bench"][key] = other[key]
+    # A speed grade changes the periods of clocks that both designs share
+    if args.clocks_from:
+        with open(args.clocks_from) as handle:
+            periods = {clock["port"]: clock for clock in json.load(handle)["clocks"]}
+        for clock in design["clocks"]:
+            if clock["port"] not in periods:
+                raise SystemExit(f"variant_design: {args.clocks_from} has no clock {clock['port']}")
+            for key in ("period_ns", "target_ns"):
+                clock[key] = periods[clock["port"]][key]
     if "flow" not in design or "config" not in design["flow"]:
         raise SystemExit(f"variant_design: {args.design} names no flow settings")
     design["flow"]["config"] = args.config

@@ -47,7 +47,7 @@ export PDN_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/pdn.tcl
 # spine's own, 36 is on hclk. No chain may end on the first stage of a
 # synchronizer.
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_speed/global_place.tcl
 export SCAN_CHAINS = clk 32 4 hclk 36 1
 export SCAN_BLOCK_CHAINS = clk 0 32
 export SCAN_BLOCK_FLOPS = 729
@@ -57,7 +57,7 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # are counted at global placement, so they are sized for 1% of the routed
 # count.
 export SPARE_SHARE = 0.0115
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/greenfinch_dpc_speed/detail_place.tcl
 
 export SKIP_REPORT_METRICS = 1
 
