@@ -592,6 +592,7 @@ SPEED_RTL_PATCHES := eco/speed_grade.patch
 SPEED_BENCH_PATCHES := eco/speed_grade_bench.patch
 SPEED_PATCHES := $(ECO21_PATCHES) $(SPEED_RTL_PATCHES) $(SPEED_BENCH_PATCHES)
 SPEED_NEW_RTL := rtl/lib/reset_bypass.sv rtl/lib/revision_ties.sv
+SPEED_COPY := $(ECO_COPY) tests/unit/engine
 SPEED_SOURCE := $(SPEED)/source
 SPEED_DESIGN := $(SPEED)/greenfinch_dpc.json
 SPEED_CORRECTOR_RTL := $(addprefix $(SPEED_SOURCE)/,$(CORRECTOR_RTL))
@@ -603,8 +604,8 @@ SPEED_DESIGNS := $(SPEED)/corrector_speed.json $(SPEED)/greenfinch_dpc_speed.jso
 .PHONY: synth-top-speed place-top-speed route-top-speed views-top-speed signoff-corrector-speed signoff-top-speed
 
 $(SPEED)/stamps/source: FORCE
-	$(call stage,$@,$(SPEED_PATCHES) scripts/eco_source.py design.json $$(find $(ECO_COPY) -type f | sort), \
-	  python3 scripts/eco_source.py --out $(SPEED_SOURCE) $(addprefix --copy ,$(ECO_COPY)) \
+	$(call stage,$@,$(SPEED_PATCHES) scripts/eco_source.py design.json $$(find $(SPEED_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(SPEED_SOURCE) $(addprefix --copy ,$(SPEED_COPY)) \
 	    $(addprefix --patch ,$(SPEED_PATCHES)) --design design.json --design-out $(SPEED_DESIGN) \
 	    --bench-define 'CASE_FOLDER="$(SPEED_SOURCE)/tests/cases"')
 

@@ -217,12 +217,16 @@ scheme = "qualified"
 from = ["u_cross.cross_err", "u_cross.cross_rdata"]
 reason = "held stable under the acknowledge, and taken in the hclk domain only once the synchronized acknowledge is seen"
 
+# Both reset bypasses are kit cells (reset_bypass), so with scan_mode low
+# each reset port reaches only its synchronizer's two flops. The plain
+# multiplexer of releases 1.0 to 2.1 let rst_n on to the units' own reset
+# registers as well, through the same consensus term as hresetn's.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_rst_sync.stages", "u_align.reset_n", "u_cross.reset_n", "u_hub.reset_n", "u_north.reset_n", "u_row0.reset_n", "u_row1.reset_n", "u_row2.reset_n", "u_row3.reset_n", "u_slot.reset_n", "u_south.reset_n"]
-reason = "clk reset port: asserted asynchronously through the synchronizer, released on its second stage, and registered once more in each unit"
+to = ["u_rst_sync.stages"]
+reason = "clk reset port: asserted asynchronously through the synchronizer and released on its second stage"
 
 [[crossing]]
 scheme = "reset"
