@@ -21,11 +21,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# The core is 2004 sites by 296 rows (108.2 x 79.9 um), sized for 54%
-# utilization after routing with the spares. The die adds 1.08 um on the pin
-# edge, so the M6 straps stop short of the pins, and 0.54 um on the others.
-export CORE_AREA = 0.54 0.54 108.756 80.46
-export DIE_AREA = 0 0 109.836 81.0
+# The core is 2024 sites by 296 rows (109.3 x 79.9 um), sized for 54%
+# utilization after routing with the spares. Release 2.0's 2004 sites gave
+# 54.53% with the speed grade's netlist, which synthesis and repair make 1%
+# larger at 800 ps, so the core is 20 sites wider. The die adds 1.08 um on
+# the pin edge, so the M6 straps stop short of the pins, and 0.54 um on the
+# others: 110.9 x 81.0 um, 8,984 um2.
+export CORE_AREA = 0.54 0.54 109.836 80.46
+export DIE_AREA = 0 0 110.916 81.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/corrector/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

@@ -22,13 +22,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS_DIR)/corrector_ss.lib
 
 # Floorplan
-# Two columns of four partitions (109.8 x 81.0 um) with 10.08 um channels
-# and a 50.0 um spine make a core of 4994 sites by 1312 rows
-# (269.7 x 354.2 um). The die adds 1.08 um all round: 271.8 x 356.4 um,
-# 96,883 um2, 1.31 times as tall as wide. The port fields at the spine's two
-# ends take the spine's width less 1 um on each side.
-export CORE_AREA = 1.08 1.08 270.756 355.32
-export DIE_AREA = 0 0 271.836 356.4
+# Two columns of four partitions (110.9 x 81.0 um, 1.08 um wider than
+# release 2.0's) with 10.08 um channels and a 50.0 um spine make a core of
+# 5034 sites by 1312 rows (271.8 x 354.2 um). The die adds 1.08 um all
+# round: 274.0 x 356.4 um, 97,652 um2, 1.30 times as tall as wide. The port
+# fields at the spine's two ends take the spine's width less 1 um on each
+# side.
+export CORE_AREA = 1.08 1.08 272.916 355.32
+export DIE_AREA = 0 0 273.996 356.4
 export PIN_FIELD_WIDTH = 48.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/greenfinch_dpc/floorplan.tcl
