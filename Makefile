@@ -611,7 +611,7 @@ $(SPEED)/stamps/source: FORCE
 
 $(SPEED)/corrector_speed.json: $(SPEED)/stamps/source designs/corrector.json scripts/variant_design.py
 	python3 scripts/variant_design.py --design designs/corrector.json --config flow/corrector_speed/config.mk \
-	  --source $(SPEED_SOURCE) --bench-from $(SPEED_DESIGN) --clocks-from $(SPEED_DESIGN) --out $@
+	  --source $(SPEED_SOURCE) --bench-from $(SPEED_DESIGN) --clocks-from $(SPEED_DESIGN) --inc sim/cells --out $@
 
 $(SPEED)/greenfinch_dpc_speed.json: $(SPEED)/stamps/source scripts/variant_design.py
 	python3 scripts/variant_design.py --design $(SPEED_DESIGN) --config flow/greenfinch_dpc_speed/config.mk --out $@
@@ -992,9 +992,10 @@ CI := build/ci
 .PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco check-eco-2.1
 .PHONY: check-placed-compact check-placed-bad-compact equiv-corrector-compact
 
-check-units:
+check-units: speed-source
 	python3 tests/unit/corrector/run.py
 	tests/unit/engine/run.sh
+	ENGINE_BUILD=$(abspath build/speed_engine) $(SPEED_SOURCE)/tests/unit/engine/run.sh
 	python3 tests/unit/spine/run.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_check_targets.py

@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--source", help="folder of a patched copy that the sources are taken from")
     parser.add_argument("--bench-from", help="design file whose bench the variant takes")
     parser.add_argument("--clocks-from", help="design file whose clock periods the variant takes")
+    parser.add_argument("--inc", action="append", default=[],
+                        help="a further include folder, in the patched copy when --source is given")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -25,6 +27,9 @@ def main():
             design["model"] = os.path.join(args.source, design["model"])
         for key in ("files", "inc", "data"):
             design["bench"][key] = [os.path.join(args.source, path) for path in design["bench"].get(key, [])]
+
+    for folder in args.inc:
+        design["inc"].append(os.path.join(args.source, folder) if args.source else folder)
 
     # The runs, their defines and time come from the other design, whose
     # bench is the same top-level testbench

@@ -234,3 +234,12 @@ modes = ["func"]
 from = ["hresetn"]
 to = ["u_hrst_sync.stages"]
 reason = "hclk reset port, through its two-flop synchronizer"
+
+# Read through Yosys, the reset bypass's wrapper let the clk domain's
+# outputs run one clock into an rst_n asserted on a falling clk edge (the
+# trials run, trial 0: out_valid high two clocks after the assertion), where
+# the RTL as written and the routed netlist keep them quiet. The cause was
+# not traced. The module holds only the two kit cells of the bypass.
+[[mutants.keep]]
+module = "reset_bypass"
+reason = "the bypass's kit cells, simulated as written: read through Yosys they let the clk domain's outputs run one clock into a reset asserted on a clock edge, which the RTL and the netlist do not"
