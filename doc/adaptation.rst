@@ -435,6 +435,12 @@ lanes while the scalar steps use the other two. The second pass reads the
 weight words. The factor is therefore read twice, and only the second pass
 writes it back.
 
+The figures above are those of releases 1.0 to 2.1. Release 3.0 gives the
+adder three stages, the reciprocal five and the term unit four, which moves
+the step offsets, the start clocks and the swap (196 clocks after
+``cmd_update`` at K = 14). The specification gives them (section Speed
+grade).
+
 Hardware
 --------
 

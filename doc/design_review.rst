@@ -347,8 +347,14 @@ changes the function. Each was seen to fail in a layout or sign-off run
        but the crossing search follows it into 71 registers of the slave.
      - low
      - Listed as a structural crossing with its reason. Holding the
-       bypass net apart in synthesis left the gate as it was.
-     - crossings check (listed, not verified)
+       bypass net apart in synthesis left the gate as it was. Closed in
+       release 3.0: the bypass is an AO22 and an inverter of the kit behind
+       the wrapper ``reset_bypass``, which synthesis keeps, so with
+       ``scan_mode`` low both reset ports reach only their synchronizers.
+       The same consensus term had carried ``rst_n`` to the spine units'
+       own reset registers.
+     - crossings check of ``greenfinch_dpc_speed``, with no ``other``
+       entry and ``rst_n`` ending at its synchronizer alone (pass)
    * - L6
      - The spare cells avoided the macros' halos, written as soft
        blockages, which cover the spine beside the register files and the
@@ -496,3 +502,91 @@ record of release 2.1.
        under a minute), not on placement estimates; the probe's record
        says that its figures compare only with each other.
      - run record of release 2.1, fourth attempt
+
+Speed grade (release 3.0)
+-------------------------
+
+The speed grade's plan (specification, Speed grade) changes the engine's
+pipeline and every budget that the period enters, so it was reviewed
+again. The reviewer got only the requirements and that section, worked
+cases through it and recomputed its sums. Each finding below held for the
+plan as first written, and the section carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The partition keeps 30% of the period at its ports, 240 ps, while
+       its own clock insertion may take up to 260 ps, so an output whose
+       budget counted from the clock pin would be short before its
+       clock-to-output delay.
+     - high
+     - The plan states that both levels count port budgets from their own
+       mean clock arrival at the registers (``at_mean_arrival`` in the
+       constraints), so the insertion lies outside the 240 ps, which then
+       holds only the clock-to-output delay and the wire to the pin, or
+       the wire and setup.
+     - slack check of ``corrector_speed`` (output setup +56.7 ps at SS)
+   * - S2
+     - The code inputs kept 1.4 ps on release 2.1's layout, and a port
+       register clocked 10 ps earlier in the new layout would miss by
+       8.6 ps. The plan's only latency reserve was promised to the window
+       bus.
+     - high
+     - The north port's registers stay at the pin field, the input gets
+       its own figure from the new layout's sign-off, and a miss there is
+       closed by placement and the input buffer, never by a latency
+       stage.
+     - slack check of ``greenfinch_dpc_speed`` and flat timing, release 3.0
+   * - S3
+     - The loopback round trip was budgeted in clocks, but the receiver's
+       path is fixed in time: 1,700 clocks at 888.8 ps are 1,511 ns, and
+       1,665 clocks at 800 ps only 1,332 ns, 179 ns (12%) less.
+     - medium
+     - The plan and the integration notes give the limit in time, 1,332 ns
+       for an update in every slot. A longer round trip gives fewer
+       updates, never stale ones.
+     - ``long_trip`` run (a round trip that skips slots)
+   * - S4
+     - Only the code inputs had a figure at 800 ps. The loopback input
+       keeps 355 ps after its 445 ps delay, 90 ps less than the code
+       input, and the corrected-code output 400 ps less the south
+       registers' clock arrival.
+     - medium
+     - The sample path table gives both ports' slack on the new layout.
+     - flat timing, release 3.0
+   * - S5
+     - The plan named a mid-spine station in each direction as the
+       reserve, but both together would make 14 clocks against the limit
+       of 13.
+     - medium
+     - One reserve station only, on the window bus to the far pair. The
+       return path keeps 44.2 ps at the partition and 558.7 ps to S, so
+       it needs none.
+     - flat timing, release 3.0 (window bus slack)
+   * - S6
+     - The update was said to end on S + 205 while the last coefficient and
+       the swap come on S + 207 and S + 208, so the busy time and the
+       margin looked wrong.
+     - low
+     - The plan gives the offsets: ``cmd_update`` on S + 8, an engine
+       event on the engine's clock c issues on S + 8 + c and reaches the
+       partition four clocks later. The swap issues on S + 204, ``busy``
+       falls on S + 205 (UPDATE_CYCLES reads 205), and the partition's
+       bank select changes on S + 208.
+     - ``engine``, ``workload`` and ``directed`` runs (UPDATE_CYCLES and
+       the bank edges)
+   * - S7
+     - The plan said that the partitions closed by sizing, while its table
+       showed them 86.8 ps short inside on release 2.1's layout.
+     - low
+     - The plan says what closed them (synthesis at the new period, on the
+       symmetric range written as RTL), with the partition's utilization
+       and SLVT share from the new layout.
+     - sign-off and targets check of release 3.0

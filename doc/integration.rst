@@ -16,6 +16,72 @@ was made from. They are not edited by hand, and they are refreshed after
 every final run. The hand-off folder has its own manifest (see Hand-off
 views).
 
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade of release 2.1 for a 10 GS/s DAC: ``clk``
+runs at 1.25 GHz (800.0 ps), still the DAC rate divided by eight. The
+function is release 2.1's, with the symmetric code range now in the RTL,
+and both levels are built again on release 2.0's compact outline
+(specification, Speed grade). An integrator of release 2.1 sees these
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - release 2.1
+     - release 3.0
+   * - ``clk``
+     - 1.125 GHz (888.8 ps)
+     - 1.25 GHz (800.0 ps), same uncertainties, ``hclk`` and scan shift
+       unchanged
+   * - functional constraints
+     - ``constraints/greenfinch_dpc.func.sdc``
+     - ``constraints/greenfinch_dpc_speed.func.sdc`` (only the period
+       differs); the shift mode keeps ``constraints/greenfinch_dpc.shift.sdc``
+   * - port delays
+     - 355 ps on codes, 445 ps on loopback, 400 ps on corrected codes
+     - the same delays, so the block's own share of each port path is
+       88.8 ps shorter
+   * - latency, port to port
+     - 12 clocks on every phase
+     - 12 clocks on every phase (9.6 ns where it was 10.7 ns)
+   * - adaptation
+     - update ends on S + 170, UPDATE_CYCLES reads 170
+     - update ends on S + 205, UPDATE_CYCLES reads 205; every later edge
+       of the slot moves 35 clocks (interface document, Release 3.0)
+   * - loopback round trip for an update in every slot
+     - about 1,511 ns
+     - about 1,332 ns; a longer one gives fewer updates, never stale ones
+   * - INFO version field
+     - 1
+     - 0x30: release 3 in bits [15:12], metal revision 0 in bits [11:8]
+   * - reset bypass in test mode
+     - a multiplexer built by synthesis
+     - an AO22 and an inverter of the kit behind ``reset_bypass``; the
+       behaviour is the same
+   * - views
+     - ``make handoff RELEASE=2.1``
+     - ``make handoff`` (release 3.0 by default), with the speed grade's
+       functional SDC among the views
+   * - tester's scan patterns
+     - release 2.0's
+     - new: every level was built again, and the engine has 485 more flops
+
+The fixed-delay trees that clock the DAC's capture latches and the
+upconverter's launch flops must still deliver the clock at the block's
+mean port-register arrival (see Clocks). At 800 ps each picosecond of
+mismatch is a larger share of the period, so the trees should be matched
+to the figures that the release 3.0 tables below give.
+
+The metal revision is set by four tie cells, ``u_hub.u_revision.u_minor_0``
+to ``u_minor_3`` (bit 8 to bit 11), all TIELO in revision 0. They stand in
+a row beside one spare cluster of the spine, within 2.4 um of its
+``spare_tie_hi`` and ``spare_tie_lo`` cells, and the placement reports the
+cluster. A metal-only revision moves a bit to 1 by connecting its net to
+that cluster's TIEHI instead of its own tie cell.
+
 Release 2.1
 -----------
 

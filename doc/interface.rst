@@ -7,7 +7,8 @@ from it and from the specification. Times are in clocks of the named clock.
 Codes are 14-bit two's complement. Phase P occupies bits [14P+13:14P] of a
 code bus.
 
-It describes release 2.1. Releases 1.1 and 2.0 have the same function and
+It describes release 2.1, and the section Release 3.0 at its end gives
+what the 1.25 GHz speed grade changes. Releases 1.1 and 2.0 have the same function and
 differ from it in one place: their corrected code can be -8192 (see Sample
 path). Release 1.0 differs in two more places, which the design review
 gives with their failing cases (T4 and T5): its ``hreadyout`` can be low on
@@ -284,7 +285,10 @@ side gives on the fourth ``clk`` edge after the ``hclk`` edge H that
 answers the previous transfer (after H, ``hreadyout`` is high for an OKAY
 or ``hresp`` is high for an ERROR), and which the ``hclk`` side can use
 from the third ``hclk`` edge after that. At the nominal clocks A1 is
-therefore the later of A0 + 1 and H + 4. K is the third ``clk`` rising
+therefore the later of A0 + 1 and H + 4. At 1.25 GHz (release 3.0) three
+``clk`` periods are shorter than one ``hclk`` period, so the report can
+come before H + 1, and A1 is then the later of A0 + 1 and H + 3 (see
+Release 3.0). K is the third ``clk`` rising
 edge after A1, where a ``clk`` edge at the same instant as A1 is not
 counted. A transfer that the slave refuses itself raises no request.
 
@@ -780,3 +784,62 @@ Where requests meet
        S + 2048. Clearing ADAPT_EN[P] then lets slot S seed, update or
        idle as if it were still set, and an update finishes with its
        swap.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at 1.25 GHz (800.0 ps) with release 2.1's
+function, ports and register map. The engine's added pipeline stages
+(specification, Speed grade) move every edge of an update from the
+coefficient writes on by 35 clocks, and INFO's version field changes. The
+crossing's rules are the same, but at this clock ratio the idle report can
+come before H + 1 (see Access timing). Everything not listed here is as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - coefficient k written into the inactive bank
+     - S + 159 + k
+     - S + 194 + k
+   * - update ends (``busy`` low), UPDATE_CYCLES
+     - S + 170, 170 (171 with STROBE_PHASE 2)
+     - S + 205, 205 (206 with STROBE_PHASE 2)
+   * - first word corrected with the new coefficients, sampled by N on
+     - S + 169
+     - S + 204
+   * - bank select changes in the partition
+     - S + 173
+     - S + 208
+   * - BANK write after ADAPT_EN is cleared during an update: ERROR when
+       taken on or before, and swapping on K + 6 when taken from
+     - S + 168, S + 169
+     - S + 203, S + 204
+   * - an update counted in COUNT reads served from edge
+     - S + 180 (not on S + 170 or earlier)
+     - S + 215 (not on S + 205 or earlier)
+   * - A1 after an answered transfer
+     - the later of A0 + 1 and H + 4
+     - the later of A0 + 1 and H + 3 or H + 4, from the edge of the
+       ``clk`` side's idle report
+   * - INFO [15:8]
+     - 0x01
+     - 0x30
+
+INFO's version field reads 0x01 in releases 1.0 to 2.1, so software cannot
+tell those apart by it. From release 3.0 its high nibble [15:12] gives the
+release and its low nibble [11:8] the metal revision, which tie cells set
+and a metal-only change can move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - INFO [15:8]
+   * - 1.0, 1.1, 2.0, 2.1
+     - 0x01
+   * - 3.0
+     - 0x30

@@ -508,3 +508,229 @@ copies the output register, so its corrected codes follow. The product
 terms keep their own saturation to [-8192, 8191], which the engine's terms
 share. Latency, throughput, the register map, the reset behaviour and the
 scan chains are those of release 2.0.
+
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 is a 1.25 GHz grade of release 2.1 for a 10 GS/s DAC. The
+block still runs at the DAC rate divided by eight, so ``clk`` has a period
+of 800.0 ps, with the same uncertainties (27 ps setup, 8 ps hold) and 5%
+OCV. Everything else that the targets name stays as it is: ``hclk``, scan
+shift at 100 MHz, the port delays, the latency limit of 13 clocks, the
+slot grid, the clock insertion and skew limits and release 2.0's compact
+outline (section Compact outline), which grows only by 1.08 um of
+partition width (below). Both levels are built again from RTL, with
+release 2.1's symmetric range in the RTL rather than in metal.
+
+The plan rests on a budget run (run record speed_grade_1), in which
+release 2.1's routed levels were timed at 800 ps on their sign-off
+parasitics, and on a trial that built the unchanged RTL again at 800 ps.
+The partitions closed when synthesis was given the new period, with the
+symmetric range written as RTL instead of release 2.1's metal-only gates,
+and the spine's stations and the ports closed by sizing and the Vt mix.
+The engine did not: sizing left it 59 to 98 ps short, on its adders, term
+product, reciprocal and multiplier operand selects. The engine therefore
+gets pipeline stages, and nothing else does.
+
+Sample path at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The sample path keeps its 12 stages, so the latency stays 12 clocks on
+all eight phases, and the thirteenth clock stays in reserve. The table
+gives each stage's worst setup slack at 800 ps, flat at SS, on release
+2.1's layout (budget run). The corrector's stages were 51 to 87 ps short
+there, on release 2.1's metal-only bit-0 logic and the multipliers' final
+adders. The same RTL synthesized for 800 ps closed them with 24.9 ps to
+spare at the partition's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clocks
+     - path into the stage
+     - slack at 800 ps (release 2.1 layout)
+   * - N
+     - 1
+     - ``in_code`` (355 ps input delay) into the north port registers
+     - +1.4 ps
+   * - T
+     - 1
+     - window bus from N to the row taps
+     - +105.9 ps (row 3, the far pair)
+   * - R1 to R8
+     - 8
+     - row tap into the partition, then its own stages
+     - +127.5 ps at the partition pins, -86.8 ps inside (closed by the new
+       synthesis)
+   * - U
+     - 1
+     - corrected code from the partition to the row return station
+     - +44.2 ps
+   * - S
+     - 1
+     - row return station to the south port registers
+     - +558.7 ps
+   * - total
+     - 12
+     -
+     -
+
+Station flight times, at SS with the late derate, from the launching
+register's clock pin to the capturing register's data pin: the window bus
+takes 418.9 ps from N to row 0 and 582.6 ps to row 3, the far pair, whose
+path leaves 105.9 ps of its 800 ps after the capture clock's arrival,
+uncertainty and setup. The corrected codes take 178.4 ps from row 0's
+return station to S and 154.7 ps from row 3's. Every hop keeps one clock,
+so no hold-back register is needed and the near pair needs none either.
+The thirteenth clock is the reserve for one station only, a mid-spine
+station on the window bus to the far pair, should that bus fall short in
+the new layout. It would cost one clock on all eight phases alike. The
+return path keeps 44.2 ps into the row stations and 558.7 ps to S, so it
+gets no reserve, and a miss at a port is closed by placement and buffering
+of the port registers, never by a latency stage.
+
+The partition's port budgets follow the period: the partition keeps 30% of
+it on each side of every port, 240 ps, and the spine the other 70%,
+560 ps. Both levels count a port budget from their own mean clock arrival
+at the registers, so the clock insertion lies outside it, and the
+partition's 240 ps hold only the clock-to-output delay and the wire to the
+pin (or the wire and setup). The code inputs kept only 1.4 ps of their
+445 ps after the 355 ps input delay, so the north port's registers stay at
+the spine's north end, next to the pin field, as in release 2.0, and the
+new layout's figures for all three port groups are in the table above.
+
+Engine at 800 ps
+~~~~~~~~~~~~~~~~
+
+The engine's units get more stages, and its sequencer moves every start
+clock and delay-matching register with them. The arithmetic is that of
+release 2.1 bit for bit, only later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 2.1
+     - release 3.0
+     - what the new stage holds
+   * - add (``fp24_add``)
+     - 2
+     - 3
+     - compare and swap with the alignment shift, then the add alone, then
+       normalise and round
+   * - reciprocal (``fp24_recip``)
+     - 3
+     - 5
+     - the Newton step's correction term, its two half-products and their
+       add each in a stage of their own
+   * - term product (``rls_term``)
+     - 2
+     - 4
+     - the operands registered, the product in two halves, rounding and
+       conversion apart
+   * - multiply (``fp24_mul``)
+     - 2
+     - 2
+     - operand selects registered one clock ahead, as one-hot AND-OR gates
+   * - memory word written after its read
+     - 8
+     - 9
+     -
+
+The scalar steps stay three clocks apart. The running sum
+``alpha_(j+1) = alpha_j + v_j f_j`` is a recurrence through A2, and with a
+three-stage adder its result returns exactly when the next step needs it,
+so A2 takes its own result straight back through a 2:1 multiplexer. A
+step's operations move to R on T + 7, M3 on T + 12, M2 on T + 13 and
+T + 14, M3 on T + 16, and the new d'_j is stored on T + 18, so each unit
+still works on a different clock of every three. The first pass keeps the
+model's order of summation: it leaves a free read clock ahead of each pair
+of words, which costs 18 clocks at K = 14. In the second pass the gain is
+written back on D + 5, so a record takes at least four clocks instead of
+three.
+
+.. list-table:: Start clocks, counted from ``cmd_update``
+   :header-rows: 1
+
+   * - K
+     - S
+     - Q
+     - W
+     - first coefficient
+     - ``coef_swap``
+   * - 8
+     - 21
+     - 55
+     - 84
+     - 96
+     - 104
+   * - 12
+     - 39
+     - 85
+     - 136
+     - 148
+     - 160
+   * - 14
+     - 53
+     - 105
+     - 170
+     - 182
+     - 196
+
+The slot control issues ``cmd_update`` on S + 8, so an engine event on
+the engine's clock c issues on S + 8 + c and reaches the partition four
+clocks later. At K = 14 the first coefficient issues on S + 190 and is
+written on S + 194, and the swap issues on S + 204. ``busy`` falls on
+S + 205, so the update takes 205 clocks of its 256-clock slot (release
+2.1: 170) and leaves 51 clocks of margin. Every edge of the slot table in section Slots from
+``S + 159 + k`` on moves 35 clocks later: coefficient k is written on
+``S + 194 + k``, the update ends on ``S + 205``, the bank select changes on
+``S + 208``, and the first word corrected with the new coefficients is the
+one that N samples on edge ``S + 204``. Because the swap comes 35 clocks
+later, a loopback round trip of up to about 1,665 clocks still gives an
+update in every slot. The receiver's path is fixed in time, not in clocks,
+so the limit is better read as 1,332 ns, where release 2.1 allowed about
+1,700 clocks of 888.8 ps, 1,511 ns. A system whose round trip lies between
+the two gets an update in every slot at 1.125 GHz and in fewer slots at
+1.25 GHz, never a stale one. The engine holds 4,314
+registers where it held 3,829.
+
+Outline
+~~~~~~~
+
+The grade starts from release 2.0's floorplan, grid and clock scripts. Its
+partition netlist is 2% larger at 800 ps (19,651 cells in synthesis
+against 19,261), and repair upsizes more, so release 2.0's core of 2,004
+sites by 296 rows came out at 54.53% utilization after routing, beyond the
+54% within 0.3 points of section RTL freeze and outline. The core is
+therefore 20 sites (1.08 um) wider, 2,024 sites, which gave 53.96%. The
+partition's die becomes 110.9 x 81.0 um (8,984 um2, within the 9,000 um2
+limit) and the top's 274.0 x 356.4 um (97,652 um2, 1.30 times as tall as
+wide), with the spine, the channels, the pin fields and the bump grid
+unchanged. The M9 straps keep their pitch from the core's west edge, so
+every bump's source points stay where they were.
+
+Clock tree
+~~~~~~~~~~
+
+The grade keeps release 2.0's tree and its budgets (section Clocking):
+at most 270 ps from the clock port to a partition clock pin and 260 ps
+inside a partition. Release 2.0's flat insertion was 422.4 ps against the
+595 ps limit, with 44.1 ps of skew. The period does not enter either
+figure, so the tree needs no change, and the 172.6 ps left below the limit
+stay unused. The clock arrival still counts into every port budget, since
+the port registers must sit within 30 ps of their level's mean arrival.
+
+Also in release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+Two changes that need new base layers ride on this release. Both reset
+synchronizers' test bypass is built from kit cells (an inverter and an
+AO22) behind the wrapper ``reset_bypass``, which synthesis keeps as
+written, so that with ``scan_mode`` low the asynchronous reset stops
+inside the AO22 and reaches the domain only through the synchronizer's
+two flops. INFO's version field reads 0x30, with the release (3) in the
+high nibble and a metal revision (0) in the low one, set by four tie cells
+(``revision_ties``) that are placed beside a spare cluster of the spine,
+so that a metal-only change can rewire them to the spare's TIEHI.

@@ -421,6 +421,63 @@ Gaps of release 2.1's checks:
 * The clock on which a capture starts is not specified; the capture
   check searches three pairs either side of the expected one.
 
+Release 3.0: speed grade
+------------------------
+
+Release 3.0's bench is release 2.1's with ``eco/speed_grade_bench.patch``
+applied to the speed grade's copy (``make speed-source``); the locked bench
+and its cases are not edited. The patch:
+
+* expects INFO's version field to read 0x30 wherever the bench reads INFO.
+  The patched bench fails on release 2.1's RTL, which reads 0x01
+  (``registers`` run: "read of 00000000 gave 0000010e, expected 0000300e");
+* moves every edge that the engine's added stages move by 35 clocks
+  (UPDATE_END 205, FIRST_NEW_WORD 204, the bank select on S + 208 and the
+  last refused BANK write on S + 203) in the bench and the model, and the
+  cases that ``tests/gen_cases.py`` writes from the model. With the old
+  constants the new RTL fails the ``engine``, ``workload`` (UPDATE_CYCLES
+  read 0xcd against 0xaa) and ``directed`` runs;
+* makes the AHB master find edge K from the ``clk`` side's idle report, at
+  the fourth ``clk`` edge after the answering ``hclk`` edge H, instead of
+  taking A1 no earlier than H + 4. That shortcut holds only while three
+  ``clk`` periods are longer than one ``hclk`` period. At 800 ps the
+  locked bench failed its ``directed`` run on release 2.1's own RTL
+  (INSTANT read predicted on edge 55 and taken on edge 52), and with the
+  fix the prediction matched the edge taken on every request of eight
+  runs at 0.75, 0.8, 0.85 and 0.8888 ns. A bench that predicts K one edge
+  late, and an RTL whose INSTANT read is one edge early or late, fail
+  ``directed`` at 0.8 and 0.8888 ns;
+* gives the engine's unit bench (copied into the speed grade's folder) the
+  adder's three stages and the reciprocal's five, and the reset check every
+  cell model in ``sim/cells``.
+
+The bench runs at 800 ps, since the design file gives ``clk`` that
+period. The RTL bench, coverage and mutants run at both levels in CI
+(``make check-function-speed``), and the engine's unit bench on the
+patched units in ``make check-units``. ``make netlist-bench-speed`` runs the
+``workload`` (latency on all eight phases), ``capture`` and ``directed``
+runs with the routed partition's netlist in all eight places.
+
+The top's mutant check keeps the reset bypass's wrapper as written
+(``[[mutants.keep]]``): read through Yosys, the wrapper let the ``clk``
+domain's outputs run one clock into an ``rst_n`` asserted on a falling
+``clk`` edge (``trials`` run, trial 0), which the RTL and the routed
+netlist do not do. The cause was not traced, and the wrapper's two kit
+cells get no mutants.
+
+Gaps of release 3.0's checks:
+
+* The ``directed`` run fails at 0.85 ns on releases 2.1 and 3.0 alike,
+  because a slot start there moves only 0.1 ns a slot against ``hclk`` and
+  the run's aim at a seed slot passes its edge. 0.85 ns is no target.
+* Seeds do not move ``hclk``'s phase against ``clk``, so at 800 ps the
+  H + 3 case is met only by the INSTANT reads that the run does not aim.
+* ``+period_ns=0.8888`` simulates 888 ps, because the half period rounds
+  to 1 ps.
+* The engine's added stages were checked bit-exact against release 2.1 by
+  the engine's unit bench and the top-level runs, not by an equivalence
+  proof between the two engines.
+
 Known gaps
 ----------
 
