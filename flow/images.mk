@@ -1,6 +1,6 @@
 # Pictures for the README and the documents
 
-.PHONY: image-floorplan image-floorplan-compact
+.PHONY: image-floorplan image-floorplan-compact image-floorplan-speed
 
 # Floorplan of a routed top: partitions, spine and register files over the
 # signal wiring, without the power grid
@@ -18,6 +18,9 @@ TOP_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc/greenfinch_dpc_floorplan.png
 TOP_COMPACT_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc_compact/greenfinch_dpc_compact_floorplan.png
 $(eval $(call floorplan_image_rule,greenfinch_dpc,CORRECTOR_VIEWS,$(TOP_FLOORPLAN_PNG)))
 $(eval $(call floorplan_image_rule,greenfinch_dpc_compact,CORRECTOR_COMPACT_VIEWS,$(TOP_COMPACT_FLOORPLAN_PNG)))
+TOP_SPEED_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc_speed/greenfinch_dpc_speed_floorplan.png
+$(eval $(call floorplan_image_rule,greenfinch_dpc_speed,CORRECTOR_SPEED_VIEWS,$(TOP_SPEED_FLOORPLAN_PNG)))
 
 image-floorplan: $(BUILD)/greenfinch_dpc/stamps/image_floorplan
 image-floorplan-compact: $(BUILD)/greenfinch_dpc_compact/stamps/image_floorplan
+image-floorplan-speed: $(BUILD)/greenfinch_dpc_speed/stamps/image_floorplan

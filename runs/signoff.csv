@@ -47,6 +47,22 @@ corrector_metal,setup_slack_ns,0.002045
 corrector_metal,synth_cells,19259
 corrector_metal,timed_endpoints,12154
 corrector_metal,wire_length_um,100509
+corrector_speed,bench_latency_cycles,12
+corrector_speed,bench_latency_spread_cycles,0
+corrector_speed,bench_samples_per_cycle,8
+corrector_speed,bench_update_busy_cycles,205
+corrector_speed,cell_area_um2,3269.03
+corrector_speed,core_area_um2,8734.94
+corrector_speed,die_area_um2,8984.2
+corrector_speed,excepted_endpoints,0
+corrector_speed,exceptions,4
+corrector_speed,hold_slack_ns,0.011205
+corrector_speed,period_ns,0.8
+corrector_speed,power_mw,28.9924
+corrector_speed,setup_slack_ns,0.031061
+corrector_speed,synth_cells,19649
+corrector_speed,timed_endpoints,12154
+corrector_speed,wire_length_um,104608
 greenfinch_dpc,bench_latency_cycles,12
 greenfinch_dpc,bench_latency_spread_cycles,0
 greenfinch_dpc,bench_samples_per_cycle,8
@@ -115,3 +131,20 @@ greenfinch_dpc_metal,setup_slack_ns,0.017212
 greenfinch_dpc_metal,synth_cells,31698
 greenfinch_dpc_metal,timed_endpoints,32790
 greenfinch_dpc_metal,wire_length_um,560952
+greenfinch_dpc_speed,bench_latency_cycles,12
+greenfinch_dpc_speed,bench_latency_spread_cycles,0
+greenfinch_dpc_speed,bench_samples_per_cycle,8
+greenfinch_dpc_speed,bench_update_busy_cycles,205
+greenfinch_dpc_speed,cell_area_um2,6565.33
+greenfinch_dpc_speed,core_area_um2,96295.2
+greenfinch_dpc_speed,die_area_um2,97652.2
+greenfinch_dpc_speed,excepted_endpoints,424
+greenfinch_dpc_speed,exceptions,17
+greenfinch_dpc_speed,hold_slack_ns,0.012176
+greenfinch_dpc_speed,max_delays_ns,13.3
+greenfinch_dpc_speed,period_ns,0.8
+greenfinch_dpc_speed,power_mw,279.841
+greenfinch_dpc_speed,setup_slack_ns,0.026614
+greenfinch_dpc_speed,synth_cells,33146
+greenfinch_dpc_speed,timed_endpoints,34736
+greenfinch_dpc_speed,wire_length_um,572475
