@@ -71,7 +71,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L B
 # CTS_ARGS replaces the flow's own arguments, so the buffer list is repeated.
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc_compact/cts_finish.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc_speed/cts_finish.tcl
 # Release 1.0 delays every partition clock pin by one buffer. Here that put
 # the pins 276 ps after the clock port, against the plan's 270, while the
 # partitions' flops already sat within 26 ps of the spine's, so the compact
@@ -88,6 +88,8 @@ export SRAM_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 # pin moves all eight by about 11 ps, into the middle of the window that the
 # 270 ps port budget and the spine's latest sinks leave.
 export PARTITION_CLOCK_DRIVER_CELL = BUFx3_ASAP7_75t_L
+# Stronger cells for the partitions whose pins the common cell leaves late
+export PARTITION_CLOCK_CELLS = u_corr4:BUFx4f_ASAP7_75t_L u_corr6:BUFx6f_ASAP7_75t_L u_corr7:BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D \
