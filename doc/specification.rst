@@ -536,12 +536,11 @@ Sample path at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sample path keeps its 12 stages, so the latency stays 12 clocks on
-all eight phases, and the thirteenth clock stays in reserve. The table
-gives each stage's worst setup slack at 800 ps, flat at SS, on release
-2.1's layout (budget run). The corrector's stages were 51 to 87 ps short
-there, on release 2.1's metal-only bit-0 logic and the multipliers' final
-adders. The same RTL synthesized for 800 ps closed them with 24.9 ps to
-spare at the partition's sign-off.
+all eight phases. The table gives the worst setup slack into each stage at
+800 ps, flat at SS, first on release 2.1's layout (budget run) and then on
+release 3.0's (its sign-off netlists and parasitics, commit 995a00c). On
+release 2.1's layout the corrector's stages were 51 to 87 ps short, on
+release 2.1's metal-only bit-0 logic and the multipliers' final adders.
 
 .. list-table::
    :header-rows: 1
@@ -549,32 +548,44 @@ spare at the partition's sign-off.
    * - stage
      - clocks
      - path into the stage
-     - slack at 800 ps (release 2.1 layout)
+     - release 2.1 layout
+     - release 3.0 layout
    * - N
      - 1
-     - ``in_code`` (355 ps input delay) into the north port registers
+     - ``in_code`` and ``in_valid`` (355 ps input delay) into the north
+       port registers
      - +1.4 ps
+     - +102.2 ps
    * - T
      - 1
-     - window bus from N to the row taps
-     - +105.9 ps (row 3, the far pair)
+     - window bus from N to the row taps, row 3 (the far pair)
+     - +105.9 ps
+     - +110.8 ps
    * - R1 to R8
      - 8
      - row tap into the partition, then its own stages
-     - +127.5 ps at the partition pins, -86.8 ps inside (closed by the new
-       synthesis)
+     - +127.5 ps at the pins, -86.8 ps inside
+     - +31.1 ps inside (partition sign-off)
    * - U
      - 1
      - corrected code from the partition to the row return station
      - +44.2 ps
+     - +128.4 ps
    * - S
      - 1
      - row return station to the south port registers
      - +558.7 ps
+     - +572.3 ps
    * - total
      - 12
      -
      -
+     -
+
+The two other port groups on release 3.0's layout: the loopback input
+(445 ps input delay, so 355 ps for the block) keeps +56.5 ps into the
+south port's registers, and the corrected-code output (400 ps output
+delay) keeps +87.6 ps from them.
 
 Station flight times, at SS with the late derate, from the launching
 register's clock pin to the capturing register's data pin: the window bus

@@ -284,3 +284,37 @@ sign-off command once it ran and from the flow's placement report before.
      -
      - 0
      -
+   * - ``speed_grade_1``, release 2.1 timed at 800 ps
+     - release 2.1's sign-off netlists and SS parasitics, flat (no layout
+       run)
+     - -86.8
+     - -38,499 (18,785 endpoints listed; 1,539 failing)
+     -
+     -
+     -
+     -
+   * - ``speed_grade_1``, trial of release 2.1's RTL at 800 ps
+     - routed, flat on the flow's extraction
+     - -58.7
+     - -3,862.5
+     -
+     - 6,928 after repair
+     -
+     -
+   * - ``release_3``, development run with ``--record``
+     - whole sign-off of both speed levels (SIGNOFF PASS); flat clock
+       missed the partition pin spread (22.8 ps)
+     - +26.6
+     - 0
+     - +12.2
+     -
+     - 0
+     - 6,565
+   * - ``release_3``
+     - clean-checkout release sign-off of both speed levels
+     - +18.8
+     - 0
+     - +11.8
+     - 85 (each edge with free tracks)
+     - 0
+     - 6,579
