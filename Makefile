@@ -1125,13 +1125,18 @@ check-layout-speed: place-corrector-speed $(SPEED_DESIGNS)
 	  --out $(CI)/greenfinch_dpc_speed-early || status=1; \
 	exit $$status
 
-# Release 3.0's bench, coverage and mutants on its patched copy, at both levels
-check-function-speed: speed-source
-	status=0; \
-	rm -rf $(CI)/corrector_speed-function $(CI)/greenfinch_dpc_speed-function; \
-	signoff run signoff/corrector_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector_speed-function || status=1; \
-	signoff run signoff/greenfinch_dpc_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_speed-function || status=1; \
-	exit $$status
+# Release 3.0's bench, coverage and mutants on its patched copy, one part
+# for each level so that CI runs them side by side
+.PHONY: check-function-speed-corrector check-function-speed-top
+check-function-speed: check-function-speed-corrector check-function-speed-top
+
+check-function-speed-corrector: speed-source
+	rm -rf $(CI)/corrector_speed-function
+	signoff run signoff/corrector_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector_speed-function
+
+check-function-speed-top: speed-source
+	rm -rf $(CI)/greenfinch_dpc_speed-function
+	signoff run signoff/greenfinch_dpc_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_speed-function
 
 # The ECO's bench on the patched copy of the sources
 check-eco: eco-source
@@ -1146,8 +1151,8 @@ check-eco-2.1: eco-source-2.1
 # The parts run side by side, each with its own output folder and log, once
 # the patched copies that several of them read are made. Each log is printed
 # whole when every part has ended; a part that leaves no exit status fails.
-CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 check-function-speed \
-  check-layout-speed
+CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 \
+  check-function-speed-corrector check-function-speed-top check-layout-speed
 CHECK_LOGS := $(CI)/logs
 check: eco-source eco-source-2.1 speed-source $(COMPACT_DESIGNS)
 	rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
