@@ -544,6 +544,7 @@ plan as first written, and the section carries its fix.
        closed by placement and the input buffer, never by a latency
        stage.
      - slack check of ``greenfinch_dpc_speed`` and flat timing, release 3.0
+       (+102.2 ps into the north port's registers)
    * - S3
      - The loopback round trip was budgeted in clocks, but the receiver's
        path is fixed in time: 1,700 clocks at 888.8 ps are 1,511 ns, and
@@ -560,7 +561,8 @@ plan as first written, and the section carries its fix.
        registers' clock arrival.
      - medium
      - The sample path table gives both ports' slack on the new layout.
-     - flat timing, release 3.0
+     - flat timing, release 3.0 (loopback +56.5 ps, corrected codes
+       +87.6 ps)
    * - S5
      - The plan named a mid-spine station in each direction as the
        reserve, but both together would make 14 clocks against the limit
@@ -569,7 +571,7 @@ plan as first written, and the section carries its fix.
      - One reserve station only, on the window bus to the far pair. The
        return path keeps 44.2 ps at the partition and 558.7 ps to S, so
        it needs none.
-     - flat timing, release 3.0 (window bus slack)
+     - flat timing, release 3.0 (window bus to row 3 +110.8 ps)
    * - S6
      - The update was said to end on S + 205 while the last coefficient and
        the swap come on S + 207 and S + 208, so the busy time and the
