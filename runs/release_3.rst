@@ -87,6 +87,37 @@ make target.
   (``u_hub.u_revision``) placed beside spare cluster 3 of the spine and
   held there (0.3 to 2.4 um from its TIEHI and TIELO).
 
+Vt mix
+------
+
+The Vt plan goes by path class, not by a swap of whole units. Flops and
+clock gates are RVT and clock buffers LVT. Logic is LVT, and synthesis
+takes SLVT only where LVT can't close a path, at a leakage price three
+times its default; repair then swaps single cells on the paths that still
+fail. Counted in the release build's DEFs (taps, fill and macros left
+out; the logic cells carry no unit name, so the share of each unit was not
+counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SLVT cells
+     - all cells
+     - share
+   * - partition (each of eight)
+     - 1,678
+     - 21,335
+     - 7.87%
+   * - spine
+     - 8,128
+     - 45,133
+     - 18.0%
+   * - whole block
+     - 21,552
+     - 215,813
+     - 9.99% (limit 28%)
+
 Attempts at the layout
 ----------------------
 
