@@ -162,8 +162,13 @@ configuration. A first form chose the cells in the clock tree stage by
 measuring each pin, but the router's timing refused ``report_arrival``
 there (STA-0103), so the choice was made from the flat measurement.
 
-No violation was left after routing at either level, so no ECO stage was
-needed or run.
+Each build was judged before routing, with scan flops, clock gates, OCV
+and uncertainty in. In the release build the partition's placed report
+showed +9.0 ps, and the top's repair after the tree stopped at -31.3 ps by
+its placement estimate (3.9% of the period, on the multipliers' first
+stage), before routing and the sign-off's extraction gave +31.1 and
++18.8 ps. No violation was left after routing at either level, so no ECO
+stage was needed or run.
 
 Function checks at 800 ps
 -------------------------
