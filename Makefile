@@ -983,11 +983,11 @@ check-placed-bad: place-corrector
 	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)/gate.log
 	@echo "check-placed-bad: the gate failed as it should"
 
-# Continuous integration: unit benches, both levels' function checks, the
-# current release's partition (release 3.0's speed grade) placed with its
-# gates, equivalence and the early sign-off runs, release 3.0's function
-# checks at both levels, and the benches of releases 1.1 and 2.1. Every part
-# runs, and the target fails if any did.
+# Continuous integration: unit benches, release 3.0's function checks at
+# both levels (bench, coverage, mutants), its partition placed with its
+# gates, equivalence and the early sign-off runs, and the benches of
+# releases 1.0, 1.1 and 2.1. Every part runs, and the target fails if any
+# did.
 CI := build/ci
 .PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco check-eco-2.1
 .PHONY: check-placed-compact check-placed-bad-compact equiv-corrector-compact
@@ -1016,13 +1016,15 @@ check-function:
 	$(MAKE) --no-print-directory check-function-top || status=1; \
 	exit $$status
 
+# Release 1.0's frozen design keeps its bench in CI. Coverage and mutants
+# run on the current release, 3.0, whose bench and RTL they judge.
 check-function-corrector:
 	rm -rf $(CI)/corrector-function
-	signoff run signoff/corrector.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector-function
+	signoff run signoff/corrector.toml --only lock,design,bench --out $(CI)/corrector-function
 
 check-function-top:
 	rm -rf $(CI)/greenfinch_dpc-function
-	signoff run signoff/greenfinch_dpc.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc-function
+	signoff run signoff/greenfinch_dpc.toml --only lock,design,bench --out $(CI)/greenfinch_dpc-function
 
 check-layout: place-corrector
 	status=0; \
