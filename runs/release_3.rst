@@ -65,6 +65,28 @@ and the integration notes' tables.
      - 21,078, 205, 36
      - spine 44,288, 433, 128
 
+Release 2.1 rebuilt
+-------------------
+
+Release 2.1's own target was run once at the end, after the release run,
+on a fresh clone of commit 995a00c with an empty build folder: ``make
+signoff-release-2.1 SIGNOFF_FLAGS=--release``. It rebuilt release 2.0,
+applied release 2.1's ECO stage and signed off both of release 2.1's
+levels, and exited 0 after 4,112 s (69 minutes; a CI run shared the machine
+for part of it)::
+
+    SIGNOFF PASS corrector_metal: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS greenfinch_dpc_metal: 31 passed; not applicable: antenna,
+    rebuilt, faults
+    flat timing: PASS   (func slow: setup 2.0 ps; shift fast: hold 6.8 ps)
+    flat clock: PASS    (insertion 422.4 ps, skew 44.1 ps)
+    partition utilization: 54.02%; SLVT share: 11.16%
+    reset check: PASS; netlist bench: every run met the expectation
+    60 of 60 mutants caught
+
+Every figure is release 2.1's own (run record release_2_1).
+
 What was built
 --------------
 
