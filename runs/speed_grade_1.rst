@@ -100,7 +100,8 @@ extraction::
     setup_slack_func_SS_ns=0.024891 hold_slack_func_SS_ns=0.027892
     hold_slack_func_FF_ns=0.010157
     pass period_clk_ns: 0.8 (at most 0.8)
- The top's repair stopped at -98.5 ps (``u_engine.coef_data``
+
+The top's repair stopped at -98.5 ps (``u_engine.coef_data``
 and the multipliers' first stage), and a flat session on the flow's own
 parasitics of both levels left 187 failing endpoints, all in the engine,
 worst -58.7 ps (``u_engine.u_sequencer.term_index[0]`` to
