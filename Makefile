@@ -696,6 +696,118 @@ speed-budget: flat-inputs
 	wait; \
 	python3 scripts/speed_budget.py --log block=$(SPEED_BUDGET)/block.log --log flat=$(SPEED_BUDGET)/flat.log
 
+# Release 3.1: release 3.0's function at 800 ps with its power brought down.
+# The sources are release 3.0's patched copy with the low-power patches on
+# top, so that the sources of every earlier release stay as they are. The
+# layout reuses release 3.0's floorplan, grid, spare and clock scripts, and
+# the constraints are release 3.0's.
+LP := build/low_power
+LP_RTL_PATCHES := eco/low_power.patch
+LP_BENCH_PATCHES := eco/low_power_bench.patch
+LP_PATCHES := $(SPEED_PATCHES) $(LP_RTL_PATCHES) $(LP_BENCH_PATCHES)
+LP_COPY := $(SPEED_COPY)
+LP_SOURCE := $(LP)/source
+LP_DESIGN := $(LP)/greenfinch_dpc.json
+LP_CORRECTOR_RTL := $(addprefix $(LP_SOURCE)/,$(CORRECTOR_RTL))
+LP_TOP_RTL := $(addprefix $(LP_SOURCE)/,$(filter-out rtl/greenfinch_dpc.sv,$(TOP_RTL)) $(SPEED_NEW_RTL) rtl/greenfinch_dpc.sv)
+LP_CORRECTOR_SDC := $(SPEED_CORRECTOR_SDC)
+LP_TOP_SDC := $(SPEED_TOP_SDC)
+LP_DESIGNS := $(LP)/corrector_lp.json $(LP)/greenfinch_dpc_lp.json
+LP_SCRIPTS := flow/scripts/cts_prepare_gated.tcl
+.PHONY: lp-source synth-corrector-lp place-corrector-lp route-corrector-lp views-corrector-lp
+.PHONY: synth-top-lp place-top-lp route-top-lp views-top-lp signoff-corrector-lp signoff-top-lp
+
+$(LP)/stamps/source: FORCE
+	$(call stage,$@,$(LP_PATCHES) scripts/eco_source.py design.json $$(find $(LP_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(LP_SOURCE) $(addprefix --copy ,$(LP_COPY)) \
+	    $(addprefix --patch ,$(LP_PATCHES)) --design design.json --design-out $(LP_DESIGN) \
+	    --bench-define 'CASE_FOLDER="$(LP_SOURCE)/tests/cases"')
+
+$(LP)/corrector_lp.json: $(LP)/stamps/source designs/corrector.json scripts/variant_design.py
+	python3 scripts/variant_design.py --design designs/corrector.json --config flow/corrector_lp/config.mk \
+	  --source $(LP_SOURCE) --bench-from $(LP_DESIGN) --clocks-from $(LP_DESIGN) --inc sim/cells --out $@
+
+$(LP)/greenfinch_dpc_lp.json: $(LP)/stamps/source scripts/variant_design.py
+	python3 scripts/variant_design.py --design $(LP_DESIGN) --config flow/greenfinch_dpc_lp/config.mk --out $@
+
+lp-source: $(LP)/stamps/source $(LP_DESIGNS)
+
+# Partition
+CORRECTOR_LP_SYNTH := $(BUILD)/corrector_lp/synth
+CORRECTOR_LP_FINAL := $(BUILD)/corrector_lp/final
+CORRECTOR_LP_VIEWS := $(BUILD)/corrector_lp/views
+corrector_lp_STEM := corrector
+corrector_lp_MORE_FLOW_FILES := flow/corrector/floorplan.tcl flow/corrector/pdn.tcl $(wildcard flow/corrector_compact/*.tcl) \
+  $(COMPACT_SCRIPTS) $(LP_SCRIPTS)
+
+$(BUILD)/corrector_lp/stamps/synth: $(LP)/stamps/source FORCE
+	$(call stage,$@,$(LP)/stamps/source $(LP_CORRECTOR_SDC) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(CORRECTOR_LP_SYNTH) && \
+	  $(call synthesize,corrector,$(LP_CORRECTOR_SDC),$(CORRECTOR_LP_SYNTH),$(CORRECTOR_MACROS),$(LP_CORRECTOR_RTL)))
+
+$(CORRECTOR_LP_SYNTH)/corrector.v: $(BUILD)/corrector_lp/stamps/synth
+
+$(call layout_rules,corrector_lp,$(CORRECTOR_LP_SYNTH)/corrector.v,$(LP_CORRECTOR_SDC),$(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+$(eval $(call views_rule,corrector_lp,$(LP_CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_MACRO_LIBS),corrector))
+
+synth-corrector-lp: $(BUILD)/corrector_lp/stamps/synth
+place-corrector-lp: $(BUILD)/corrector_lp/stamps/3_5_place_dp $(BUILD)/corrector_lp/stamps/image
+route-corrector-lp: $(BUILD)/corrector_lp/stamps/6_final $(BUILD)/corrector_lp/stamps/image_routed
+views-corrector-lp: $(BUILD)/corrector_lp/stamps/views
+
+# Top: the patched spine with eight release 3.1 partitions
+TOP_LP_SYNTH := $(BUILD)/greenfinch_dpc_lp/synth
+TOP_LP_FINAL := $(BUILD)/greenfinch_dpc_lp/final
+TOP_LP_VIEWS := $(BUILD)/greenfinch_dpc_lp/views
+TOP_LP_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REGFILE_LEF) \
+  -macro $(CORRECTOR_LP_VIEWS)/corrector_ss.lib $(CORRECTOR_LP_VIEWS)/corrector.lef
+greenfinch_dpc_lp_STEM := greenfinch_dpc
+greenfinch_dpc_lp_MORE_FLOW_FILES := $(wildcard flow/greenfinch_dpc/*.tcl) $(wildcard flow/greenfinch_dpc_compact/*.tcl) \
+  $(wildcard flow/greenfinch_dpc_speed/*.tcl) flow/scripts/scan_stitch_balanced.tcl $(COMPACT_SCRIPTS) \
+  flow/scripts/revision_place.tcl flow/scripts/revision_check.tcl $(LP_SCRIPTS)
+
+$(BUILD)/greenfinch_dpc_lp/stamps/synth: $(LP)/stamps/source $(BUILD)/corrector_lp/stamps/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(LP)/stamps/source $(LP_TOP_SDC) $(CORRECTOR_LP_VIEWS)/corrector_ss.lib \
+	    $(CORRECTOR_LP_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(TOP_LP_SYNTH) && \
+	  $(call synthesize,greenfinch_dpc,$(LP_TOP_SDC),$(TOP_LP_SYNTH),$(TOP_LP_MACROS),$(LP_TOP_RTL)))
+
+$(TOP_LP_SYNTH)/greenfinch_dpc.v: $(BUILD)/greenfinch_dpc_lp/stamps/synth
+
+$(call layout_rules,greenfinch_dpc_lp,$(TOP_LP_SYNTH)/greenfinch_dpc.v,$(LP_TOP_SDC),$(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_LP_VIEWS))/corrector.lef)
+$(eval $(call views_rule,greenfinch_dpc_lp,$(LP_TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_LP_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_LP_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_LP_VIEWS)/corrector_ff.lib,greenfinch_dpc))
+
+synth-top-lp: $(BUILD)/greenfinch_dpc_lp/stamps/synth
+place-top-lp: $(BUILD)/greenfinch_dpc_lp/stamps/3_5_place_dp $(BUILD)/greenfinch_dpc_lp/stamps/image
+route-top-lp: $(BUILD)/greenfinch_dpc_lp/stamps/6_final $(BUILD)/greenfinch_dpc_lp/stamps/image_routed
+views-top-lp: $(BUILD)/greenfinch_dpc_lp/stamps/views
+
+signoff-corrector-lp: route-corrector-lp synth-corrector-lp $(LP_DESIGNS)
+	signoff run signoff/corrector_lp.toml --out build/signoff/corrector_lp $(SIGNOFF_FLAGS)
+
+signoff-top-lp: route-top-lp views-corrector-lp synth-top-lp $(LP_DESIGNS)
+	signoff run signoff/greenfinch_dpc_lp.toml --out build/signoff/greenfinch_dpc_lp $(SIGNOFF_FLAGS)
+
+# Power by unit, cell class, clock gate and macro, from the power outputs
+# of the release's sign-off at both levels (run record power_1). Sign-off
+# adds the specification's 3 mW to each SRAM and register file, and each
+# partition's own figure at the top, which instances.tsv leaves out.
+POWER_BUDGET := build/power_budget
+POWER_BLOCK_RUN ?= $(CORRECTOR_SIGNOFF)
+POWER_TOP_RUN ?= $(TOP_SIGNOFF)
+power_inputs = $(1)/power/instances.tsv $(1)/activity/activity.tcl $(1)/report.json $(1)/layout/final.v \
+  $(addprefix --liberty ,$(wildcard $(1)/power/macro*.lib))
+.PHONY: power-budget
+power-budget:
+	mkdir -p $(POWER_BUDGET)
+	python3 scripts/power_budget.py $(call power_inputs,$(POWER_BLOCK_RUN)) --macro-mw fakeram_256x64=3.0 \
+	  > $(POWER_BUDGET)/corrector.rst
+	partition_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_BLOCK_RUN)/report.json) && \
+	python3 scripts/power_budget.py $(call power_inputs,$(POWER_TOP_RUN)) --macro-mw fakeregfile_128x64=3.0 \
+	  --macro-mw corrector=$$partition_mw > $(POWER_BUDGET)/greenfinch_dpc.rst
+	@echo "power-budget: tables in $(POWER_BUDGET)"
+
 # The third attempt's count: spare logic of release 2.0's top beside the
 # stations that register the corrected codes
 .PHONY: eco-spine-spares
