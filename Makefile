@@ -5,13 +5,14 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
-# The project's own checks, reports and hand-off take release 3.0, the
-# 1.25 GHz speed grade: both speed levels and the folders of their sign-off,
-# whose netlists and parasitics the flat runs read. RELEASE=2.1 takes the
+# The project's own checks, reports and hand-off take release 3.1, the
+# 1.25 GHz grade with its power brought down: both levels and the folders of
+# their sign-off, whose netlists and parasitics the flat runs read.
+# RELEASE=3.0 takes the first 1.25 GHz grade's levels, RELEASE=2.1 the
 # metal-only ECO on the compact derivative (the ECO partition and release
 # 2.0's top), RELEASE=2.0 both compact levels as laid out, and RELEASE=1.1
 # release 1.0's partition and the ECO top.
-RELEASE ?= 3.0
+RELEASE ?= 3.1
 RELEASE_SDC :=
 ifeq ($(RELEASE),1.1)
 CHECKED_LEVELS := corrector greenfinch_dpc_eco
@@ -40,6 +41,16 @@ TOP_SIGNOFF := build/signoff/greenfinch_dpc_metal
 CHECKED_SIGNOFF_CONFIGS := signoff/corrector_metal.toml signoff/greenfinch_dpc_metal.toml
 CHECKED_ROUTES := route-corrector-metal route-top-metal
 CHECKED_VIEWS := views-corrector-metal views-top-metal
+else ifeq ($(RELEASE),3.1)
+CHECKED_LEVELS := corrector_lp greenfinch_dpc_lp
+CHECKED_BLOCK_CONFIG := flow/corrector_lp/config.mk
+CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CORRECTOR_SIGNOFF := build/signoff/corrector_lp
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_lp
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector_lp.toml signoff/greenfinch_dpc_lp.toml
+CHECKED_ROUTES := route-corrector-lp route-top-lp
+CHECKED_VIEWS := views-corrector-lp views-top-lp
+RELEASE_SDC := _speed
 else ifeq ($(RELEASE),3.0)
 CHECKED_LEVELS := corrector_speed greenfinch_dpc_speed
 CHECKED_BLOCK_CONFIG := flow/corrector_speed/config.mk
@@ -51,7 +62,7 @@ CHECKED_ROUTES := route-corrector-speed route-top-speed
 CHECKED_VIEWS := views-corrector-speed views-top-speed
 RELEASE_SDC := _speed
 else
-$(error RELEASE is 3.0, 2.1, 2.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 3.1, 3.0, 2.1, 2.0 or 1.1, not $(RELEASE))
 endif
 # Functional constraints of the release's levels
 CHECKED_TOP_FUNC_SDC := constraints/greenfinch_dpc$(RELEASE_SDC).func.sdc
@@ -713,7 +724,7 @@ LP_TOP_RTL := $(addprefix $(LP_SOURCE)/,$(filter-out rtl/greenfinch_dpc.sv,$(TOP
 LP_CORRECTOR_SDC := $(SPEED_CORRECTOR_SDC)
 LP_TOP_SDC := $(SPEED_TOP_SDC)
 LP_DESIGNS := $(LP)/corrector_lp.json $(LP)/greenfinch_dpc_lp.json
-LP_SCRIPTS := flow/scripts/cts_prepare_gated.tcl
+LP_SCRIPTS := flow/scripts/cts_prepare_gated.tcl flow/scripts/cts_repair_gated.tcl
 .PHONY: lp-source synth-corrector-lp place-corrector-lp route-corrector-lp views-corrector-lp
 .PHONY: synth-top-lp place-top-lp route-top-lp views-top-lp signoff-corrector-lp signoff-top-lp
 
@@ -864,6 +875,11 @@ netlist-bench-speed: speed-source route-corrector-speed
 	python3 scripts/netlist_bench.py --design $(SPEED_DESIGN) --block-netlist $(CORRECTOR_SPEED_FINAL)/corrector.v \
 	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/speed --expect pass
 
+.PHONY: netlist-bench-lp
+netlist-bench-lp: lp-source route-corrector-lp
+	python3 scripts/netlist_bench.py --design $(LP_DESIGN) --block-netlist $(CORRECTOR_LP_FINAL)/corrector.v \
+	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/lp --expect pass
+
 # Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
 CORRECTOR_FINAL := $(CHECKED_BLOCK)
@@ -885,7 +901,7 @@ $(FLAT_SIGNOFF_FILES):
 
 # Release 2.0's spare flops have their clock pins tied, so they may stay
 # unclocked.
-FLAT_UNCLOCKED := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
+FLAT_UNCLOCKED := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
 
 flat-timing: flat-inputs
 	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) $(FLAT_UNCLOCKED) \
@@ -914,10 +930,11 @@ check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	fi; \
 	exit $$status
 
-# Sign-off of release 3.0: both speed levels built from the patched sources,
-# the command on the partition and on the top with the partition's views,
-# then the project's own checks on them and the bench on the routed
-# partition. signoff-release-2.1 does the same for release 2.1: release 2.0
+# Sign-off of release 3.1: both levels built from the patched sources, the
+# command on the partition and on the top with the partition's views, then
+# the project's own checks on them and the bench on the routed partition.
+# signoff-release-3.0 does the same for release 3.0's speed levels, and
+# signoff-release-2.1 for release 2.1: release 2.0
 # rebuilt, the ECO on its partition, the command on the ECO partition and on
 # the top with its views. signoff-release-2.0 does it for both compact
 # levels as laid out, and signoff-release-1.1 for release 1.1:
@@ -929,14 +946,22 @@ SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := flat-timing flat-clock check-targets scan-shift reset-check
 METAL_CHECKS := netlist-bench metal-mutants
 SPEED_CHECKS := netlist-bench-speed
-.PHONY: signoff-release-2.1 signoff-release-2.0 signoff-release-1.1
+LP_CHECKS := netlist-bench-lp
+.PHONY: signoff-release-3.0 signoff-release-2.1 signoff-release-2.0 signoff-release-1.1
 signoff-corrector: route-corrector
 	signoff run signoff/corrector.toml --out build/signoff/corrector $(SIGNOFF_FLAGS)
 
 signoff-top: route-top views-corrector
 	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
-signoff: route-corrector-speed synth-corrector-speed views-corrector-speed route-top-speed views-top-speed \
+signoff: route-corrector-lp synth-corrector-lp views-corrector-lp route-top-lp views-top-lp synth-top-lp $(LP_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-top-lp || status=1; \
+	for check in $(PROJECT_CHECKS) $(LP_CHECKS); do $(MAKE) --no-print-directory RELEASE=3.1 $$check || status=1; done; \
+	exit $$status
+
+signoff-release-3.0: route-corrector-speed synth-corrector-speed views-corrector-speed route-top-speed views-top-speed \
   synth-top-speed $(SPEED_DESIGNS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-corrector-speed || status=1; \
@@ -989,7 +1014,7 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
 
 # Releases 2.0 and 2.1 also list each level's spare cells, with their
 # places. Release 2.1 lists the partition's spares that its ECO left.
-SPARE_LISTS := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
+SPARE_LISTS := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
 SPARES_USED := $(if $(filter 2.1,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
 HANDOFF_VIEWS += $(foreach list,$(SPARE_LISTS),spares:$(firstword $(subst _spares, ,$(notdir $(list)))):$(list))
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
@@ -1060,19 +1085,19 @@ SCAN_BUILD := build/scan
 
 # Release 2.0's spares stay off the chains too, and its longest chain at the
 # top may be at most 10% longer than the mean.
-OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.1 3.0,$(RELEASE)),'spare_*')
-SCAN_BALANCE := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--max-over-mean 1.10)
+OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),'spare_*')
+SCAN_BALANCE := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--max-over-mean 1.10)
 
 scan-shift: $(CHECKED_ROUTES)
 	status=0; \
 	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
-	  $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
+	  $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(CHECKED_TOP)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
 	  $(addprefix --off-chain ,$(OFF_CHAIN)) $(SCAN_BALANCE) --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
 	exit $$status
 
-RESET_SOURCE := $(if $(filter 2.1,$(RELEASE)),$(ECO21_SOURCE),$(if $(filter 3.0,$(RELEASE)),$(SPEED_SOURCE),$(ECO_SOURCE)))
-reset-check: eco-source eco-source-2.1 speed-source
+RESET_SOURCE := $(if $(filter 2.1,$(RELEASE)),$(ECO21_SOURCE),$(if $(filter 3.0,$(RELEASE)),$(SPEED_SOURCE),$(if $(filter 3.1,$(RELEASE)),$(LP_SOURCE),$(ECO_SOURCE))))
+reset-check: eco-source eco-source-2.1 speed-source lp-source
 	SIM_RESET_CHECK=$(abspath tools/sim_reset_check.sh) python3 $(RESET_SOURCE)/tests/reset_check/run.py \
 	  --build build/reset_check_$(RELEASE)
 

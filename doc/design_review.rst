@@ -592,3 +592,108 @@ plan as first written, and the section carries its fix.
        symmetric range written as RTL), with the partition's utilization
        and SLVT share from the new layout.
      - sign-off and targets check of release 3.0
+
+Power recovery (release 3.1)
+----------------------------
+
+The plan for release 3.1 (specification, Power recovery) adds clock
+gates, so it was reviewed again. The reviewer got only the requirements
+and that section and worked through missed loads at a gate's first and
+last clock, the coefficient swap, the capture and history writes, each
+reset alone in mid-traffic and scan shift. The gates themselves held in
+every access and reset case. Each finding below held for the plan as
+first written, and the section carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the spine unchanged at 47.8 mW, eight partitions at exactly
+       26.50 mW give 259.8 mW, over the block's 252.5 mW, so the gap of
+       2.49 mW a partition was the wrong need. The SRAM figures did not add
+       up to the macro group's 13.0 mW.
+     - medium
+     - The plan names the block limit as the binding one (3.41 mW a
+       partition) and splits the macro group into the specification's
+       6.0 mW, 6.72 mW of clock pins and 0.27 mW of other pins.
+     - power check and goals of release 3.1 at both levels
+   * - P2
+     - The requirements give 1.125 GHz and no power limit, while the plan
+       works at 800 ps against 26.50 mW and 252.5 mW.
+     - medium
+     - The plan says that the period is the speed grade's and that the
+       power limits are the release's own targets, held as goals in its
+       sign-off configurations. Release 2.1 stays the 1.125 GHz grade.
+     - sign-off of release 3.1 (goals on the period and the power)
+   * - P3
+     - The gates' enables were said to be observed through the scan
+       flops that drive them, but those flops only control them. The
+       enable and test-enable pins, the latch and the gated clock reach
+       no scan flop, since only the macro is behind each gate.
+     - medium
+     - None in the design: release 3.0's ``ce_in`` logic was already seen
+       only through the macro. The plan and the verification document
+       list these faults as not observed by the chains.
+     - none (listed in the verification document)
+   * - P4
+     - A gate held open by a fault or a mutant changes no port, because
+       read data is used only after an access, so no functional test
+       shows that the gate closes.
+     - medium
+     - The partition's power goal is the test: a gate held open puts the
+       partition back near 29.0 mW, over 26.50 mW. The mutant check
+       replaces a mutant that only holds a gate open by its proof that no
+       output changes.
+     - power check of release 3.1 (partition goal), mutant check
+   * - P5
+     - The gate added its delay to the SRAM's clock, with no check
+       against the insertion and skew limits or hold into the macro.
+     - medium
+     - The first layouts put the SRAM's clock at 228 ps and 216 ps at SS
+       against the flops' 135 to 177 ps. The gate now sits one stage
+       higher in the tree with no buffer of its own, and the SRAMs'
+       clocks arrive within the flops' range. The plan gives the
+       arrivals, the hold into the macros at FF and the read paths'
+       setup slack.
+     - sign-off slack at SS and FF in both modes, flat clock check,
+       release 3.1
+   * - P6
+     - The saving depends on the activity that the power run gives the
+       gated clock. With a default rate it would show no saving, or half.
+     - medium
+     - The plan says that the power check takes every pin's activity,
+       clock pins included, from the workload on the routed netlist, and
+       gives the measured rates (history 6.26%, capture none). The run
+       record compares the macro power before and after.
+     - power check of release 3.1, run record power_1
+   * - P7
+     - The enable slacks came from a layout that the plan then changed,
+       and were said to be without the derate.
+     - low
+     - The slacks are taken again from the layout that release 3.1 builds,
+       with the constraints' 5% derate and 27 ps uncertainty (191 ps and
+       260 ps at SS), and the longer path is explained.
+     - sign-off slack of release 3.1
+   * - P8
+     - Figures from the SRAM model were not marked as estimates, and the
+       engine's memories were called register files where the
+       requirements call them SRAMs.
+     - low
+     - Marked as model estimates, and the requirements' term is used.
+     - none needed
+   * - P9
+     - Each gate was said to bring a new clock buffer, so four cells a
+       partition, and forcing the gates on in shift clocks the macros at
+       random addresses.
+     - low
+     - With P5's fix the gate has no buffer and release 3.0's two SRAM
+       clock buffers are gone, so the cell count stays. In shift the
+       macros see every clock as in release 3.0, and hold into them in
+       shift mode is timed at FF.
+     - sign-off slack (shift mode, FF) of release 3.1

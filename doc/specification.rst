@@ -745,3 +745,135 @@ two flops. INFO's version field reads 0x30, with the release (3) in the
 high nibble and a metal revision (0) in the low one, set by four tie cells
 (``revision_ties``) that are placed beside a spare cluster of the spine,
 so that a metal-only change can rewire them to the spare's TIEHI.
+
+Power recovery (release 3.1)
+----------------------------
+
+Release 3.1 is release 3.0's function at 800.0 ps (section Speed grade)
+with its power brought back to release 2.1's: at most 26.50 mW for each
+partition and 252.5 mW for the block, in the same workload, window and
+corner as release 3.0's figures (29.0 mW and 279.8 mW), so that one supply
+and thermal design serves both grades. The two power limits are the
+release's own targets and stand as goals in its sign-off configurations
+beside the 800 ps period. Every other target of release 3.0 stays, and
+release 2.1 remains the 1.125 GHz grade as it was built.
+
+The plan rests on a budget of release 3.0's sign-off (run record
+power_1). In each partition 13.0 of the 29.0 mW are the two SRAMs: the
+specification's 3 mW each, 3.36 mW each on the macro's clock pin and
+0.27 mW on their other pins. The macro's model charges 1.345 pJ for every
+clock edge, whether or not ``ce_in`` is high, and the workload enables the
+capture SRAM on no clock at all and the history SRAM on 6.3% of them. All
+SRAM figures here are estimates from that model. The partitions' other
+16.0 mW are spread over the terms (5.4 mW), the products (6.8 mW) and
+the rest of the sample path, whose flops change on 27% (products) to
+43% (terms) of their clocks.
+The block's limit is the one that binds. The spine keeps its 47.8 mW,
+so the eight partitions must come down by 27.3 mW together, 3.41 mW each,
+more than the 2.49 mW that each needs for its own limit. The plan closes
+that gap by stopping the SRAM clocks between accesses, and nothing else in
+the design changes.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each partition SRAM gets a clock gate of its own (``clock_gate``, an
+``ICGx1`` in the RTL), enabled by the net that already drives the macro's
+``ce_in``. The gate latches its enable while ``clk`` is low, so its output
+rises on edge k exactly when ``ce_in`` is high just before edge k, which is
+the edge on which the macro accesses. The macro therefore reads and writes
+on the same edges as before, and on every other edge it holds its output
+where release 3.0's model made it undefined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable (the macro's ``ce_in``)
+     - test enable
+     - enable slack at 800 ps (SS)
+   * - ``u_capture.u_memory_gate``
+     - ``write_now`` (busy on an odd pair) or ``read_request``
+     - ``scan_en``
+     - 191 ps
+   * - ``u_history.u_memory_gate``
+     - ``store_r1``, or a read (``read_r1`` or a waiting read) with no
+       store on the port
+     - ``scan_en``
+     - 260 ps
+
+Both enables come from registers through at most two gates. The capture's
+read request starts at the register slice, whose flop drives a long net
+(its clock-to-output is 154 ps at SS), so its path is the longer. The
+slacks are from the routed partition that release 3.1 builds, at SS with
+the constraints' 5% derate and 27 ps uncertainty. The gate's clock comes
+one stage ahead of the leaf buffers (below), so its enable has that much
+less time than a flop's D pin.
+
+Only the macro is on these gates, so no register depends on them. Their
+enables have no reset term, unlike the gates of release 3.0, because a
+reset must not access the SRAM and the macro holds no state that a reset
+sets. A read's data is used only on the clock after its access (the
+history's ``hist_code`` and ``hist_code_ok`` load on ``read_done``, and the
+register slice loads the capture's read word into ``reg_rdata`` on the
+clock after the access), and the held output changes nothing there.
+
+In scan shift ``scan_en`` forces both gates on, so the macros see every
+shift clock as before, with ``ce_in`` as the chains leave it. The macros'
+contents stay undefined after a scan test, and the gates' own enables are
+observed through the scan flops that drive them.
+
+The clock tree keeps release 3.0's structure. The SRAMs' clock pins are
+held back from the tree as before, and the gate takes the SRAM's place.
+Placement would leave the gate by its enable logic, up to 45 um from the
+macro, where an ``ICGx1`` gave the macro a 380 ps slew against the 320 ps
+limit, so the layout moves each of these gates beside its macro's clock
+pin and sizes it to ``ICGx4``. Release 3.0 drove each SRAM from a clock
+buffer of its own on the parent net of the nearest leaf buffer. The gate
+takes about 75 ps at SS into the macro's pin, against 25 ps for a leaf
+buffer, so on that buffer the SRAM's clock came at 228 ps at SS, and on
+the parent net itself at 216 ps, where the flops' came from 135 ps. The
+gate's clock pin therefore goes one stage higher, on the net that drives
+that parent, with no buffer of its own. The SRAMs' clocks then arrive
+within the flops' range (134 to 177 ps at SS, 72 to 101 ps at FF), the
+hold slack into the macros is 13 ps at FF, and the read paths out of them
+keep 195 ps (capture) and 357 ps (history) of setup slack at SS.
+
+Expected saving (model estimates): 3.36 mW on the capture SRAM and
+3.15 mW on the history SRAM, 6.5 mW a partition and 52 mW for the block,
+against the 3.41 mW and 27.3 mW needed. The plan holds as long as the
+saving is at least 52% of the model's. The change adds two gates a
+partition and removes the two SRAM clock buffers of release 3.0, so the
+cell count stays. The gates' own power is in the measured figure. The
+saving rests on the macro model's clock-pin energy. A compiled SRAM that
+stops its own internal clock when not enabled would draw less than the
+model on idle clocks, and the saving on it would be smaller.
+
+The sign-off's power check takes every pin's activity, clock pins
+included, from the workload run on the routed netlist, so the gated
+clocks count at the rate that the workload gives them, not at the
+clock's. On the first routed partition the history SRAM's clock pin
+toggled on 6.26% of the clocks and the capture SRAM's on none.
+
+Scan test sees the gates' enables only through the macros' ``ce_in``,
+as release 3.0 saw the enable logic. A stuck-at fault on a gate's enable
+or test-enable pin, its latch or its output is not observed by the
+chains, which the verification document lists.
+
+Classes not taken
+~~~~~~~~~~~~~~~~~
+
+The gap does not need the other classes of the budget, so they stay for a
+later release. Their expected savings are in the run record.
+
+* The engine's four 128x64 1R1W SRAMs (the kit's register files) run on
+  the engine's gated clock, on 52.7% of the clocks, while they read on
+  6.1% and write on 4.9%. Gates of their own on each one's read and write
+  clocks would save about 12.7 mW (a model estimate).
+* The sample path's flops (terms and products) are clocked on every cycle.
+  Their values change on 27% to 43% of the clocks, but they are the
+  pipeline of every sample, with no enable to gate them by.
+* Downsizing and Vt recovery: the SLVT share is 7.9% in the partition
+  and 18.0% in the spine, against the 28% limit, and leakage is 0.3 mW a
+  partition.
+* The clock tree costs 1.7 mW a partition and 4.3 mW in the spine.

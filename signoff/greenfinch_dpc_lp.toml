@@ -241,11 +241,14 @@ from = ["hresetn"]
 to = ["u_hrst_sync.stages"]
 reason = "hclk reset port, through its two-flop synchronizer"
 
-# Read through Yosys, the reset bypass's wrapper let the clk domain's
-# outputs run one clock into an rst_n asserted on a falling clk edge (the
-# trials run, trial 0: out_valid high two clocks after the assertion), where
-# the RTL as written and the routed netlist keep them quiet. The cause was
-# not traced. The module holds only the two kit cells of the bypass.
+# With the bypass in the draw, a mutant lands on rst_n in front of the clk
+# synchronizer's asynchronous flops, and the simulator (Verilator 5.046)
+# misses that gated reset's falling edge when the trials run lowers rst_n
+# after a zero delay (trials 0, 8 and 16). The synchronizer then clears on
+# the next rising edge, and the clk outputs run one clock into the reset.
+# The same flop on rst_n itself, or an offset of 0.05 ns, resets at once.
+# The kit cells, the RTL and the netlist that Yosys writes are correct, so
+# the bypass is simulated as written, which keeps the draw off that net.
 [[mutants.keep]]
 module = "reset_bypass"
-reason = "the bypass's kit cells, simulated as written: read through Yosys they let the clk domain's outputs run one clock into a reset asserted on a clock edge, which the RTL and the netlist do not"
+reason = "the bypass's kit cells, simulated as written: with the bypass in the draw a mutant lands on rst_n at the clk synchronizer, and the simulator misses that gated reset's falling edge when the trials run lowers rst_n after a zero delay; the cells, the RTL and the netlist are correct"

@@ -53,7 +53,7 @@ export SKIP_REPORT_METRICS = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare_gated.tcl
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_R
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair_gated.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 

@@ -93,8 +93,12 @@ export PARTITION_CLOCK_DRIVER_CELL = BUFx3_ASAP7_75t_L
 export PARTITION_CLOCK_CELLS = u_corr4:BUFx4f_ASAP7_75t_L u_corr6:BUFx6f_ASAP7_75t_L u_corr7:BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
+# The crossing's local reset flop takes rst_n through the bypass in shift
+# mode. Its clock comes 35 ps after the port registers' that the port's
+# input delay follows, and the first release 3.1 top missed hold at FF there
+# by 5.9 ps (release 3.0 kept 11.8 ps), so it gets the delay chain too.
 export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D \
-  u_ahb.early*/D
+  u_ahb.early*/D u_cross.reset_n*/D
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export RESET_DELAY_STAGES = 4
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL

@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] cts_prepare.tcl]
 
 # A gate whose clock reaches only SRAMs would be left with no sink once
 # their pins are held back, and the repair would find no leaf on its net.
-# Such a gate takes the SRAMs' place instead: its clock pin is held back and
-# gets the SRAM clock buffer, so it sees the flops' arrival, and its SRAMs
-# stay on its output. Placement leaves the gate by its enable logic, up to
+# Such a gate takes the SRAMs' place instead: its clock pin is held back
+# until the tree is built (cts_repair_gated.tcl), and its SRAMs stay on its
+# output. Placement leaves the gate by its enable logic, up to
 # 45 um from the SRAM, where an ICGx1 gives the SRAM a 380 ps slew, so the
 # gate moves to the SRAM's clock pin and takes SRAM_GATE_CELL.
 set block [ord::get_db_block]
