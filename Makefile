@@ -1120,11 +1120,11 @@ check-placed-bad: place-corrector
 	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)/gate.log
 	@echo "check-placed-bad: the gate failed as it should"
 
-# Continuous integration: unit benches, release 3.0's function checks at
+# Continuous integration: unit benches, release 3.1's function checks at
 # both levels (bench, coverage, mutants), its partition placed with its
 # gates, equivalence and the early sign-off runs, and the benches of
-# releases 1.0, 1.1 and 2.1. Every part runs, and the target fails if any
-# did.
+# releases 1.0, 1.1, 2.1 and 3.0. Every part runs, and the target fails if
+# any did.
 CI := build/ci
 .PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco check-eco-2.1
 .PHONY: check-placed-compact check-placed-bad-compact equiv-corrector-compact
@@ -1220,7 +1220,64 @@ check-layout-compact: place-corrector-compact $(COMPACT_DESIGNS)
 	  --out $(CI)/greenfinch_dpc_compact-early || status=1; \
 	exit $$status
 
-# The same gates on the speed grade's partition, the current release's
+# The same gates on release 3.1's partition, the current release's
+.PHONY: check-placed-lp check-placed-bad-lp equiv-corrector-lp check-floorplan-lp check-layout-lp
+.PHONY: check-function-lp
+check-placed-lp: place-corrector-lp
+	$(call check_placed,$(corrector_lp_RESULTS)/3_5_place_dp.odb,$(corrector_lp_RESULTS)/3_place.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+
+check-placed-bad-lp: place-corrector-lp
+	mkdir -p $(PLACED_BAD)-lp
+	grep -v create_clock $(corrector_lp_RESULTS)/3_place.sdc > $(PLACED_BAD)-lp/broken.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(PLACED_BAD)-lp/broken.sdc
+	if $(call check_placed,$(corrector_lp_RESULTS)/3_5_place_dp.odb,$(PLACED_BAD)-lp/broken.sdc,$(SS_LIBS) $(CORRECTOR_MACRO_LIBS),$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef) > $(PLACED_BAD)-lp/gate.log 2>&1; then \
+	  echo "check-placed-bad-lp: the gate passed a broken SDC"; exit 1; \
+	fi
+	grep -q "CHECK FAIL constraint matches nothing" $(PLACED_BAD)-lp/gate.log
+	grep -q "CHECK FAIL timing setup" $(PLACED_BAD)-lp/gate.log
+	@echo "check-placed-bad-lp: the gate failed as it should"
+
+CORRECTOR_LP_EQUIV := $(BUILD)/corrector_lp/equiv
+equiv-corrector-lp: place-corrector-lp
+	rm -rf $(CORRECTOR_LP_EQUIV) && mkdir -p $(CORRECTOR_LP_EQUIV)/in
+	$(call equiv_reference,corrector,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_LP_EQUIV)/in/reference.v,$(LP_CORRECTOR_RTL))
+	$(call equiv_netlist,$(corrector_lp_RESULTS)/3_5_place_dp.odb,$(CORRECTOR_LP_EQUIV)/in/placed.v)
+	cp -r $(CORRECTOR_LP_SYNTH)/stages $(CORRECTOR_LP_EQUIV)/in/stages
+	$(call equiv_job,corrector,clk,rst_n,$(CORRECTOR_MACRO_LIBS),$(CORRECTOR_LP_EQUIV)/job.yaml)
+	$(call equiv_check,$(CORRECTOR_LP_EQUIV))
+
+check-floorplan-lp: place-corrector-lp
+	python3 scripts/check_floorplan.py --def $(corrector_lp_RESULTS)/3_5_place_dp.def \
+	  --config flow/corrector_lp/config.mk --sram-arrangement pair --off-chain 'spare_*'
+
+check-layout-lp: place-corrector-lp $(LP_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory check-placed-lp || status=1; \
+	$(MAKE) --no-print-directory check-placed-bad-lp || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-lp || status=1; \
+	$(MAKE) --no-print-directory equiv-corrector-lp || status=1; \
+	rm -rf $(CI)/corrector_lp-early $(CI)/greenfinch_dpc_lp-early; \
+	signoff run signoff/corrector_lp.toml --early $(corrector_lp_RESULTS)/3_5_place_dp.def \
+	  --out $(CI)/corrector_lp-early || status=1; \
+	$(MAKE) --no-print-directory synth-top-lp || status=1; \
+	signoff run signoff/greenfinch_dpc_lp.toml --early $(TOP_LP_SYNTH)/greenfinch_dpc.v \
+	  --out $(CI)/greenfinch_dpc_lp-early || status=1; \
+	exit $$status
+
+# Release 3.1's bench, coverage and mutants on its patched copy, one part
+# for each level so that CI runs them side by side
+.PHONY: check-function-lp-corrector check-function-lp-top
+check-function-lp: check-function-lp-corrector check-function-lp-top
+
+check-function-lp-corrector: lp-source
+	rm -rf $(CI)/corrector_lp-function
+	signoff run signoff/corrector_lp.toml --only lock,design,bench,coverage,mutants --out $(CI)/corrector_lp-function
+
+check-function-lp-top: lp-source
+	rm -rf $(CI)/greenfinch_dpc_lp-function
+	signoff run signoff/greenfinch_dpc_lp.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_lp-function
+
+# The same gates on release 3.0's partition
 .PHONY: check-placed-speed check-placed-bad-speed equiv-corrector-speed check-floorplan-speed check-layout-speed
 .PHONY: check-function-speed
 check-placed-speed: place-corrector-speed
@@ -1265,7 +1322,7 @@ check-layout-speed: place-corrector-speed $(SPEED_DESIGNS)
 	exit $$status
 
 # Release 3.0's bench, coverage and mutants on its patched copy, one part
-# for each level so that CI runs them side by side
+# for each level. CI runs release 3.0's bench alone (check-bench-speed).
 .PHONY: check-function-speed-corrector check-function-speed-top
 check-function-speed: check-function-speed-corrector check-function-speed-top
 
@@ -1276,6 +1333,12 @@ check-function-speed-corrector: speed-source
 check-function-speed-top: speed-source
 	rm -rf $(CI)/greenfinch_dpc_speed-function
 	signoff run signoff/greenfinch_dpc_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_speed-function
+
+# Release 3.0's bench on its patched copy
+.PHONY: check-bench-speed
+check-bench-speed: speed-source
+	rm -rf $(CI)/greenfinch_dpc_speed-bench
+	signoff run signoff/greenfinch_dpc_speed.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_speed-bench
 
 # The ECO's bench on the patched copy of the sources
 check-eco: eco-source
@@ -1290,10 +1353,10 @@ check-eco-2.1: eco-source-2.1
 # The parts run side by side, each with its own output folder and log, once
 # the patched copies that several of them read are made. Each log is printed
 # whole when every part has ended; a part that leaves no exit status fails.
-CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 \
-  check-function-speed-corrector check-function-speed-top check-layout-speed
+CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 check-bench-speed \
+  check-function-lp-corrector check-function-lp-top check-layout-lp
 CHECK_LOGS := $(CI)/logs
-check: eco-source eco-source-2.1 speed-source $(COMPACT_DESIGNS)
+check: eco-source eco-source-2.1 speed-source lp-source $(COMPACT_DESIGNS)
 	rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
 	start=$$(date +%s); \
 	for part in $(CHECK_PARTS); do \
