@@ -89,3 +89,61 @@ check_placed = CHECK_DB=$(abspath $(1)) CHECK_SDC=$(abspath $(2)) CHECK_LIBS="$(
 # caller's environment
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(PNR_EXE) -exit -no_init -no_splash -log $(abspath $(2)) $(1) > $(abspath $(2)).out 2>&1
+
+# Equivalence of one release's RTL with another's. The checker takes word
+# cells in the golden design only, so the revised RTL goes in as the flat
+# netlist of a provable synthesis, which is checked against its own RTL too.
+# Kit cells that the RTL instantiates (ties, reset bypass) come from LVT
+# libraries, which the reference has to read.
+EQUIV_RTL_REF_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+EQUIV_RTL_SYNTH_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach vt,LVT SLVT RVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+  $(foreach vt,LVT SLVT, \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# $(call equiv_rtl_pair,DIR,TOP,MACRO_LIBS,BOXES,GOLDEN_RTL,REVISED_RTL)
+# writes DIR/in: the golden reference and the revised netlist with its
+# stages. BOXES are modules that both keep as black boxes.
+equiv_rtl_pair = rm -rf $(1) && mkdir -p $(1)/in && \
+  $(SYNTH_EXE) ref --top $(2) $(foreach lib,$(EQUIV_RTL_REF_LIBS) $(3),--lib $(lib)) $(foreach box,$(4),--blackbox $(box)) \
+    --findings $(1)/in/golden.v.findings -o $(1)/in/golden.v $(5) > $(1)/in/golden.v.log 2>&1 && \
+  $(SYNTH_EXE) --top $(2) $(foreach lib,$(EQUIV_RTL_SYNTH_LIBS) $(3),--lib $(lib)) $(foreach box,$(4),--blackbox $(box)) \
+    --same-polarity --provable --threads $(TOOL_THREADS) --stages $(1)/in/stages \
+    -o $(1)/in/netlist.v $(6) > $(1)/in/netlist.log 2>&1
+
+# $(call equiv_rtl_job,DIR,TOP,CLOCKS,RESETS,CONSTANTS,MACRO_LIBS): resets
+# and constants are inputs held at 0; with two clocks the control rule is
+# off, so glitches and crossings go unchecked.
+equiv_rtl_job = printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/golden.v', 'in/golden.v.boxes']" \
+  "  - ['in/netlist.v', 'in/golden.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS) $(6),'$(lib)')))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(subst $(eval) ,$(comma) ,$(strip $(foreach name,$(3),'$(name)')))]" \
+  $(if $(4),"reset: {$(call equiv_zeros,$(4))}" "reset_cycles: 4") \
+  $(if $(5),"constants: {$(call equiv_zeros,$(5))}") \
+  $(if $(word 2,$(3)),"control_rule: off") \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 900" \
+  "threads: $(TOOL_THREADS)" \
+  "report_json: 'report.json'" \
+  "log_file: 'equiv.log'" > $(1)/job.yaml
+EQUIV_POINTS = $(abspath tools/equiv_points.py)
+equiv_zeros = $(subst @, ,$(subst $(eval) ,$(comma) ,$(strip $(foreach name,$(1),$(name):@0))))
+
+# $(call equiv_differs,DIR,POINTS): the check has to find the designs unequal
+# at exactly POINTS, named as in the netlist. The list is the checker's
+# diagnosis and need not be complete, so a companion check with the
+# difference taken out must prove equal.
+equiv_differs = cd "$$(realpath $(1))" && { $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1; status=$$?; }; \
+  grep Verdict equiv.out; test $$status -eq 1 && python3 $(EQUIV_POINTS) report.json $(2)
