@@ -531,7 +531,7 @@ def main():
 
     # Models and netlist
     cells = build_cell_models(arguments.flow_home, arguments.build / "cells")
-    model_files = [cells, ROOT / "sim" / "cells" / "ICGx1_ASAP7_75t_R.v",
+    model_files = [cells, *sorted((ROOT / "sim" / "cells").glob("ICG*.v")),
                    *sorted((ROOT / "sim" / "macros").glob("*.v"))]
     ports = cell_ports(model_files)
     text = netlist.read_text()

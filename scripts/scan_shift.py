@@ -636,8 +636,8 @@ def main():
     # Models and connectivity
     models = build_cell_models(arguments.flow_home, arguments.build.parent / "cells")
     macro_models = sorted((ROOT / "sim" / "macros").glob("*.v"))
-    clock_gate = ROOT / "sim" / "cells" / "ICGx1_ASAP7_75t_R.v"
-    outputs = cell_directions([models, clock_gate, *macro_models])
+    clock_gates = sorted((ROOT / "sim" / "cells").glob("ICG*.v"))
+    outputs = cell_directions([models, *clock_gates, *macro_models])
 
     status = 0
     block_chains = {}
@@ -667,7 +667,7 @@ def main():
 
     # Simulation
     cycles = write_harness(arguments.build, top, module, chains, arguments.seed)
-    files = [models, clock_gate, *macro_models, *arguments.block_netlist, arguments.netlist,
+    files = [models, *clock_gates, *macro_models, *arguments.block_netlist, arguments.netlist,
              arguments.build / "scan_shift_tb.sv"]
     simulated = time.time()
     results = simulate(arguments.build, files, arguments.threads)
