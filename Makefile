@@ -799,6 +799,77 @@ signoff-corrector-lp: route-corrector-lp synth-corrector-lp $(LP_DESIGNS)
 signoff-top-lp: route-top-lp views-corrector-lp synth-top-lp $(LP_DESIGNS)
 	signoff run signoff/greenfinch_dpc_lp.toml --out build/signoff/greenfinch_dpc_lp $(SIGNOFF_FLAGS)
 
+# Release 3.1's RTL against release 3.0's. The partition differs only at the
+# clock pins of its two SRAMs, which the low-power patch gates, and the top
+# only in the version bit of INFO. Each difference is shown where it is and
+# then taken out of a copy of release 3.1, which has to prove equal.
+LP_EQUIV := $(BUILD)/low_power_equiv
+LP_EQUIV_SOURCE := $(LP_EQUIV)/source
+LP_EQUIV_RAM_PINS := $(addprefix $(LP_EQUIV_SOURCE)/pins/rtl/corrector/,corrector_capture.sv corrector_history.sv)
+LP_EQUIV_TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CORRECTOR_MACRO_LIBS)
+lp_top_boxed = $(1) $(foreach file,$(2),$(if $(findstring /rtl/corrector/,$(file)),$(file)))
+SPEED_TOP_BOXED_RTL := $(call lp_top_boxed,$(SPEED_TOP_RTL),$(SPEED_CORRECTOR_RTL))
+LP_TOP_BOXED_RTL := $(call lp_top_boxed,$(LP_TOP_RTL),$(LP_CORRECTOR_RTL))
+.PHONY: equiv-release-lp equiv-release-lp-source equiv-release-lp-bad
+
+equiv-release-lp-source: speed-source lp-source
+	rm -rf $(LP_EQUIV_SOURCE) && mkdir -p $(LP_EQUIV_SOURCE)/pins $(LP_EQUIV_SOURCE)/ties
+	cp -r $(LP_SOURCE)/rtl $(LP_EQUIV_SOURCE)/pins/rtl
+	sed -i 's/^    \.clk        (memory_clk),$$/    .clk        (clk),/' $(LP_EQUIV_RAM_PINS)
+	test "$$(grep -c '(memory_clk)' $(LP_EQUIV_RAM_PINS) | cut -d: -f2 | sort -u)" = 1
+	cp -r $(LP_SOURCE)/rtl $(LP_EQUIV_SOURCE)/ties/rtl
+	cp $(SPEED_SOURCE)/rtl/lib/revision_ties.sv $(LP_EQUIV_SOURCE)/ties/rtl/lib/revision_ties.sv
+
+equiv-release-lp: equiv-release-lp-source
+	status=0; \
+	$(call equiv_rtl_pair,$(LP_EQUIV)/corrector,corrector,$(CORRECTOR_MACRO_LIBS),,$(SPEED_CORRECTOR_RTL),$(LP_CORRECTOR_RTL)) && \
+	$(call equiv_rtl_job,$(LP_EQUIV)/corrector,corrector,clk,rst_n,scan_en scan_mode,$(CORRECTOR_MACRO_LIBS)) && \
+	( $(call equiv_differs,$(LP_EQUIV)/corrector,u_capture.u_capture_ram.u_macro.clk u_history.u_history_ram.u_macro.clk) ) || status=1; \
+	$(call equiv_rtl_pair,$(LP_EQUIV)/corrector_pins,corrector,$(CORRECTOR_MACRO_LIBS),,$(SPEED_CORRECTOR_RTL),$(patsubst $(LP_SOURCE)/%,$(LP_EQUIV_SOURCE)/pins/%,$(LP_CORRECTOR_RTL))) && \
+	$(call equiv_rtl_job,$(LP_EQUIV)/corrector_pins,corrector,clk,rst_n,scan_en scan_mode,$(CORRECTOR_MACRO_LIBS)) && \
+	( $(call equiv_check,$(LP_EQUIV)/corrector_pins) ) || status=1; \
+	$(call equiv_rtl_pair,$(LP_EQUIV)/corrector_own,corrector,$(CORRECTOR_MACRO_LIBS),,$(LP_CORRECTOR_RTL),$(LP_CORRECTOR_RTL)) && \
+	$(call equiv_rtl_job,$(LP_EQUIV)/corrector_own,corrector,clk,rst_n,scan_en scan_mode,$(CORRECTOR_MACRO_LIBS)) && \
+	( $(call equiv_check,$(LP_EQUIV)/corrector_own) ) || status=1; \
+	$(call equiv_rtl_pair,$(LP_EQUIV)/register_hub,register_hub,$(LP_EQUIV_TOP_LIBS),,$(SPEED_TOP_RTL),$(LP_TOP_RTL)) && \
+	$(call equiv_rtl_job,$(LP_EQUIV)/register_hub,register_hub,clk,rst_n,,$(LP_EQUIV_TOP_LIBS)) && \
+	( $(call equiv_differs,$(LP_EQUIV)/register_hub,access_rdata[8]) ) || status=1; \
+	$(call equiv_rtl_pair,$(LP_EQUIV)/top_ties,greenfinch_dpc,$(LP_EQUIV_TOP_LIBS),corrector,$(SPEED_TOP_BOXED_RTL),$(patsubst $(LP_SOURCE)/%,$(LP_EQUIV_SOURCE)/ties/%,$(LP_TOP_BOXED_RTL))) && \
+	$(call equiv_rtl_job,$(LP_EQUIV)/top_ties,greenfinch_dpc,clk hclk,rst_n hresetn,scan_en scan_mode,$(LP_EQUIV_TOP_LIBS)) && \
+	( $(call equiv_check,$(LP_EQUIV)/top_ties) ) || status=1; \
+	$(call equiv_rtl_pair,$(LP_EQUIV)/top_own,greenfinch_dpc,$(LP_EQUIV_TOP_LIBS),corrector,$(LP_TOP_BOXED_RTL),$(LP_TOP_BOXED_RTL)) && \
+	$(call equiv_rtl_job,$(LP_EQUIV)/top_own,greenfinch_dpc,clk hclk,rst_n hresetn,scan_en scan_mode,$(LP_EQUIV_TOP_LIBS)) && \
+	( $(call equiv_check,$(LP_EQUIV)/top_own) ) || status=1; \
+	exit $$status
+
+# A changed operator in the rounding of the partition and in the north port's
+# counter, each on a copy with the intended differences taken out, has to
+# fail the same checks.
+equiv-release-lp-bad: equiv-release-lp-source
+	rm -rf $(LP_EQUIV_SOURCE)/bad_pins $(LP_EQUIV_SOURCE)/bad_ties
+	cp -r $(LP_EQUIV_SOURCE)/pins $(LP_EQUIV_SOURCE)/bad_pins
+	sed -i "s/ + 35'sd32768;/ - 35'sd32768;/" $(LP_EQUIV_SOURCE)/bad_pins/rtl/corrector/corrector_round_sat.sv
+	cp -r $(LP_EQUIV_SOURCE)/ties $(LP_EQUIV_SOURCE)/bad_ties
+	sed -i "s/instant <= instant + 12'd1;/instant <= instant - 12'd1;/" $(LP_EQUIV_SOURCE)/bad_ties/rtl/spine/north_port.sv
+	! cmp -s $(LP_EQUIV_SOURCE)/pins/rtl/corrector/corrector_round_sat.sv $(LP_EQUIV_SOURCE)/bad_pins/rtl/corrector/corrector_round_sat.sv
+	! cmp -s $(LP_EQUIV_SOURCE)/ties/rtl/spine/north_port.sv $(LP_EQUIV_SOURCE)/bad_ties/rtl/spine/north_port.sv
+	$(call equiv_rtl_pair,$(LP_EQUIV)/bad_corrector,corrector,$(CORRECTOR_MACRO_LIBS),,$(SPEED_CORRECTOR_RTL),$(patsubst $(LP_SOURCE)/%,$(LP_EQUIV_SOURCE)/bad_pins/%,$(LP_CORRECTOR_RTL)))
+	$(call equiv_rtl_job,$(LP_EQUIV)/bad_corrector,corrector,clk,rst_n,scan_en scan_mode,$(CORRECTOR_MACRO_LIBS))
+	if ( $(call equiv_check,$(LP_EQUIV)/bad_corrector) ); then echo "equiv-release-lp-bad: a changed partition passed"; exit 1; fi
+	$(call equiv_rtl_pair,$(LP_EQUIV)/bad_top,greenfinch_dpc,$(LP_EQUIV_TOP_LIBS),corrector,$(SPEED_TOP_BOXED_RTL),$(patsubst $(LP_SOURCE)/%,$(LP_EQUIV_SOURCE)/bad_ties/%,$(LP_TOP_BOXED_RTL)))
+	$(call equiv_rtl_job,$(LP_EQUIV)/bad_top,greenfinch_dpc,clk hclk,rst_n hresetn,scan_en scan_mode,$(LP_EQUIV_TOP_LIBS))
+	if ( $(call equiv_check,$(LP_EQUIV)/bad_top) ); then echo "equiv-release-lp-bad: a changed top passed"; exit 1; fi
+	@echo "equiv-release-lp-bad: both changed copies failed"
+
+# Proofs that the top's surviving mutants change no port (verification
+# document, Release 3.1), on the sources of releases 3.0 and 3.1
+.PHONY: mutant-proofs
+mutant-proofs: speed-source lp-source
+	status=0; \
+	python3 tests/mutant_proofs/run.py --release 3.0 --build build/mutant_proofs/3.0 || status=1; \
+	python3 tests/mutant_proofs/run.py --release 3.1 --build build/mutant_proofs/3.1 || status=1; \
+	exit $$status
+
 # Power by unit, cell class, clock gate and macro, from the power outputs
 # of the release's sign-off at both levels (run record power_1). Sign-off
 # adds the specification's 3 mW to each SRAM and register file, and each
