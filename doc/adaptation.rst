@@ -112,7 +112,7 @@ the scale factor delta_j and computes
     delta_(j+1) = delta_j beta^2 d_R / d'_R
 
 and the internal cells update the row of R_bar. Solving R_bar w = -u needs
-a back-substitution, which we avoid by keeping the inverse instead:
+a back-substitution, which the engine avoids by keeping the inverse instead:
 U = R_bar^-1 and D = D_R^-1, so P = U D U^T. With beta^2 = lambda and the
 substitution
 
@@ -179,7 +179,7 @@ its diagonal value would otherwise grow by 1/lambda on every update and
 overflow the exponent after about 11,000 updates. With the ceiling it
 stops at most at d0 / lambda.
 
-We chose lambda = 1 - 2^-7, which is exact in the format and gives a
+The forgetting factor is lambda = 1 - 2^-7, which is exact in the format and gives a
 memory of about 128 updates (233 us of one phase's slots). The initial
 diagonal d0 = 1.0 is the prior variance of a weight per unit of error
 variance.

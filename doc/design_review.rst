@@ -493,7 +493,7 @@ record of release 2.1.
      - The measures that set the fourth form aside (``make eco-bit0-reach``)
        estimated every wire from the placement, and put a spare 20 um away
        48 ps short of the D pin for pass. The sign-off's extraction of the
-       first attempt, read by a timing run of our own that is not kept in
+       first attempt, read by a timing run of the project's that is not kept in
        the project, gave 29 ps from pass through a spare AOI21 20 um away
        to the D pin, with 56 ps to spare.
      - medium

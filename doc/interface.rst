@@ -647,7 +647,7 @@ port, than in functional mode.
    * - both
      - Both of the above.
 
-Release of ``rst_n``. We count ``clk`` rising edges from edge 0, the first
+Release of ``rst_n``. ``clk`` rising edges are counted from edge 0, the first
 rising edge at which ``rst_n`` is sampled high. When ``rst_n`` rises
 between two rising edges, edge 0 is the next rising edge, wherever the
 release falls in the cycle. A testbench should therefore change ``rst_n``
@@ -688,7 +688,7 @@ with ERROR, and transfers from the third such edge on are served. An
 holds when ``rst_n`` was low for at least three ``hclk`` cycles, which lets
 the ``hclk`` side see the not-ready level before the release.
 
-Release of ``hresetn``. We count ``hclk`` rising edges from edge 1, the
+Release of ``hresetn``. ``hclk`` rising edges are counted from edge 1, the
 first rising edge at which ``hresetn`` is sampled high. Edge 1 ends the
 data phase of the IDLE transfer that the master drove on the last edge of
 the reset, and the slave gives it a zero-wait OKAY. The slave's reset
@@ -735,7 +735,7 @@ error held stable), ``ready`` and ``idle``.
   synchronized ``idle`` is high. Its synchronizer resets to low, and so
   does the one of ``ack``.
 * ``hresetn`` does not drop a raised request. The request falls only when
-  the synchronized ``ack`` or a low ``ready`` is seen. We keep it up
+  the synchronized ``ack`` or a low ``ready`` is seen. It stays up
   because a request cut short by ``hresetn`` can still be on its way
   through the ``clk`` side's synchronizer, where the ``hclk`` side would
   then read a stale ``idle``. So ``rst_n`` must be asserted with
@@ -843,3 +843,11 @@ and a metal-only change can move.
      - 0x01
    * - 3.0
      - 0x30
+   * - 3.1
+     - 0x31
+
+Release 3.1 is release 3.0 with its power brought down (specification,
+Power recovery). Its ports, register map and every edge are release
+3.0's. Only INFO's version field differs, at 0x31: release 3, revision 1.
+The SRAMs of each partition are now clocked only on the clocks that
+access them, which no port shows.

@@ -352,7 +352,7 @@ synthesized at the SS corner at three values of ``NUM_TERMS``:
      - 2,916
      - 2,808
 
-We chose ``NUM_TERMS`` = 14, the top of the accepted range, because it
+``NUM_TERMS`` is 14, the top of the accepted range, because it
 comes nearest the planned 26,000 cells per partition. The partition is
 still 6,750 cells (26%) below that estimate, because a cell of this kit's
 mapping averages about 0.15 um2, not the 0.12 um2 that the estimate
@@ -820,8 +820,9 @@ clock after the access), and the held output changes nothing there.
 
 In scan shift ``scan_en`` forces both gates on, so the macros see every
 shift clock as before, with ``ce_in`` as the chains leave it. The macros'
-contents stay undefined after a scan test, and the gates' own enables are
-observed through the scan flops that drive them.
+contents stay undefined after a scan test. The scan flops that drive the
+gates' enables control them, but nothing behind a gate is a scan flop, so
+the chains do not observe the gates (below).
 
 The clock tree keeps release 3.0's structure. The SRAMs' clock pins are
 held back from the tree as before, and the gate takes the SRAM's place.

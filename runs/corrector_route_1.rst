@@ -12,8 +12,8 @@ with the two macros stacked at zero gap::
         bbox = (17.7760, 44.1600) - (17.8000, 44.2080) on Layer M4
 
 The sign-off command's routing check found the same marker, and passed
-placement, grid, macros, slack, electrical and clocks on this layout. We
-moved the history memory up by 20 M4 tracks (0.96 um). A first try that
+placement, grid, macros, slack, electrical and clocks on this layout. The
+history memory moved up by 20 M4 tracks (0.96 um). A first try that
 snapped the macros to rows instead of tracks left 266 pins off the track
 grid, and global route stopped with DRT-0073, so both corners now snap to
 the M4 pitch.

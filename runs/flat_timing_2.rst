@@ -1,7 +1,7 @@
 Flat timing on the sign-off's extraction, with the gated registers clocked
 ==========================================================================
 
-We timed the release 1.0 layouts of both levels flat again, on the outputs
+The release 1.0 layouts of both levels were timed flat again, on the outputs
 of the clean-checkout sign-off of commit 0c87a1b (``release_1``): each
 level's netlist as the sign-off wrote it (``layout/final.v``) and its own
 extraction (``parasitics/SS.spef`` and ``FF.spef``, each read at its
@@ -242,7 +242,7 @@ its sign-off within 0.2 ps in every mode and corner. Of the top's 14,500
 or so endpoints whose sign-off path stays in the spine, 3 setup and 5 hold
 endpoints at SS differ by 2.2 to 3.8 ps, and none at FF. The others that
 differ lie on paths to or from a partition, where the top's sign-off uses
-the partition's timing view. We replayed the top with that view in
+the partition's timing view. The top was replayed with that view in
 OpenSTA, which gave the sign-off's slacks exactly on paths between
 registers, and compared:
 

@@ -92,7 +92,7 @@ partitions' east edge (x = 110.5 to 110.9 um), for example::
         srcs: net:_08193_ inst:u_corr6
         bbox = (110.5170, 72.0000) - (110.9160, 72.0320) on Layer M6
 
-We first read them as crowding where the pin fields meet the spine's cells,
+They were first read as crowding where the pin fields meet the spine's cells,
 so trial B widened the spine by 6 um and kept global placement off a strip
 beside each pin field. Its router stalled at the same places, and its last
 markers named an unnamed object on M6 at x = 111.02 um. That is where the
@@ -228,7 +228,7 @@ nothing else, was given a weaker cell. BUFx4f moved the partitions about
 6 ps later, close to the 7 ps that the Liberty tables give. BUFx3 was
 expected to add another 4 ps. In that run the partitions' mean came out
 6.7 ps earlier instead, and the spine's earliest sinks 11.8 ps earlier,
-which we have not traced to its cause. The spine offset passes there with 2.2 ps to spare, which is
+whose cause has not been traced. The spine offset passes there with 2.2 ps to spare, which is
 thin. The layout repeats exactly at the pinned thread count, and the
 release run's flat clock check judges it again.
 

@@ -41,7 +41,7 @@ and the clock tree step's repair closes them: the routed partition has
 
 The current flow's top placement is 7 ps past the trial's 44 ps allowance.
 It changed with the denser M8 and M9 straps of ``top_grid_1``, which take
-routing resources over the spine. We did not deepen the engine's pipeline
+routing resources over the spine. The engine's pipeline was not deepened
 for it, because the routed design meets timing with margin.
 
 The pictures of the first placements are ``doc/images/corrector_placed.png``

@@ -1,7 +1,7 @@
 Power budget: release 3.0 at 800 ps
 ===================================
 
-Before any change for release 3.1 we took release 3.0's power apart. The
+Before any change for release 3.1, release 3.0's power was taken apart. The
 figures are the sign-off's own power check on release 3.0's routed
 levels, rebuilt from the release commit 995a00c in the working build: the
 partition's from its sign-off run (28.992 mW, the release run's figure),

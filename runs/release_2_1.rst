@@ -141,7 +141,7 @@ pass's AND term reads. Sum bit 13 is the one input of that AND term that an
 XOR2 drives. For every code in range it is the sign, and the only case in
 range where it decides the result is a sum of 0 against one of -8192. The
 high clip keeps release 2.0's path through the old gate (67.6 ps of slack
-in a timing run of our own on the sign-off's SS extraction).
+in a timing run of the project's on the sign-off's SS extraction).
 Pass, the only net that tells a low clip from a negative code in range,
 crosses one spare NAND2 20 um away and comes back to the old gate. The
 script finds the old gate, running and sum bit 13 by their connections, and

@@ -1,8 +1,8 @@
 Speed grade budget: release 2.1 timed at 800 ps
 ===============================================
 
-Before any RTL change for the 1.25 GHz speed grade (release 3.0), we timed
-release 2.1's routed partition and top at a ``clk`` period of 800.0 ps.
+Before any RTL change for the 1.25 GHz speed grade (release 3.0),
+release 2.1's routed partition and top were timed at a ``clk`` period of 800.0 ps.
 The run is the project's own OpenSTA session, not the sign-off:
 ``make speed-budget`` reads the netlists and SS parasitics that release
 2.1's sign-off wrote (``build/signoff/corrector_metal`` and
@@ -86,8 +86,8 @@ input delay).
 A trial at placement
 --------------------
 
-To tell sizing from pipelining we built both levels of the unchanged
-release 2.1 RTL again at 800 ps (synthesis, placement, tree and routing
+To tell sizing from pipelining, both levels of the unchanged
+release 2.1 RTL were built again at 800 ps (synthesis, placement, tree and routing
 with the speed grade's settings, ``make route-corrector-speed
 route-top-speed`` before any speed-grade patch). Synthesis met the
 partition at 800 ps by its own layout estimate with 2 ps to spare, for

@@ -38,7 +38,7 @@ the partition and the engine's macros as black boxes::
      - 7,413
      - 4,731
 
-We set ``NUM_TERMS`` to 14, the top of the accepted range, which comes
+``NUM_TERMS`` is 14, the top of the accepted range, which comes
 nearest the planned 26,000 cells per partition and still leaves it 26%
 short. The cells are larger than the plan's estimate (0.146 um2 against
 0.12 um2 on average), so the same function takes fewer of them. The spine

@@ -11,8 +11,8 @@ against them::
     earliest spine sink u_north.code_q[10]$_SDFF_PP0_/CLK 324.0
     latest spine sink u_engine.g_row[1].u_rf.u_macro/rclk 358.0
 
-Every spine sink was 1 to 35 ps after the partitions' mean, so we put one
-``BUFx4f_ASAP7_75t_L`` in front of each partition clock pin once the tree
+Every spine sink was 1 to 35 ps after the partitions' mean, so one
+``BUFx4f_ASAP7_75t_L`` goes in front of each partition clock pin once the tree
 is built. All eight move by the same amount, and their spread stays.
 
 .. list-table::

@@ -11,7 +11,7 @@ over a partition::
 No slew, capacitance or crosstalk limit of ours asks for those buffers.
 They cost area in the spine's channels and pushed the first routes to
 16,584 tracks of overflow. The repair is part of the router's own timing
-aim, so we turned that part off in the tool settings that the floorplan
+aim, so that part is turned off in the tool settings that the floorplan
 hook sources (see the notes in ``tools/``). Setting it through a make
 variable changed nothing, which the second run showed before the hook was
 written.
