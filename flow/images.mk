@@ -1,6 +1,6 @@
 # Pictures for the README and the documents
 
-.PHONY: image-floorplan image-floorplan-compact image-floorplan-speed
+.PHONY: image-floorplan image-floorplan-compact image-floorplan-speed image-floorplan-lp image-routed-lp
 
 # Floorplan of a routed top: partitions, spine and register files over the
 # signal wiring, without the power grid
@@ -20,7 +20,12 @@ $(eval $(call floorplan_image_rule,greenfinch_dpc,CORRECTOR_VIEWS,$(TOP_FLOORPLA
 $(eval $(call floorplan_image_rule,greenfinch_dpc_compact,CORRECTOR_COMPACT_VIEWS,$(TOP_COMPACT_FLOORPLAN_PNG)))
 TOP_SPEED_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc_speed/greenfinch_dpc_speed_floorplan.png
 $(eval $(call floorplan_image_rule,greenfinch_dpc_speed,CORRECTOR_SPEED_VIEWS,$(TOP_SPEED_FLOORPLAN_PNG)))
+TOP_LP_FLOORPLAN_PNG := $(BUILD)/greenfinch_dpc_lp/greenfinch_dpc_lp_floorplan.png
+$(eval $(call floorplan_image_rule,greenfinch_dpc_lp,CORRECTOR_LP_VIEWS,$(TOP_LP_FLOORPLAN_PNG)))
 
 image-floorplan: $(BUILD)/greenfinch_dpc/stamps/image_floorplan
 image-floorplan-compact: $(BUILD)/greenfinch_dpc_compact/stamps/image_floorplan
 image-floorplan-speed: $(BUILD)/greenfinch_dpc_speed/stamps/image_floorplan
+image-floorplan-lp: $(BUILD)/greenfinch_dpc_lp/stamps/image_floorplan
+# The routed partition of release 3.1, with its SRAM gates beside the macros
+image-routed-lp: $(BUILD)/corrector_lp/stamps/image_routed

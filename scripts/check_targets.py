@@ -96,6 +96,8 @@ def slvt(args):
     if not copies:
         print(f"SLVT share: no instance of {args.block} in the top")
         return 1
+    print(f"SLVT in the partition: {block_fast} of {block_total} cells ({100 * block_fast / max(block_total, 1):.2f}%); "
+          f"in the top's own cells: {fast} of {total} ({100 * fast / max(total, 1):.2f}%)")
     total += copies * block_total
     fast += copies * block_fast
     print(f"cells {total} of which SLVT {fast} ({copies} partitions of {block_total} cells)")
