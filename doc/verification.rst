@@ -478,6 +478,125 @@ Gaps of release 3.0's checks:
   the engine's unit bench and the top-level runs, not by an equivalence
   proof between the two engines.
 
+Release 3.1: power recovery
+---------------------------
+
+Release 3.1's bench is release 3.0's with ``eco/low_power_bench.patch``
+applied to its copy (``make lp-source``), on release 3.0's bench locked
+as it stands. The patch only expects INFO's version field to read 0x31.
+It adds no run, because no survivor of the top's mutant check could be
+caught by one (below). The RTL bench, coverage and mutants run at both
+levels in CI (``make check-function-lp``), release 3.0's bench alone
+beside them (``make check-bench-speed``), and ``make netlist-bench-lp``
+runs the ``workload`` (latency 12 on all eight phases), ``capture`` and
+``directed`` runs with the routed partition's netlist in all eight places.
+
+The partition's mutant check in release 3.1's sign-off (the ``--record``
+run of ``corrector_lp`` on commit 8d64e19) caught 30 of 30 and 20 of 20 in
+control logic, and the new gates' enables were in the draw: inverting
+``write_now`` in the capture SRAM's enable (mutant 9) failed the
+``capture`` run. The command set aside mutant 10, the history SRAM gate's test
+enable held at 0, by its rule for pins that only scan mode uses, and
+proved control mutant 95, the reset term of the capture register gate's
+enable held, equal.
+
+Equivalence with release 3.0. ``make equiv-release-lp`` proves release
+3.1's RTL against release 3.0's with the equivalence checker, which takes
+one side as the synthesized netlist of its RTL, so each revised netlist is
+also proved against its own RTL. The partition differs at exactly the
+clock pins of its two SRAMs, and a copy of release 3.1 with those two pins
+back on ``clk`` proves equal. The register hub differs at exactly bit 8 of
+its read data (INFO's revision bit 0), and the top with release 3.0's
+``revision_ties`` proves equal, with the partitions as black boxes. Every
+other unit of both levels also proved equal on its own. The whole top
+without that swap gave no answer within 669 s, so the claim that INFO is
+its only difference rests on the register hub's run and the swapped top.
+``make equiv-release-lp-bad`` changes one operator in the partition's
+rounding and one in the north port's instant counter, on the copies
+without the intended differences, and both checks fail. On commit
+8d64e19 the six checks of ``make equiv-release-lp`` ran in 47 s and the
+two of ``make equiv-release-lp-bad`` in 28 s. What the gated
+SRAM clock does to the macro is outside the proof, which compares macros
+at their pins. It rests on the benches, on the macro model, whose output
+becomes unknown on a clock with ``ce_in`` low and now holds instead, and
+on the plan's reading that no read data is used on such a clock.
+
+Survivors of the top's mutant check. Release 3.0's top caught 27 of 30
+mutants over all modules and 19 of 20 in control logic (default draw).
+None of its four survivors can change a port of ``greenfinch_dpc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place and change
+     - why no port changes
+     - shown by
+   * - 9 (all)
+     - ``rls_term.sv``, ``product[8]`` stuck at 1 into ``product + 4096``
+     - Only bits 13 and up of the sum are kept. A carry into bit 13 from
+       forcing bit 8 needs the low 13 bits in 0xF00 to 0xFFF, where bit 8
+       is already 1.
+     - ``tests/mutant_proofs/term_round.py`` (no product differs)
+   * - 11 (all)
+     - ``corrector_history.sv``, in ``u_corr1``: the next value of
+       ``hist_code_ok`` inverted, its hold included, so it toggles
+     - The row station and the slot control read ``hist_code_ok`` only
+       with ``hist_valid``, one clock after the load, when the second
+       inversion has put it right. A wrong value needs history reads on
+       two clocks in a row, and the slot control sends one read a slot.
+     - ``tests/mutant_proofs/history_ok.sby``, with reads at least 8
+       clocks apart
+   * - 14 (all)
+     - ``slot_control.sv``, ``event_cycles[7]`` stuck at 1
+     - The hub loads ``event_cycles`` only with ``update_event``, when it
+       holds the update's length, 205 or 206, and bit 7 is set in both.
+     - read from the RTL, not proved
+   * - 95 (control)
+     - ``rls_sequencer.sv``, ``mode == SEED_WAIT`` stuck at 1 in
+       ``start_seed_write``
+     - ``seed_count`` equals K - 1 outside SEED_WAIT only for one clock
+       after an acknowledge, and the hub never raises ``seed_ack`` on two
+       clocks in a row.
+     - ``tests/mutant_proofs/seed_ack.sby`` and ``seed_write.sby``
+
+Each proof has a task without its environment rule, which must fail, and
+``make mutant-proofs`` runs them all. Release 3.1's top draws the same
+mutants, because the draw follows each expression's text and release 3.1
+changes none of the drawn lines. Release 3.1's sign-off (the ``--record``
+run of ``greenfinch_dpc_lp`` on commit 8d64e19) caught 27 of 30 and 19 of
+20 in control logic, 90% and 95% as before, with the same four survivors
+(9, 11, 14 and 95); the command set control mutant 90 aside by its rule on
+RAM pins and drew another. The scores are unchanged because no survivor
+could be caught by a run. ``make mutant-proofs`` passed 10 of 10 on each
+release's sources (5.3 and 3.0 minutes).
+
+The top's configuration keeps the reset bypass's wrapper as written
+(``[[mutants.keep]]``), now with its cause traced. With the wrapper in the
+draw, a mutant lands on ``rst_n`` in front of the ``clk`` synchronizer's
+asynchronous flops. The ``trials`` run lowers ``rst_n`` on a falling
+``clk`` edge after a zero delay in trials 0, 8 and 16, and the simulator
+(Verilator 5.046) does not re-evaluate the mutant's gate on ``rst_n``
+after that zero delay, so the synchronizer clears only on the next rising
+edge and the outputs run one clock into the reset. The same flop with
+``rst_n`` itself on its reset pin, or an offset of 0.05 ns, resets at once,
+and Icarus resets at once in a small bench of the same form. The kit
+cells, the RTL and the netlist that Yosys writes are correct. Removing
+the zero delay would mend it, but that line is in the locked bench. The
+keep only moves the draw off that net, so another seed can bring the
+failure back: ``--seed 2`` drew no mutants because the ``trials`` run
+failed at cycle 6001 in the same way.
+
+Gaps of release 3.1's checks:
+
+* Scan test does not observe the SRAM gates' enable and test-enable pins,
+  their latches or their outputs, because only the macro is behind each
+  gate (design review, P3). The same held for the macros' ``ce_in`` logic
+  in release 3.0.
+* A gate held open changes no port, so the benches cannot see it. The
+  partition's power goal does (design review, P4).
+* Mutant 14's reason is read from the RTL and not proved.
+
 Known gaps
 ----------
 

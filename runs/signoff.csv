@@ -31,6 +31,22 @@ corrector_compact,setup_slack_ns,0.03801
 corrector_compact,synth_cells,19252
 corrector_compact,timed_endpoints,12154
 corrector_compact,wire_length_um,99858.5
+corrector_lp,bench_latency_cycles,12
+corrector_lp,bench_latency_spread_cycles,0
+corrector_lp,bench_samples_per_cycle,8
+corrector_lp,bench_update_busy_cycles,205
+corrector_lp,cell_area_um2,3258.4
+corrector_lp,core_area_um2,8734.94
+corrector_lp,die_area_um2,8984.2
+corrector_lp,excepted_endpoints,0
+corrector_lp,exceptions,4
+corrector_lp,hold_slack_ns,0.011576
+corrector_lp,period_ns,0.8
+corrector_lp,power_mw,22.406
+corrector_lp,setup_slack_ns,0.02553
+corrector_lp,synth_cells,19635
+corrector_lp,timed_endpoints,12158
+corrector_lp,wire_length_um,103773
 corrector_metal,bench_latency_cycles,12
 corrector_metal,bench_latency_spread_cycles,0
 corrector_metal,bench_samples_per_cycle,8
@@ -114,6 +130,23 @@ greenfinch_dpc_eco,setup_slack_ns,0.035601
 greenfinch_dpc_eco,synth_cells,32052
 greenfinch_dpc_eco,timed_endpoints,32791
 greenfinch_dpc_eco,wire_length_um,538036
+greenfinch_dpc_lp,bench_latency_cycles,12
+greenfinch_dpc_lp,bench_latency_spread_cycles,0
+greenfinch_dpc_lp,bench_samples_per_cycle,8
+greenfinch_dpc_lp,bench_update_busy_cycles,205
+greenfinch_dpc_lp,cell_area_um2,6521.36
+greenfinch_dpc_lp,core_area_um2,96295.2
+greenfinch_dpc_lp,die_area_um2,97652.2
+greenfinch_dpc_lp,excepted_endpoints,424
+greenfinch_dpc_lp,exceptions,17
+greenfinch_dpc_lp,hold_slack_ns,0.012264
+greenfinch_dpc_lp,max_delays_ns,13.3
+greenfinch_dpc_lp,period_ns,0.8
+greenfinch_dpc_lp,power_mw,227.39
+greenfinch_dpc_lp,setup_slack_ns,0.015704
+greenfinch_dpc_lp,synth_cells,32723
+greenfinch_dpc_lp,timed_endpoints,34736
+greenfinch_dpc_lp,wire_length_um,577817
 greenfinch_dpc_metal,bench_latency_cycles,12
 greenfinch_dpc_metal,bench_latency_spread_cycles,0
 greenfinch_dpc_metal,bench_samples_per_cycle,8
