@@ -89,8 +89,17 @@ export SRAM_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 # pin moves all eight by about 11 ps, into the middle of the window that the
 # 270 ps port budget and the spine's latest sinks leave.
 export PARTITION_CLOCK_DRIVER_CELL = BUFx3_ASAP7_75t_L
-# Stronger cells for the partitions whose pins the common cell leaves late
-export PARTITION_CLOCK_CELLS = u_corr4:BUFx4f_ASAP7_75t_L u_corr6:BUFx6f_ASAP7_75t_L u_corr7:BUFx4f_ASAP7_75t_L
+# Cells of their own for the partitions whose pins the common cell leaves
+# early or late. Release 3.0's choice (u_corr4 and u_corr7 BUFx4f, u_corr6
+# BUFx6f) left release 3.1's pins from 191.4 ps (u_corr2) to 216.0 ps
+# (u_corr7) flat at SS, a spread of 24.6 ps against the plan's 20 ps. Each
+# leaf was tried with each buffer size on that routed top in a flat timing
+# session of both levels (same netlists, extraction and derates as the flat
+# clock check): u_corr2 on a BUFx2 and u_corr4 to u_corr7 on BUFx6f put
+# the pins from 198.6 to 211.5 ps (13.0 ps). The BUFx2's slew at u_corr2's
+# pin is 67 ps at SS, where the BUFx3's is 48 ps.
+export PARTITION_CLOCK_CELLS = u_corr2:BUFx2_ASAP7_75t_L u_corr4:BUFx6f_ASAP7_75t_L u_corr5:BUFx6f_ASAP7_75t_L \
+  u_corr6:BUFx6f_ASAP7_75t_L u_corr7:BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 # The crossing's local reset flop takes rst_n through the bypass in shift
