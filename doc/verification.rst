@@ -564,7 +564,7 @@ Each proof has a task without its environment rule, which must fail, and
 ``make mutant-proofs`` runs them all. Release 3.1's top draws the same
 mutants, because the draw follows each expression's text and release 3.1
 changes none of the drawn lines. Release 3.1's sign-off (the ``--record``
-run of ``greenfinch_dpc_lp`` on commit 8d64e19) caught 27 of 30 and 19 of
+run of ``greenfinch_dpc_lp`` on commit 8d64e19, and again on 775ee4b) caught 27 of 30 and 19 of
 20 in control logic, 90% and 95% as before, with the same four survivors
 (9, 11, 14 and 95); the command set control mutant 90 aside by its rule on
 RAM pins and drew another. The scores are unchanged because no survivor

@@ -134,19 +134,19 @@ greenfinch_dpc_lp,bench_latency_cycles,12
 greenfinch_dpc_lp,bench_latency_spread_cycles,0
 greenfinch_dpc_lp,bench_samples_per_cycle,8
 greenfinch_dpc_lp,bench_update_busy_cycles,205
-greenfinch_dpc_lp,cell_area_um2,6521.36
+greenfinch_dpc_lp,cell_area_um2,6567.91
 greenfinch_dpc_lp,core_area_um2,96295.2
 greenfinch_dpc_lp,die_area_um2,97652.2
 greenfinch_dpc_lp,excepted_endpoints,424
 greenfinch_dpc_lp,exceptions,17
-greenfinch_dpc_lp,hold_slack_ns,0.012264
+greenfinch_dpc_lp,hold_slack_ns,0.011859
 greenfinch_dpc_lp,max_delays_ns,13.3
 greenfinch_dpc_lp,period_ns,0.8
-greenfinch_dpc_lp,power_mw,227.39
-greenfinch_dpc_lp,setup_slack_ns,0.015704
+greenfinch_dpc_lp,power_mw,227.385
+greenfinch_dpc_lp,setup_slack_ns,0.025511
 greenfinch_dpc_lp,synth_cells,32723
 greenfinch_dpc_lp,timed_endpoints,34736
-greenfinch_dpc_lp,wire_length_um,577817
+greenfinch_dpc_lp,wire_length_um,576441
 greenfinch_dpc_metal,bench_latency_cycles,12
 greenfinch_dpc_metal,bench_latency_spread_cycles,0
 greenfinch_dpc_metal,bench_samples_per_cycle,8
