@@ -277,7 +277,9 @@ Checks beside the sign-off
   differences taken out prove equal; both changed copies fail.
 * ``make mutant-proofs``: 10 of 10 as expected on each release's sources.
 * CI (``HOME= bash .ci/run``) on a clean clone of commit 8d64e19 beside
-  the first release build: 9 parts passed, 534 s.
+  the first release build: 9 parts passed, 534 s; and on a clean clone of
+  commit 114a5d3 with the release's documents, alone: 9 parts passed,
+  541 s.
 
 Not run or open
 ---------------
