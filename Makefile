@@ -5,14 +5,16 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
-# The project's own checks, reports and hand-off take release 3.1, the
-# 1.25 GHz grade with its power brought down: both levels and the folders of
-# their sign-off, whose netlists and parasitics the flat runs read.
-# RELEASE=3.0 takes the first 1.25 GHz grade's levels, RELEASE=2.1 the
-# metal-only ECO on the compact derivative (the ECO partition and release
-# 2.0's top), RELEASE=2.0 both compact levels as laid out, and RELEASE=1.1
-# release 1.0's partition and the ECO top.
-RELEASE ?= 3.1
+# The project's own checks, reports and hand-off take release 3.2, the
+# 1.25 GHz grade at release 2.1's power with the spine mended: both levels
+# and the folders of their sign-off, whose netlists and parasitics the flat
+# runs read. RELEASE=2.2 takes the 1.125 GHz grade with the spine mended
+# (release 2.1's partition and a new top), RELEASE=3.1 and RELEASE=3.0 the
+# earlier levels of the 1.25 GHz grade, RELEASE=2.0 both compact levels as
+# laid out, and RELEASE=1.1 release 1.0's partition and the ECO top.
+# Release 2.1's top stage (release 2.0's routed top with the ECO partition)
+# is not built here any more, since release 2.2 lays its top out again.
+RELEASE ?= 3.2
 RELEASE_SDC :=
 ifeq ($(RELEASE),1.1)
 CHECKED_LEVELS := corrector greenfinch_dpc_eco
@@ -32,15 +34,25 @@ TOP_SIGNOFF := build/signoff/greenfinch_dpc_compact
 CHECKED_SIGNOFF_CONFIGS := signoff/corrector_compact.toml signoff/greenfinch_dpc_compact.toml
 CHECKED_ROUTES := route-corrector-compact route-top-compact
 CHECKED_VIEWS := views-corrector-compact views-top-compact
-else ifeq ($(RELEASE),2.1)
-CHECKED_LEVELS := corrector_metal greenfinch_dpc_metal
+else ifeq ($(RELEASE),3.2)
+CHECKED_LEVELS := corrector_lp greenfinch_dpc_r32
+CHECKED_BLOCK_CONFIG := flow/corrector_lp/config.mk
+CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CORRECTOR_SIGNOFF := build/signoff/corrector_lp
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_r32
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector_lp.toml signoff/greenfinch_dpc_r32.toml
+CHECKED_ROUTES := route-corrector-lp route-top-r32
+CHECKED_VIEWS := views-corrector-lp views-top-r32
+RELEASE_SDC := _speed
+else ifeq ($(RELEASE),2.2)
+CHECKED_LEVELS := corrector_metal greenfinch_dpc_r22
 CHECKED_BLOCK_CONFIG := flow/corrector_compact/config.mk
 CHECKED_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CORRECTOR_SIGNOFF := build/signoff/corrector_metal
-TOP_SIGNOFF := build/signoff/greenfinch_dpc_metal
-CHECKED_SIGNOFF_CONFIGS := signoff/corrector_metal.toml signoff/greenfinch_dpc_metal.toml
-CHECKED_ROUTES := route-corrector-metal route-top-metal
-CHECKED_VIEWS := views-corrector-metal views-top-metal
+TOP_SIGNOFF := build/signoff/greenfinch_dpc_r22
+CHECKED_SIGNOFF_CONFIGS := signoff/corrector_metal.toml signoff/greenfinch_dpc_r22.toml
+CHECKED_ROUTES := route-corrector-metal route-top-r22
+CHECKED_VIEWS := views-corrector-metal views-top-r22
 else ifeq ($(RELEASE),3.1)
 CHECKED_LEVELS := corrector_lp greenfinch_dpc_lp
 CHECKED_BLOCK_CONFIG := flow/corrector_lp/config.mk
@@ -62,7 +74,7 @@ CHECKED_ROUTES := route-corrector-speed route-top-speed
 CHECKED_VIEWS := views-corrector-speed views-top-speed
 RELEASE_SDC := _speed
 else
-$(error RELEASE is 3.1, 3.0, 2.1, 2.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 3.2, 3.1, 3.0, 2.2, 2.0 or 1.1, not $(RELEASE))
 endif
 # Functional constraints of the release's levels
 CHECKED_TOP_FUNC_SDC := constraints/greenfinch_dpc$(RELEASE_SDC).func.sdc
@@ -475,9 +487,8 @@ ECO21_PATCHES := $(ECO_PATCHES) eco/symmetric_code.patch eco/symmetric_code_benc
 ECO21_SOURCE := $(ECO21)/source
 ECO21_DESIGN := $(ECO21)/greenfinch_dpc.json
 ECO21_CORRECTOR_RTL := $(addprefix $(ECO21_SOURCE)/,$(CORRECTOR_RTL))
-METAL_DESIGNS := $(ECO21)/corrector_metal.json $(ECO21)/greenfinch_dpc_metal.json
-.PHONY: eco-source-2.1 synth-corrector-metal route-corrector-metal views-corrector-metal route-top-metal views-top-metal
-.PHONY: signoff-corrector-metal signoff-top-metal
+METAL_DESIGNS := $(ECO21)/corrector_metal.json
+.PHONY: eco-source-2.1 synth-corrector-metal route-corrector-metal views-corrector-metal signoff-corrector-metal
 
 $(ECO21)/stamps/source: FORCE
 	$(call stage,$@,$(ECO21_PATCHES) scripts/eco_source.py design.json $$(find $(ECO_COPY) -type f | sort), \
@@ -488,9 +499,6 @@ $(ECO21)/stamps/source: FORCE
 $(ECO21)/corrector_metal.json: $(ECO21)/stamps/source designs/corrector.json scripts/variant_design.py
 	python3 scripts/variant_design.py --design designs/corrector.json --config flow/corrector_metal/config.mk \
 	  --source $(ECO21_SOURCE) --bench-from $(ECO21_DESIGN) --out $@
-
-$(ECO21)/greenfinch_dpc_metal.json: $(ECO21)/stamps/source scripts/variant_design.py
-	python3 scripts/variant_design.py --design $(ECO21_DESIGN) --config flow/greenfinch_dpc_compact/config.mk --out $@
 
 eco-source-2.1: $(ECO21)/stamps/source $(METAL_DESIGNS)
 
@@ -561,36 +569,8 @@ $(eval $(call views_rule,corrector_metal,$(CORRECTOR_SDC),$(CORRECTOR_MACRO_LIBS
 route-corrector-metal: $(METAL_STAMPS)/6_final $(METAL_STAMPS)/image_routed
 views-corrector-metal: $(METAL_STAMPS)/views
 
-# The top of release 2.1 is release 2.0's routed top, whose own layers do not
-# change. Its stage starts from release 2.0's filled database and runs the
-# final report and the GDS merge again in a work folder of its own, so that
-# the top's GDS holds the ECO partition's drawing and its final DEF is
-# written by this stage; views are written against the ECO partition's.
-TOP_METAL_WORK := $(BUILD)/greenfinch_dpc_metal/orfs
-TOP_METAL_RESULTS := $(TOP_METAL_WORK)/results/asap7/greenfinch_dpc_metal/base
-TOP_METAL_FINAL := $(BUILD)/greenfinch_dpc_metal/final
-$(BUILD)/greenfinch_dpc_metal/stamps/6_final: $(BUILD)/greenfinch_dpc_compact/stamps/6_final $(METAL_STAMPS)/6_final $(METAL_STAMPS)/views FORCE
-	$(call stage,$@,$(greenfinch_dpc_compact_RESULTS)/6_1_fill.odb $(greenfinch_dpc_compact_RESULTS)/6_1_fill.sdc \
-	    $(greenfinch_dpc_compact_RESULTS)/6_final.sdc $(METAL_FINAL)/corrector.gds $(METAL_VIEWS)/corrector_ss.lib \
-	    $(METAL_VIEWS)/corrector_ff.lib $(METAL_VIEWS)/corrector.lef flow/greenfinch_dpc_metal/config.mk $(greenfinch_dpc_compact_FLOW_FILES), \
-	  rm -rf $(TOP_METAL_WORK) && mkdir -p $(TOP_METAL_RESULTS) && \
-	  for kind in odb sdc; do cp $(greenfinch_dpc_compact_RESULTS)/6_1_fill.$$kind $(TOP_METAL_RESULTS)/ || exit 1; done && \
-	  cp $(greenfinch_dpc_compact_RESULTS)/6_final.sdc $(TOP_METAL_RESULTS)/ && \
-	  $(call layout_step,flow/greenfinch_dpc_metal/config.mk,$(TOP_METAL_WORK),$(TOP_COMPACT_SYNTH)/greenfinch_dpc.v,do-6_report do-gds) && \
-	  mkdir -p $(TOP_METAL_FINAL) && \
-	  for kind in odb def v sdc spef gds; do cp $(TOP_METAL_RESULTS)/6_final.$$kind $(TOP_METAL_FINAL)/greenfinch_dpc.$$kind || exit 1; done)
-
-$(eval $(call views_rule,greenfinch_dpc_metal,$(TOP_SDC),$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ff.lib,greenfinch_dpc))
-$(BUILD)/greenfinch_dpc_metal/stamps/views: $(METAL_STAMPS)/views
-
-route-top-metal: $(BUILD)/greenfinch_dpc_metal/stamps/6_final
-views-top-metal: $(BUILD)/greenfinch_dpc_metal/stamps/views
-
 signoff-corrector-metal: route-corrector-metal synth-corrector-metal $(METAL_DESIGNS)
 	signoff run signoff/corrector_metal.toml --out build/signoff/corrector_metal $(SIGNOFF_FLAGS)
-
-signoff-top-metal: route-top-metal views-corrector-metal synth-top-compact $(METAL_DESIGNS)
-	signoff run signoff/greenfinch_dpc_metal.toml --out build/signoff/greenfinch_dpc_metal $(SIGNOFF_FLAGS)
 
 # Release 3.0: the 1.25 GHz speed grade
 # Both levels are built again from RTL on release 2.0's compact outline, at
@@ -685,28 +665,6 @@ signoff-corrector-speed: route-corrector-speed synth-corrector-speed $(SPEED_DES
 signoff-top-speed: route-top-speed views-corrector-speed synth-top-speed $(SPEED_DESIGNS)
 	signoff run signoff/greenfinch_dpc_speed.toml --out build/signoff/greenfinch_dpc_speed $(SIGNOFF_FLAGS)
 
-# The speed grade's budget: release 2.1's sign-off netlists and SS
-# parasitics timed at 800 ps, flat and the partition alone, with every
-# endpoint within 150 ps sorted into path classes (runs/speed_grade_1.rst)
-SPEED_BUDGET := build/speed_budget
-SPEED_BUDGET_ENV = BUDGET_SLACK_MAX=150 FLAT_CORNER=SS FLAT_BLOCK=corrector FLOW_HOME=$(FLOW_HOME) \
-  FLAT_BLOCK_NETLIST=$(abspath build/signoff/corrector_metal/layout/final.v) \
-  FLAT_BLOCK_SPEF=$(abspath build/signoff/corrector_metal/parasitics)/{corner}.spef
-.PHONY: speed-budget
-speed-budget: flat-inputs
-	mkdir -p $(SPEED_BUDGET)
-	status=0; \
-	env $(SPEED_BUDGET_ENV) BUDGET_LEVEL=flat FLAT_SDC=$(abspath $(SPEED_TOP_SDC)) \
-	  FLAT_TOP_NETLIST=$(abspath build/signoff/greenfinch_dpc_metal/layout/final.v) \
-	  FLAT_TOP_SPEF=$(abspath build/signoff/greenfinch_dpc_metal/parasitics)/{corner}.spef \
-	  FLAT_MACRO_LIBS="$(CORRECTOR_MACRO_LIBS) $(TOP_MACRO_LIB)" \
-	  sta -no_init -no_splash -exit scripts/speed_budget.tcl > $(SPEED_BUDGET)/flat.log 2>&1 & \
-	env $(SPEED_BUDGET_ENV) BUDGET_LEVEL=block FLAT_SDC=$(abspath $(SPEED_CORRECTOR_SDC)) \
-	  FLAT_MACRO_LIBS="$(CORRECTOR_MACRO_LIBS)" \
-	  sta -no_init -no_splash -exit scripts/speed_budget.tcl > $(SPEED_BUDGET)/block.log 2>&1 & \
-	wait; \
-	python3 scripts/speed_budget.py --log block=$(SPEED_BUDGET)/block.log --log flat=$(SPEED_BUDGET)/flat.log
-
 # Release 3.1: release 3.0's function at 800 ps with its power brought down.
 # The sources are release 3.0's patched copy with the low-power patches on
 # top, so that the sources of every earlier release stay as they are. The
@@ -799,6 +757,111 @@ signoff-corrector-lp: route-corrector-lp synth-corrector-lp $(LP_DESIGNS)
 signoff-top-lp: route-top-lp views-corrector-lp synth-top-lp $(LP_DESIGNS)
 	signoff run signoff/greenfinch_dpc_lp.toml --out build/signoff/greenfinch_dpc_lp $(SIGNOFF_FLAGS)
 
+# Releases 3.2 and 2.2: the spine's freshness test and AHB reset mended in
+# both supported grades. Each is its grade's patched copy with two more
+# patches (RTL, and bench with model and cases), so that the sources of
+# every earlier release stay as they are. The partitions are untouched:
+# release 3.2 takes release 3.1's (corrector_lp) and release 2.2 release
+# 2.1's (corrector_metal). Each top is laid out again from RTL on its
+# grade's scripts and settings. The tops' synthesis hashes the RTL files
+# alone, so that a change of the bench does not redo the layout.
+MEND3 := build/mend_3_2
+MEND3_PATCHES := $(LP_PATCHES) eco/spine_mend.patch eco/spine_mend_bench.patch eco/spine_mend_hreset_bench.patch \
+  eco/spine_mend_unit.patch
+MEND3_COPY := $(LP_COPY) tests/unit/spine
+MEND3_SOURCE := $(MEND3)/source
+MEND3_DESIGN := $(MEND3)/greenfinch_dpc.json
+MEND3_TOP_RTL := $(addprefix $(MEND3_SOURCE)/,$(filter-out rtl/greenfinch_dpc.sv,$(TOP_RTL)) $(SPEED_NEW_RTL) rtl/greenfinch_dpc.sv)
+MEND3_DESIGNS := $(MEND3)/greenfinch_dpc_r32.json
+MEND2 := build/mend_2_2
+MEND2_PATCHES := $(ECO21_PATCHES) eco/spine_mend_2.patch eco/spine_mend_2_bench.patch eco/spine_mend_hreset_bench.patch \
+  eco/spine_mend_2_unit.patch
+MEND2_COPY := $(ECO_COPY) tests/unit/spine
+MEND2_SOURCE := $(MEND2)/source
+MEND2_DESIGN := $(MEND2)/greenfinch_dpc.json
+MEND2_TOP_RTL := $(addprefix $(MEND2_SOURCE)/,$(TOP_RTL))
+MEND2_DESIGNS := $(MEND2)/greenfinch_dpc_r22.json
+.PHONY: mend-source-3.2 mend-source-2.2 synth-top-r32 place-top-r32 route-top-r32 views-top-r32 signoff-top-r32
+.PHONY: synth-top-r22 place-top-r22 route-top-r22 views-top-r22 signoff-top-r22
+
+$(MEND3)/stamps/source: FORCE
+	$(call stage,$@,$(MEND3_PATCHES) scripts/eco_source.py design.json $$(find $(MEND3_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(MEND3_SOURCE) $(addprefix --copy ,$(MEND3_COPY)) \
+	    $(addprefix --patch ,$(MEND3_PATCHES)) --design design.json --design-out $(MEND3_DESIGN) \
+	    --bench-define 'CASE_FOLDER="$(MEND3_SOURCE)/tests/cases"')
+
+$(MEND3)/greenfinch_dpc_r32.json: $(MEND3)/stamps/source scripts/variant_design.py
+	python3 scripts/variant_design.py --design $(MEND3_DESIGN) --config flow/greenfinch_dpc_r32/config.mk --out $@
+
+mend-source-3.2: $(MEND3)/stamps/source $(MEND3_DESIGNS)
+
+$(MEND2)/stamps/source: FORCE
+	$(call stage,$@,$(MEND2_PATCHES) scripts/eco_source.py design.json $$(find $(MEND2_COPY) -type f | sort), \
+	  python3 scripts/eco_source.py --out $(MEND2_SOURCE) $(addprefix --copy ,$(MEND2_COPY)) \
+	    $(addprefix --patch ,$(MEND2_PATCHES)) --design design.json --design-out $(MEND2_DESIGN) \
+	    --bench-define 'CASE_FOLDER="$(MEND2_SOURCE)/tests/cases"')
+
+$(MEND2)/greenfinch_dpc_r22.json: $(MEND2)/stamps/source scripts/variant_design.py
+	python3 scripts/variant_design.py --design $(MEND2_DESIGN) --config flow/greenfinch_dpc_r22/config.mk --out $@
+
+mend-source-2.2: $(MEND2)/stamps/source $(MEND2_DESIGNS)
+
+# Release 3.2's top: the mended spine with eight release 3.1 partitions
+TOP_R32_SYNTH := $(BUILD)/greenfinch_dpc_r32/synth
+TOP_R32_FINAL := $(BUILD)/greenfinch_dpc_r32/final
+TOP_R32_VIEWS := $(BUILD)/greenfinch_dpc_r32/views
+greenfinch_dpc_r32_STEM := greenfinch_dpc
+greenfinch_dpc_r32_MORE_FLOW_FILES := $(greenfinch_dpc_lp_MORE_FLOW_FILES) flow/greenfinch_dpc_lp/config.mk \
+  flow/greenfinch_dpc_r32/cts_finish.tcl flow/scripts/keep_port_buffers.tcl
+
+$(BUILD)/greenfinch_dpc_r32/stamps/synth: $(MEND3)/stamps/source $(BUILD)/corrector_lp/stamps/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(MEND3_TOP_RTL) $(LP_TOP_SDC) $(CORRECTOR_LP_VIEWS)/corrector_ss.lib \
+	    $(CORRECTOR_LP_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(TOP_R32_SYNTH) && \
+	  $(call synthesize,greenfinch_dpc,$(LP_TOP_SDC),$(TOP_R32_SYNTH),$(TOP_LP_MACROS),$(MEND3_TOP_RTL)))
+
+$(TOP_R32_SYNTH)/greenfinch_dpc.v: $(BUILD)/greenfinch_dpc_r32/stamps/synth
+
+$(call layout_rules,greenfinch_dpc_r32,$(TOP_R32_SYNTH)/greenfinch_dpc.v,$(LP_TOP_SDC),$(abspath $(REGFILE_LEF)) $(abspath $(CORRECTOR_LP_VIEWS))/corrector.lef)
+$(eval $(call views_rule,greenfinch_dpc_r32,$(LP_TOP_SDC),$(TOP_MACRO_LIB) $(CORRECTOR_LP_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(CORRECTOR_LP_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(CORRECTOR_LP_VIEWS)/corrector_ff.lib,greenfinch_dpc))
+
+synth-top-r32: $(BUILD)/greenfinch_dpc_r32/stamps/synth
+place-top-r32: $(BUILD)/greenfinch_dpc_r32/stamps/3_5_place_dp $(BUILD)/greenfinch_dpc_r32/stamps/image
+route-top-r32: $(BUILD)/greenfinch_dpc_r32/stamps/6_final $(BUILD)/greenfinch_dpc_r32/stamps/image_routed
+views-top-r32: $(BUILD)/greenfinch_dpc_r32/stamps/views
+
+signoff-top-r32: route-top-r32 views-corrector-lp synth-top-r32 $(MEND3_DESIGNS)
+	signoff run signoff/greenfinch_dpc_r32.toml --out build/signoff/greenfinch_dpc_r32 $(SIGNOFF_FLAGS)
+
+# Release 2.2's top: the mended spine with eight release 2.1 partitions
+TOP_R22_SYNTH := $(BUILD)/greenfinch_dpc_r22/synth
+TOP_R22_FINAL := $(BUILD)/greenfinch_dpc_r22/final
+TOP_R22_VIEWS := $(BUILD)/greenfinch_dpc_r22/views
+TOP_R22_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REGFILE_LEF) \
+  -macro $(METAL_VIEWS)/corrector_ss.lib $(METAL_VIEWS)/corrector.lef
+greenfinch_dpc_r22_STEM := greenfinch_dpc
+greenfinch_dpc_r22_MORE_FLOW_FILES := $(greenfinch_dpc_compact_MORE_FLOW_FILES) flow/greenfinch_dpc_compact/config.mk \
+  flow/greenfinch_dpc_r22/cts_finish.tcl flow/scripts/keep_port_buffers.tcl
+
+$(BUILD)/greenfinch_dpc_r22/stamps/synth: $(MEND2)/stamps/source $(METAL_STAMPS)/views $(REGFILE_LEF) FORCE
+	$(call stage,$@,$(MEND2_TOP_RTL) $(TOP_SDC) $(METAL_VIEWS)/corrector_ss.lib \
+	    $(METAL_VIEWS)/corrector.lef $(REGFILE_LEF) tools/synth.tcl tools/tools.mk, \
+	  mkdir -p $(TOP_R22_SYNTH) && \
+	  $(call synthesize,greenfinch_dpc,$(TOP_SDC),$(TOP_R22_SYNTH),$(TOP_R22_MACROS),$(MEND2_TOP_RTL)))
+
+$(TOP_R22_SYNTH)/greenfinch_dpc.v: $(BUILD)/greenfinch_dpc_r22/stamps/synth
+
+$(call layout_rules,greenfinch_dpc_r22,$(TOP_R22_SYNTH)/greenfinch_dpc.v,$(TOP_SDC),$(abspath $(REGFILE_LEF)) $(abspath $(METAL_VIEWS))/corrector.lef)
+$(eval $(call views_rule,greenfinch_dpc_r22,$(TOP_SDC),$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ss.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_tt.lib,$(TOP_MACRO_LIB) $(METAL_VIEWS)/corrector_ff.lib,greenfinch_dpc))
+
+synth-top-r22: $(BUILD)/greenfinch_dpc_r22/stamps/synth
+place-top-r22: $(BUILD)/greenfinch_dpc_r22/stamps/3_5_place_dp $(BUILD)/greenfinch_dpc_r22/stamps/image
+route-top-r22: $(BUILD)/greenfinch_dpc_r22/stamps/6_final $(BUILD)/greenfinch_dpc_r22/stamps/image_routed
+views-top-r22: $(BUILD)/greenfinch_dpc_r22/stamps/views
+
+signoff-top-r22: route-top-r22 views-corrector-metal synth-top-r22 $(MEND2_DESIGNS)
+	signoff run signoff/greenfinch_dpc_r22.toml --out build/signoff/greenfinch_dpc_r22 $(SIGNOFF_FLAGS)
+
 # Release 3.1's RTL against release 3.0's. The partition differs only at the
 # clock pins of its two SRAMs, which the low-power patch gates, and the top
 # only in the version bit of INFO. Each difference is shown where it is and
@@ -862,12 +925,13 @@ equiv-release-lp-bad: equiv-release-lp-source
 	@echo "equiv-release-lp-bad: both changed copies failed"
 
 # Proofs that the top's surviving mutants change no port (verification
-# document, Release 3.1), on the sources of releases 3.0 and 3.1
+# document, Release 3.1), on the sources of releases 3.0, 3.1 and 3.2
 .PHONY: mutant-proofs
-mutant-proofs: speed-source lp-source
+mutant-proofs: speed-source lp-source mend-source-3.2
 	status=0; \
 	python3 tests/mutant_proofs/run.py --release 3.0 --build build/mutant_proofs/3.0 || status=1; \
 	python3 tests/mutant_proofs/run.py --release 3.1 --build build/mutant_proofs/3.1 || status=1; \
+	python3 tests/mutant_proofs/run.py --release 3.2 --build build/mutant_proofs/3.2 || status=1; \
 	exit $$status
 
 # Power by unit, cell class, clock gate and macro, from the power outputs
@@ -951,6 +1015,15 @@ netlist-bench-lp: lp-source route-corrector-lp
 	python3 scripts/netlist_bench.py --design $(LP_DESIGN) --block-netlist $(CORRECTOR_LP_FINAL)/corrector.v \
 	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/lp --expect pass
 
+.PHONY: netlist-bench-r32 netlist-bench-r22
+netlist-bench-r32: mend-source-3.2 route-corrector-lp
+	python3 scripts/netlist_bench.py --design $(MEND3_DESIGN) --block-netlist $(CORRECTOR_LP_FINAL)/corrector.v \
+	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/r32 --expect pass
+
+netlist-bench-r22: mend-source-2.2 route-corrector-metal
+	python3 scripts/netlist_bench.py --design $(MEND2_DESIGN) --block-netlist $(METAL_FINAL)/corrector.v \
+	  --run workload --run capture --run directed --build $(NETLIST_BENCH)/r22 --expect pass
+
 # Project checks across both levels, on the routed layouts
 TOP_FINAL := $(BUILD)/greenfinch_dpc/final
 CORRECTOR_FINAL := $(CHECKED_BLOCK)
@@ -972,7 +1045,7 @@ $(FLAT_SIGNOFF_FILES):
 
 # Release 2.0's spare flops have their clock pins tied, so they may stay
 # unclocked.
-FLAT_UNCLOCKED := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
+FLAT_UNCLOCKED := $(if $(filter 2.0 2.2 3.0 3.1 3.2,$(RELEASE)),--unclocked-allowed flow/flat_unclocked.txt)
 
 flat-timing: flat-inputs
 	python3 scripts/flat_sta.py timing $(FLAT_INPUTS) $(FLAT_UNCLOCKED) \
@@ -984,7 +1057,7 @@ flat-clock: flat-inputs
 STD_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
 
-SPARES_USED_CHECK := $(if $(filter 2.1,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
+SPARES_USED_CHECK := $(if $(filter 2.2,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
 
 # Release 2.0 adds its spares at both levels. The top's own cells are the
 # spine's, so the partitions' LEF only keeps them out of the count.
@@ -1001,31 +1074,50 @@ check-targets: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
 	fi; \
 	exit $$status
 
-# Sign-off of release 3.1: both levels built from the patched sources, the
+# Sign-off of release 3.2: both levels built from the patched sources, the
 # command on the partition and on the top with the partition's views, then
 # the project's own checks on them and the bench on the routed partition.
-# signoff-release-3.0 does the same for release 3.0's speed levels, and
-# signoff-release-2.1 for release 2.1: release 2.0
-# rebuilt, the ECO on its partition, the command on the ECO partition and on
-# the top with its views. signoff-release-2.0 does it for both compact
-# levels as laid out, and signoff-release-1.1 for release 1.1:
-# release 1.0 rebuilt, the ECO on its top, the command on the partition and
-# on the ECO top. Every part runs even when an earlier one fails, and the
-# target fails if any did. signoff-top signs off the release 1.0 top alone.
+# signoff-release-2.2 does the same for release 2.2 (release 2.0 rebuilt,
+# the ECO on its partition, the command on the ECO partition and on the new
+# top with its views), and signoff-release-3.1 and signoff-release-3.0 for
+# the earlier 1.25 GHz levels. signoff-release-2.1 does it for release 2.1
+# with release 2.0's top, signoff-release-2.0 for both compact levels as
+# laid out, and signoff-release-1.1 for release 1.1: release 1.0 rebuilt,
+# the ECO on its top, the command on the partition and on the ECO top.
+# Every part runs even when an earlier one fails, and the target fails if
+# any did. signoff-top signs off the release 1.0 top alone.
 # SIGNOFF_FLAGS passes options to the command (--release for a release).
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := flat-timing flat-clock check-targets scan-shift reset-check
 METAL_CHECKS := netlist-bench metal-mutants
 SPEED_CHECKS := netlist-bench-speed
 LP_CHECKS := netlist-bench-lp
-.PHONY: signoff-release-3.0 signoff-release-2.1 signoff-release-2.0 signoff-release-1.1
+R32_CHECKS := netlist-bench-r32
+R22_CHECKS := netlist-bench-r22
+.PHONY: signoff-release-3.1 signoff-release-3.0 signoff-release-2.2 signoff-release-2.0 signoff-release-1.1
 signoff-corrector: route-corrector
 	signoff run signoff/corrector.toml --out build/signoff/corrector $(SIGNOFF_FLAGS)
 
 signoff-top: route-top views-corrector
 	signoff run signoff/greenfinch_dpc.toml --out build/signoff/greenfinch_dpc $(SIGNOFF_FLAGS)
 
-signoff: route-corrector-lp synth-corrector-lp views-corrector-lp route-top-lp views-top-lp synth-top-lp $(LP_DESIGNS)
+signoff: route-corrector-lp synth-corrector-lp views-corrector-lp route-top-r32 views-top-r32 synth-top-r32 \
+  $(LP_DESIGNS) $(MEND3_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-top-r32 || status=1; \
+	for check in $(PROJECT_CHECKS) $(R32_CHECKS); do $(MAKE) --no-print-directory RELEASE=3.2 $$check || status=1; done; \
+	exit $$status
+
+signoff-release-2.2: route-corrector-metal synth-corrector-metal views-corrector-metal route-top-r22 views-top-r22 \
+  synth-top-r22 $(METAL_DESIGNS) $(MEND2_DESIGNS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-corrector-metal || status=1; \
+	$(MAKE) --no-print-directory signoff-top-r22 || status=1; \
+	for check in $(PROJECT_CHECKS) $(R22_CHECKS); do $(MAKE) --no-print-directory RELEASE=2.2 $$check || status=1; done; \
+	exit $$status
+
+signoff-release-3.1: route-corrector-lp synth-corrector-lp views-corrector-lp route-top-lp views-top-lp synth-top-lp $(LP_DESIGNS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-corrector-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-top-lp || status=1; \
@@ -1038,14 +1130,6 @@ signoff-release-3.0: route-corrector-speed synth-corrector-speed views-corrector
 	$(MAKE) --no-print-directory signoff-corrector-speed || status=1; \
 	$(MAKE) --no-print-directory signoff-top-speed || status=1; \
 	for check in $(PROJECT_CHECKS) $(SPEED_CHECKS); do $(MAKE) --no-print-directory RELEASE=3.0 $$check || status=1; done; \
-	exit $$status
-
-signoff-release-2.1: route-corrector-metal synth-corrector-metal views-corrector-metal route-top-metal views-top-metal \
-  synth-top-compact $(METAL_DESIGNS)
-	status=0; \
-	$(MAKE) --no-print-directory signoff-corrector-metal || status=1; \
-	$(MAKE) --no-print-directory signoff-top-metal || status=1; \
-	for check in $(PROJECT_CHECKS) $(METAL_CHECKS); do $(MAKE) --no-print-directory RELEASE=2.1 $$check || status=1; done; \
 	exit $$status
 
 signoff-release-2.0: route-corrector-compact views-corrector-compact synth-top-compact route-top-compact views-top-compact \
@@ -1085,8 +1169,8 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS), \
 
 # Releases 2.0 and 2.1 also list each level's spare cells, with their
 # places. Release 2.1 lists the partition's spares that its ECO left.
-SPARE_LISTS := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
-SPARES_USED := $(if $(filter 2.1,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
+SPARE_LISTS := $(if $(filter 2.0 2.2 3.0 3.1 3.2,$(RELEASE)),$(BUILD)/spares/corrector_spares.csv $(BUILD)/spares/greenfinch_dpc_spares.csv)
+SPARES_USED := $(if $(filter 2.2,$(RELEASE)),--used $(METAL_REPORTS)/spares_used.csv)
 HANDOFF_VIEWS += $(foreach list,$(SPARE_LISTS),spares:$(firstword $(subst _spares, ,$(notdir $(list)))):$(list))
 handoff_files = $(foreach view,$(filter $(1):%,$(HANDOFF_VIEWS)),$(word 3,$(subst :, ,$(view))))
 
@@ -1118,7 +1202,7 @@ HANDOFF_RUNS := --stamp corrector $(CHECKED_BLOCK_STAMPS)/6_final --stamp correc
   $(foreach log,6_1_merge 6_report,--log corrector $(BUILD)/$(word 1,$(CHECKED_LEVELS))/orfs/logs/asap7/$(word 1,$(CHECKED_LEVELS))/base/$(log).log) \
   --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/6_final --stamp greenfinch_dpc $(CHECKED_TOP_STAMPS)/views \
   $(if $(filter 1.1,$(RELEASE)),--log greenfinch_dpc $(ECO_RESULTS)/eco.log) \
-  $(if $(filter 2.1,$(RELEASE)),--log corrector $(METAL_RESULTS)/eco.log) \
+  $(if $(filter 2.2,$(RELEASE)),--log corrector $(METAL_RESULTS)/eco.log) \
   $(foreach log,6_1_merge 6_report,--log greenfinch_dpc $(BUILD)/$(TOP_LOG_LEVEL)/orfs/logs/asap7/$(TOP_LOG_LEVEL)/base/$(log).log)
 
 handoff: $(CHECKED_ROUTES) $(CHECKED_VIEWS)
@@ -1156,19 +1240,20 @@ SCAN_BUILD := build/scan
 
 # Release 2.0's spares stay off the chains too, and its longest chain at the
 # top may be at most 10% longer than the mean.
-OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),'spare_*')
-SCAN_BALANCE := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--max-over-mean 1.10)
+OFF_CHAIN := 'u_*rst_sync.stages*' $(if $(filter 2.0 2.2 3.0 3.1 3.2,$(RELEASE)),'spare_*')
+SCAN_BALANCE := $(if $(filter 2.0 2.2 3.0 3.1 3.2,$(RELEASE)),--max-over-mean 1.10)
 
 scan-shift: $(CHECKED_ROUTES)
 	status=0; \
 	python3 scripts/scan_shift.py --netlist $(CORRECTOR_FINAL)/corrector.v --build $(SCAN_BUILD)/corrector \
-	  $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
+	  $(if $(filter 2.0 2.2 3.0 3.1 3.2,$(RELEASE)),--off-chain 'spare_*') --flow-home $(FLOW_HOME) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(CHECKED_TOP)/greenfinch_dpc.v --block-netlist $(CORRECTOR_FINAL)/corrector.v \
 	  $(addprefix --off-chain ,$(OFF_CHAIN)) $(SCAN_BALANCE) --build $(SCAN_BUILD)/greenfinch_dpc --flow-home $(FLOW_HOME) || status=1; \
 	exit $$status
 
-RESET_SOURCE := $(if $(filter 2.1,$(RELEASE)),$(ECO21_SOURCE),$(if $(filter 3.0,$(RELEASE)),$(SPEED_SOURCE),$(if $(filter 3.1,$(RELEASE)),$(LP_SOURCE),$(ECO_SOURCE))))
-reset-check: eco-source eco-source-2.1 speed-source lp-source
+RESET_SOURCE := $(if $(filter 3.0,$(RELEASE)),$(SPEED_SOURCE),$(if $(filter 3.1,$(RELEASE)),$(LP_SOURCE),$(ECO_SOURCE)))
+RESET_SOURCE := $(if $(filter 3.2,$(RELEASE)),$(MEND3_SOURCE),$(if $(filter 2.2,$(RELEASE)),$(MEND2_SOURCE),$(RESET_SOURCE)))
+reset-check: eco-source eco-source-2.1 speed-source lp-source mend-source-3.2 mend-source-2.2
 	SIM_RESET_CHECK=$(abspath tools/sim_reset_check.sh) python3 $(RESET_SOURCE)/tests/reset_check/run.py \
 	  --build build/reset_check_$(RELEASE)
 
@@ -1197,7 +1282,7 @@ check-placed-bad: place-corrector
 # releases 1.0, 1.1, 2.1 and 3.0. Every part runs, and the target fails if
 # any did.
 CI := build/ci
-.PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco check-eco-2.1
+.PHONY: check check-units check-function check-layout check-placed check-placed-bad check-eco
 .PHONY: check-placed-compact check-placed-bad-compact equiv-corrector-compact
 
 check-units: speed-source
@@ -1405,6 +1490,28 @@ check-function-speed-top: speed-source
 	rm -rf $(CI)/greenfinch_dpc_speed-function
 	signoff run signoff/greenfinch_dpc_speed.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_speed-function
 
+# Release 3.2's top: bench, coverage and mutants on its patched copy. Its
+# partition is release 3.1's (check-function-lp-corrector).
+.PHONY: check-function-r32-top check-bench-r22 check-units-mend
+check-function-r32-top: mend-source-3.2
+	rm -rf $(CI)/greenfinch_dpc_r32-function
+	signoff run signoff/greenfinch_dpc_r32.toml --only lock,design,bench,coverage,mutants --out $(CI)/greenfinch_dpc_r32-function
+
+# Release 2.2's bench on its patched copy
+check-bench-r22: mend-source-2.2
+	rm -rf $(CI)/greenfinch_dpc_r22-bench
+	signoff run signoff/greenfinch_dpc_r22.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_r22-bench
+
+# The spine's unit tests on the patched copies of releases 3.2 and 2.2. The
+# copies hold no tools folder, so the four-state hook is named here.
+check-units-mend: mend-source-3.2 mend-source-2.2
+	status=0; \
+	for copy in $(MEND3_SOURCE) $(MEND2_SOURCE); do \
+	  SIM_FOUR_STATE=$(abspath tools/sim_four_state.sh) python3 $$copy/tests/unit/spine/run.py \
+	    --build $(abspath $$copy)/build/spine-unit || status=1; \
+	done; \
+	exit $$status
+
 # Release 3.0's bench on its patched copy
 .PHONY: check-bench-speed
 check-bench-speed: speed-source
@@ -1416,18 +1523,13 @@ check-eco: eco-source
 	rm -rf $(CI)/greenfinch_dpc_eco-function
 	signoff run signoff/greenfinch_dpc_eco.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_eco-function
 
-# Release 2.1's bench on its patched copy
-check-eco-2.1: eco-source-2.1
-	rm -rf $(CI)/greenfinch_dpc_metal-function
-	signoff run signoff/greenfinch_dpc_metal.toml --only lock,design,bench --out $(CI)/greenfinch_dpc_metal-function
-
 # The parts run side by side, each with its own output folder and log, once
 # the patched copies that several of them read are made. Each log is printed
 # whole when every part has ended; a part that leaves no exit status fails.
-CHECK_PARTS := check-units check-function-corrector check-function-top check-eco check-eco-2.1 check-bench-speed \
-  check-function-lp-corrector check-function-lp-top check-layout-lp
+CHECK_PARTS := check-units check-units-mend check-function-corrector check-function-top check-eco check-bench-r22 \
+  check-bench-speed check-function-lp-corrector check-function-r32-top check-layout-lp
 CHECK_LOGS := $(CI)/logs
-check: eco-source eco-source-2.1 speed-source lp-source $(COMPACT_DESIGNS)
+check: eco-source eco-source-2.1 speed-source lp-source mend-source-3.2 mend-source-2.2 $(COMPACT_DESIGNS)
 	rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
 	start=$$(date +%s); \
 	for part in $(CHECK_PARTS); do \

@@ -28,7 +28,7 @@ $(REPORTS)/flat_timing.done: $(REPORT_TIMED) scripts/flat_sta.py scripts/flat_ti
 # changed), then the three documents. The timing step also times the
 # endpoints that the last sign-off report names.
 reports: $(CHECKED_ROUTES) $(REPORTS)/flat_timing.done
-	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--scan-segments) \
+	python3 scripts/bus_plan.py layout $(REPORT_DEFS) $(REPORT_LEFS) $(if $(filter 2.0 2.1 2.2 3.0 3.1 3.2,$(RELEASE)),--scan-segments) \
 	  --out $(REPORTS)
 	python3 scripts/bus_plan.py timing --layout $(REPORTS)/buses.json $(REPORT_NETLISTS) \
 	  --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \

@@ -29,6 +29,12 @@ RELEASES = {
         "copies": {"corrector_history_mutant_3_1.sv": "rtl/corrector/corrector_history.sv",
                    "rls_sequencer_mutant.sv": "rtl/engine/rls_sequencer.sv"},
     },
+    "3.2": {
+        "source": "build/mend_3_2/source",
+        "proofs": ["seed_write.sby", "history_ok_3_1.sby", "seed_ack.sby"],
+        "copies": {"corrector_history_mutant_3_1.sv": "rtl/corrector/corrector_history.sv",
+                   "rls_sequencer_mutant.sv": "rtl/engine/rls_sequencer.sv"},
+    },
 }
 SOURCE_FILE = re.compile(r"^(\.\./)+build/[^/]+/source/(.+)$")
 
