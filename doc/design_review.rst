@@ -697,3 +697,66 @@ first written, and the section carries its fix.
        macros see every clock as in release 3.0, and hold into them in
        shift mode is timed at FF.
      - sign-off slack (shift mode, FF) of release 3.1
+
+Spine mends (releases 3.2 and 2.2)
+----------------------------------
+
+The three defects below were found in releases 3.1 and 2.1 after their
+sign-off, all in the spine's own RTL. Both releases have the same lines,
+so each gets the same mend and a new top: release 3.2 on release 3.1's
+partition, release 2.2 on release 2.1's. The runs named here fail on
+release 3.1's and 2.1's RTL and pass on 3.2's and 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The freshness test refused only errors measured before the
+       engine's swap. After an ALIGN write (new STROBE_PHASE and
+       TAG_OFFSET) and ADAPT_EN at once, with a round trip of about 3,000
+       clocks, an error measured before the write arrives later, the new
+       TAG_OFFSET makes it look young, and a slot pairs it with another
+       word's window. After ``rst_n`` alone the same happens, since the
+       reset clears the swap's record. The first update after a seed is
+       nearly a full step, so the coefficients jump.
+     - high
+     - An ALIGN write is an event of every phase, as the engine's swap is
+       of its own phase: errors measured before it are refused
+       (specification, Loopback alignment). The register hub sends a
+       one-clock pulse to the loopback alignment, which starts the event
+       instant as the swap does. ``rst_n`` needs no event of its own,
+       because adaptation needs an ALIGN write after it.
+     - ``realign`` (in the ``error_edge,realign,reload`` entry), at
+       power-on and after ``rst_n``
+   * - S2
+     - A BANK write changes phase P's coefficients, but an error measured
+       with the old set was still used after ADAPT_EN seeded P from the
+       new one: five or six of the eight first updates after a reload of
+       every phase did so.
+     - high
+     - A BANK write that swaps P's banks is an event of phase P.
+     - ``reload`` (same entry)
+   * - S3
+     - ``hresetn`` is asserted asynchronously, and the AHB slave's request
+       flop, the 47 flops of the held word, ``early``, ``early_held`` and
+       the state took the synchronizer's output into their next values.
+       A fall inside the setup and hold window of the edge on which a
+       held request rose could send the request with part of the previous
+       transfer's address, direction or data, and the ``clk`` side would
+       perform that access.
+     - high
+     - The slave's reset is a registered copy of the synchronizer's first
+       stage, so with ``scan_mode`` low it changes only on ``hclk`` edges
+       and keeps the release edges. On the edge after the fall the slave
+       accepts as from reset, so the master's IDLE still gets its
+       zero-wait OKAY. A held request that rises on the first edge after
+       the fall is done exactly once (interface, Release of ``hresetn``).
+     - the spine's unit bench (``tb_crossing``: no next value of the
+       slave moves between ``hclk`` edges while ``hresetn`` falls at
+       seven points inside the cycle), ``hreset_hold``

@@ -16,6 +16,52 @@ was made from. They are not edited by hand, and they are refreshed after
 every final run. The hand-off folder has its own manifest (see Hand-off
 views).
 
+Releases 3.2 and 2.2
+--------------------
+
+Release 3.2 replaces release 3.1 as the 10 GS/s grade, and release 2.2
+replaces release 2.1 as the 9 GS/s grade. Each is its predecessor with two
+mends of the spine (interface document, Releases 3.2 and 2.2): the
+loopback alignment refuses errors measured before an ALIGN write or a BANK
+write that swaps, and the AHB slave takes the fall of ``hresetn`` on the
+next ``hclk`` edge. The partitions are untouched, so each release keeps its
+predecessor's partition views, and each top was laid out again from RTL
+on its grade's scripts. An integrator of release 3.1 or 2.1 sees these
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - release 3.1 or 2.1
+     - release 3.2 or 2.2
+   * - ports, pins, outline, grid, bumps, constraints
+     - 
+     - the same
+   * - partition views
+     - 
+     - the same files (``corrector_lp``, ``corrector_metal``)
+   * - top views
+     - 
+     - new: the top was placed and routed again
+   * - INFO version field
+     - 0x31, 0x01
+     - 0x32 (``u_minor_1`` a TIEHI, the other three TIELO), 0x22
+   * - software
+     - 
+     - no change: the alignment procedure and the reload through BANK
+       are as before, and adaptation no longer uses an error measured
+       before them
+   * - ``hresetn`` in traffic
+     - 
+     - a held transfer whose request rises on the first ``hclk`` edge
+       after ``hresetn`` falls is done exactly once, and an earlier fall
+       drops it
+   * - tester's scan patterns
+     - 
+     - new for both tops, which were stitched again (one more scan flop
+       on ``hclk``, the registered reset)
+
 Release 3.1
 -----------
 
@@ -681,6 +727,10 @@ release of ``hresetn``).
 
 With ``scan_mode`` high both synchronizers are bypassed, and the reset
 ports act directly (see Test).
+
+An AHB transfer needs ``clk`` running. With ``clk`` stopped (before the DAC
+clock starts, for example) a transfer can wait with ``hreadyout`` low
+until ``clk`` runs, and it then ends with ERROR.
 
 Software brings the block up as follows:
 

@@ -7,10 +7,11 @@ from it and from the specification. Times are in clocks of the named clock.
 Codes are 14-bit two's complement. Phase P occupies bits [14P+13:14P] of a
 code bus.
 
-It describes release 2.1, and the section Release 3.0 at its end gives
-what the 1.25 GHz speed grade changes. Releases 1.1 and 2.0 have the same function and
-differ from it in one place: their corrected code can be -8192 (see Sample
-path). Release 1.0 differs in two more places, which the design review
+It describes release 2.2. The sections at its end give what the 1.25 GHz
+speed grade changes (releases 3.0 to 3.2) and how releases 2.1 and 3.1
+differ from 2.2 and 3.2 (section Releases 3.2 and 2.2). Releases 1.1 and
+2.0 have release 2.1's function and differ from it in one place: their
+corrected code can be -8192 (see Sample path). Release 1.0 differs in two more places, which the design review
 gives with their failing cases (T4 and T5): its ``hreadyout`` can be low on
 the first edges of an ``hresetn`` that meets a held transfer, and its slots
 take an error registered on S - 5 without testing it.
@@ -223,7 +224,8 @@ Slots see the errors as the south port registers them, on the edge that
 samples ``lb_valid`` high, with edges counted as in Resets below. A slot
 that starts on edge S (see the specification, section Slots) takes the
 error kept for its phase as it stood after edge S - 4, which is the newest
-error of the phase registered on edge S - 6 or earlier. It tests that error
+error of the phase registered on edge S - 6 or earlier, and its age is taken
+from the instant counter as it stood after edge S - 4. It tests that error
 as the specification describes (section Loopback alignment), and if the
 error passes, the slot reads its history entry and updates with it. None of
 these edges depends on ALIGN, and an error dropped on arrival for its age
@@ -273,7 +275,8 @@ A transfer ends with ERROR, and has no effect, when:
 * the ``clk`` domain is in reset or has not yet reported ready after a reset,
 * the register's own rule below refuses it.
 
-``haddr[31:16]`` is ignored.
+``haddr[31:16]`` is ignored. Bits that the tables do not name read zero
+and ignore writes.
 
 Access timing. The register rules below count ``clk`` edges from edge K,
 the edge on which the ``clk`` side of the crossing takes a transfer's
@@ -338,7 +341,7 @@ Global registers
    * - 0x00
      - INFO
      - RO
-     - [7:0] ``NUM_TERMS``, [15:8] version (1)
+     - [7:0] ``NUM_TERMS``, [15:8] version (0x22, see the table under Release 3.0)
    * - 0x04
      - CTRL
      - RW
@@ -379,14 +382,17 @@ Global registers
 
 All global registers reset to zero on ``rst_n``. The counters in LB_LAST
 and LB_INSTANT are taken as they stand in the clock after the edge that
-registers the error at the south port.
+registers the error at the south port. A read whose request is taken on
+edge E + 1 or later shows the error registered on edge E, in both
+registers.
 
 CTRL. Setting ADAPT_EN[P] from 0 to 1 makes phase P's next slot a seed slot:
 the engine resets P's factor and loads P's weights from P's active
 coefficient bank, so coefficients loaded over AHB are the starting point.
 A write that sets any ADAPT_EN bit while ALIGN_SET or INIT_DONE is low ends
 with ERROR and changes nothing. Clearing ADAPT_EN[P] during P's update lets
-that update finish, including its swap. A write changes ADAPT_EN on edge
+that update finish, including its swap. Clearing ADAPT_EN[P] keeps a
+pending seed, and P is seeded at its first slot with ADAPT_EN[P] set. A write changes ADAPT_EN on edge
 K + 3 (see Access timing). A slot that starts on edge S acts on ADAPT_EN
 as it stood after edge S - 2, so it follows every write whose request was
 taken on edge S - 5 or earlier and none taken later. The table under
@@ -426,8 +432,10 @@ Address 0x4000 + 4 * (256 * m + 2 * w + h) reads value h (0 for bits
 [23:0], 1 for bits [47:24]) of word w of the engine's memory m (0 to 3), as
 bits [23:0] of ``hrdata``. Bits [31:24] read zero. The window is read-only.
 A read ends with ERROR while any ADAPT_EN bit is set, while a slot is
-seeding or updating a phase, or before INIT_DONE. The memory layout is
-given in the adaptation document, section Memory layout.
+seeding or updating a phase, or before INIT_DONE. This refusal and CTRL's
+both test INIT_DONE as STATUS shows it, after edge K + 1, so a request
+taken on K = 128 ends with ERROR and one taken on K = 129 is served. The
+memory layout is given in the adaptation document, section Memory layout.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -468,7 +476,8 @@ or above ``NUM_TERMS`` read zero and ignore writes.
 
 Writes to COEF_NEXT[k] and BANK of partition P end with ERROR when, on
 edge K + 3, ADAPT_EN[P] is set or a slot of phase P was busy after edge
-K + 1. A slot is busy from its first edge S until its seed ends, its
+K + 1. Writes to COEF_NEXT[k] for k at or above ``NUM_TERMS`` are answered
+OKAY and ignored, whatever ADAPT_EN and the slots. A slot is busy from its first edge S until its seed ends, its
 history entry idles it, or its update ends on edge S + 170 (see the
 specification, section Slots). So the engine and AHB never write a bank
 together, and a swap from BANK never falls on the engine's swap or next to
@@ -482,8 +491,10 @@ CAPTURE. Writing 1 to bit 0 clears DONE, sets BUSY and records the next 512
 consecutive samples of phase P, valid or not, as pairs of the input code
 ``x0`` and the corrected code that left on ``cor_code`` for it. BUSY falls
 and DONE rises when the last pair is written. Arming while BUSY restarts
-the capture. A read of CAPTURE_MEM while BUSY ends with ERROR, because the
-capture owns the memory. Pairs not yet written since reset read an unknown
+the capture. The first pair is the word that N sampled on edge K - 3 of the
+arming write, whose corrected code leaves the partition on edge K + 6. A
+read of CAPTURE_MEM while BUSY ends with ERROR, because the capture owns
+the memory. Pairs not yet written since reset read an unknown
 value.
 
 Partition ``corrector``
@@ -611,9 +622,9 @@ uses a synchronous reset. ``rst_n`` reaches the partitions through the row
 stations two clocks after the spine. Because every unit registers its
 reset once, ``out_valid`` can stay high for one clock after ``rst_n`` is
 asserted. With ``scan_mode`` high both
-synchronizers are bypassed, so the reset ports act directly, and the
-clock phase counter starts two clocks earlier, relative to the ``rst_n``
-port, than in functional mode.
+synchronizers are bypassed, so the reset ports act directly. With
+``scan_mode`` high every edge of the release table below comes two clocks
+earlier, the first word on edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +657,9 @@ port, than in functional mode.
        ``hresetn`` below.
    * - both
      - Both of the above.
+
+An AHB transfer needs ``clk`` running. With ``clk`` stopped it can wait with
+``hreadyout`` low until ``clk`` runs, and it then ends with ERROR.
 
 Release of ``rst_n``. ``clk`` rising edges are counted from edge 0, the first
 rising edge at which ``rst_n`` is sampled high. When ``rst_n`` rises
@@ -699,13 +713,19 @@ transfer is then done as any other. Its request rises on edge 4, which
 takes the place of A1 in the access timing, or later if the ``clk`` side
 has not yet reported idle. It ends OKAY once it is done, or with the
 two-cycle ERROR if it is refused (a size other than a word, an unaligned
-address, or the ``clk`` side not ready). With ``scan_mode`` high the
+address, or the ``clk`` side not ready). It is refused for a ``clk`` side
+not ready as an address phase sampled on edge 3 would be (see Release of
+``rst_n``). With ``scan_mode`` high the
 synchronizer is bypassed, and the slave is out of reset on edge 1.
 
-A held transfer is dropped, and not done, if ``hresetn`` is asserted again
-before its request rises. Its data phase ends with the reset. Once the
-request is up the transfer is in the crossing and is done exactly once,
-as for any transfer that ``hresetn`` meets there.
+With ``scan_mode`` low the slave takes the fall of ``hresetn`` on the
+first ``hclk`` rising edge after it, through a register of its reset. On
+that edge every flop of the slave still acts as if the reset had not come,
+and from the next edge on all of them are reset, so no flop takes the
+fall between edges. A held transfer is dropped, and not done, if its
+request has not risen by that edge. Its data phase ends with the reset.
+Once the request is up the transfer is in the crossing and is done
+exactly once, as for any transfer that ``hresetn`` meets there.
 
 ``hresetn`` can be as short as one ``hclk`` edge, and the release after it
 behaves as any release, edge by edge, whatever the slave was holding when
@@ -830,9 +850,10 @@ above.
      - 0x30
 
 INFO's version field reads 0x01 in releases 1.0 to 2.1, so software cannot
-tell those apart by it. From release 3.0 its high nibble [15:12] gives the
-release and its low nibble [11:8] the metal revision, which tie cells set
-and a metal-only change can move.
+tell those apart by it. From releases 2.2 and 3.0 on its high nibble
+[15:12] gives the release and its low nibble [11:8] the revision. From
+release 3.0 on, tie cells set the revision, so a metal-only change can
+move it.
 
 .. list-table::
    :header-rows: 1
@@ -841,13 +862,39 @@ and a metal-only change can move.
      - INFO [15:8]
    * - 1.0, 1.1, 2.0, 2.1
      - 0x01
+   * - 2.2
+     - 0x22
    * - 3.0
      - 0x30
    * - 3.1
      - 0x31
+   * - 3.2
+     - 0x32
 
 Release 3.1 is release 3.0 with its power brought down (specification,
 Power recovery). Its ports, register map and every edge are release
 3.0's. Only INFO's version field differs, at 0x31: release 3, revision 1.
 The SRAMs of each partition are now clocked only on the clocks that
 access them, which no port shows.
+
+Releases 3.2 and 2.2
+--------------------
+
+Release 3.2 is release 3.1, and release 2.2 is release 2.1, with two
+changes of the spine. Their ports, register map and other edges are those
+of the release they replace.
+
+* An ALIGN write, and a BANK write that swaps the banks of phase P, are
+  events of the loopback alignment, as the engine's swap of P is. A slot
+  refuses an error measured before the last event of its phase
+  (specification, Loopback alignment). Releases 3.1 and 2.1 counted only
+  the engine's swap, so after a realignment, an ``rst_n`` or a reload
+  through BANK a slot could pair an error with the window or the
+  coefficients of another word.
+* The AHB slave takes the fall of ``hresetn`` on the next ``hclk`` edge,
+  as Release of ``hresetn`` describes. In releases 3.1 and 2.1 it reached
+  the slave's flops between edges, so a fall inside the setup and hold
+  window of the edge on which a held request rose could send a request
+  with part of the previous transfer's address, direction or data.
+
+INFO's version field reads 0x32 in release 3.2 and 0x22 in release 2.2.

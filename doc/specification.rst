@@ -117,12 +117,29 @@ Loopback alignment
 The loopback port is registered at the south end. For each phase the
 alignment keeps the newest error, its aligned tag
 ``a = (lb_tag + TAG_OFFSET) mod 4096`` and a valid flag. It also keeps,
-for each phase, the swap instant ``s[P]``: the instant counter plus two at
-the clock on which the engine issued P's last swap, and whether that swap
-is older than 255 instants. Two instants (32
-clocks) are more than the swap's travel to the coefficient stage plus the
-word's travel from N to that stage, so every word of instant ``s[P]`` or
-later was corrected with the new coefficients.
+for each phase, the event instant ``s[P]`` and whether P's last event is
+older than 255 instants. An event is anything that changes what an error
+measured before it means. There are three:
+
+* the engine's swap of P, which changes P's coefficients,
+* a BANK write to P that swaps its banks, which changes them too, and
+* an ALIGN write, which changes which word an aligned tag names and counts
+  as an event of every phase.
+
+``s[P]`` is the instant counter plus two as it stands after the edge of P's
+last event. For a swap that is the edge on which P's update ends (S + 170,
+see Slots), and for a BANK or ALIGN write it is edge K + 3 of its access,
+on which the register hub serves it (see the interface document, section
+Access timing). A strobe on that edge counts. Two instants (32 clocks) are
+more than a swap's travel to the coefficient stage plus the word's travel
+from N to that stage, and more than the two edges that a new STROBE_PHASE
+waits, so every word of instant ``s[P]`` or later was corrected with the
+new coefficients and strobed with the new alignment. A BANK write that
+does not swap and a write that ends with ERROR are no events. ``rst_n``
+clears the events, but adaptation can only be enabled again after an ALIGN
+write (CTRL refuses ADAPT_EN while ALIGN_SET is low), and that write
+refuses every error measured before it, including those measured before
+the reset.
 
 Let ``n`` be the newest stored instant (the instant counter minus one).
 The age of a kept error is ``(n - a) mod 4096``. A slot of phase P uses
@@ -131,11 +148,11 @@ P's error only when
 * its flag is set,
 * its age is below 255, so its window is in the history and stays there
   for at least one more strobe, and
-* it was measured with the current coefficients: P has not swapped since
-  reset, or its last swap is 256 or more instants old, or
-  ``(a - s[P]) mod 4096`` is below 2048. Once the swap is that old, every
+* it was measured after P's last event: P has had no event since reset,
+  or its last event is 256 or more instants old, or
+  ``(a - s[P]) mod 4096`` is below 2048. Once the event is that old, every
   error young enough to use is newer than it, so the modulo test is never
-  asked about a swap that the counter may have wrapped past.
+  asked about an event that the counter may have wrapped past.
 
 The flag of a kept error is cleared when its age reaches 255, whether or
 not adaptation is enabled, and when a slot reads its history entry, if the

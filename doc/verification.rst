@@ -418,8 +418,9 @@ Gaps of release 2.1's checks:
   top only.
 * The INFO register's version field is not changed by the metal fix, so
   software cannot tell release 2.0 from release 2.1 by reading it.
-* The clock on which a capture starts is not specified; the capture
-  check searches three pairs either side of the expected one.
+* The capture check searches three pairs either side of the expected
+  first pair, so it does not pin the first pair to the edge that the
+  interface document gives (section Partition registers, CAPTURE).
 
 Release 3.0: speed grade
 ------------------------
@@ -597,25 +598,103 @@ Gaps of release 3.1's checks:
   partition's power goal does (design review, P4).
 * Mutant 14's reason is read from the RTL and not proved.
 
+Releases 3.2 and 2.2: spine mends
+---------------------------------
+
+Release 3.2's bench is release 3.1's, and release 2.2's is release 2.1's,
+each with three more patches applied to its copy (``make mend-source-3.2``
+and ``make mend-source-2.2``): the bench patch, ``eco/spine_mend_hreset_bench.patch``
+and the spine's unit tests. The mends are in the design review (S1 to
+S3).
+
+The bench patch adds two runs, which share the bench's entry with
+``error_edge`` as ``+test=error_edge,realign,reload``, since the design
+file holds at most twelve runs. ``tb/run.sh`` still runs each alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it covers
+   * - ``realign``
+     - STROBE_PHASE and TAG_OFFSET written in one ALIGN write and CTRL set
+       at once, with a receiver round trip of 3,108 clocks, once at
+       power-on and once after ``rst_n`` alone with traffic running. The
+       bench works out TAG_OFFSET from the edge K of that access.
+   * - ``reload``
+     - After a training stretch, CTRL cleared, new sets into COEF_NEXT of
+       every phase, one BANK write a phase and CTRL set at once, with every
+       phase's error returned at every instant after 3,476 clocks.
+
+In both, the outputs are checked against the predicted coefficient sets,
+COUNT is read after every slot but the seeds, and COEF_LIVE of every phase
+is compared with the last predicted set. The model (``model/system.py``)
+takes the mended rule, with ALIGN and BANK writes as events on edge K + 3.
+Every update must pair its error with the window and the set of the word
+that the error measured: the case generator stops on any predicted update
+that does not, and the bench confirms at each update slot that it
+measured that word with that set. On releases 3.1 and 2.1 both runs fail:
+in ``realign`` phase 5's slot on edge 3461 (release 3.1) updates where the
+model idles, and in ``reload`` phase 6's slot on edge 16005 updates from an
+error of a word corrected with the old set. Release 2.1 fails at the same
+updates.
+
+``hreset_hold`` now expects the write held from edge 2 and cut in its
+second data cycle to be done exactly once: ``hresetn`` falls in the cycle
+that ends on edge 4, on which the request rises, and the slave takes the
+fall only on that edge. Every earlier fall must still drop the write. On
+release 3.1's RTL the patched run fails in that case, because the write is
+dropped there.
+
+The spine's unit bench (``tests/unit/spine``, run on both copies by
+``make check-units-mend``) builds the ``hclk`` synchronizer as the top
+does. A monitor fails if the slave's reset, the request's next value, the
+held word's load enable, ``early_held``'s next value or the answer
+synchronizer's next value changes between ``hclk`` edges. A scenario
+lowers ``hresetn`` at seven points inside the cycle, each in a cycle where
+a held write's request is about to rise and at one step of the handshake,
+and compares the address-phase load, ``early`` and the state's next value
+1 ps before and after each fall. On the unmended synchronizer all eight
+seeds fail on both releases. The loopback alignment's unit bench checks
+the ``refresh`` input against the rule: after an ALIGN pulse every phase
+refuses errors measured before it, after a BANK pulse of phase 3 only that
+phase does, and errors 8 to 15 instants after the event are used. With
+``refresh`` held at zero it fails.
+
+Gaps of these checks:
+
+* The unit bench is zero-delay. It shows that no path from ``hresetn``
+  reaches those next values between edges, not how the registered copy
+  settles from metastability.
+* The unit bench names the slave's internal signals and copies its state
+  logic, so a change of the slave needs a matching change there.
+* The models of ``trials``, ``engine``, ``error_edge`` and ``directed``
+  do not take ALIGN and BANK writes as events. Those runs pass on the
+  mended RTL by their margins, not by prediction.
+* An error of phase P also depends on phase P - 1's output through the
+  DAC, and a BANK write is an event of its own phase only. ``reload`` has
+  no neighbour term in its DAC model, so that case is not run.
+* Not run: BANK writes of zero, refused BANK writes, an ALIGN write while
+  adapting, and the new runs in the four-state simulator.
+* The hub's conditions for the event pulse are checked only through the
+  top-level runs, not at the unit's ports.
+
 Known gaps
 ----------
 
 These were found while writing and running the bench, and stay open:
 
-* The documents do not give the edge of the instant counter that a slot's
-  age test uses. The RTL takes the counter as it stood after edge S - 5
-  and the model after edge S. The runs keep the ages of the errors they
-  use at least two instants clear of 255, so the two agree there, and no
-  run checks that edge.
+* A slot's age test takes the instant counter as it stood after edge
+  S - 4 (interface document, section Loopback port), and the model takes
+  it after edge S. The runs keep the ages of the errors they use at least
+  two instants clear of 255, so the two agree there, and no run checks
+  that edge.
 * A slot's history read clears the flag of the error it reads, and of the
   same error sent again up to edge S - 1, which the model holds. That edge
   cannot be seen at the ports, because such a copy has the window and the
   instant of the error read, so it either fails the swap test or idles on
   the same window.
-* The first word taken after ``rst_n`` in test mode is taken as edge 1,
-  two earlier than in functional mode, because the synchronizers are
-  bypassed. The interface document gives the two-clock shift only for the
-  clock phase counter.
 * The first word of a swap from BANK is taken as K + 2, because the
   interface document puts the BANK write's effect on K + 6 and the
   engine's bank select change on S + 173, four edges after its first word.
