@@ -841,7 +841,7 @@ TOP_R22_MACROS := -macro $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(REGFI
   -macro $(METAL_VIEWS)/corrector_ss.lib $(METAL_VIEWS)/corrector.lef
 greenfinch_dpc_r22_STEM := greenfinch_dpc
 greenfinch_dpc_r22_MORE_FLOW_FILES := $(greenfinch_dpc_compact_MORE_FLOW_FILES) flow/greenfinch_dpc_compact/config.mk \
-  flow/greenfinch_dpc_r22/cts_finish.tcl flow/scripts/keep_port_buffers.tcl
+  flow/greenfinch_dpc_r22/cts_finish.tcl flow/greenfinch_dpc_speed/cts_finish.tcl flow/scripts/keep_port_buffers.tcl
 
 $(BUILD)/greenfinch_dpc_r22/stamps/synth: $(MEND2)/stamps/source $(METAL_STAMPS)/views $(REGFILE_LEF) FORCE
 	$(call stage,$@,$(MEND2_TOP_RTL) $(TOP_SDC) $(METAL_VIEWS)/corrector_ss.lib \
