@@ -662,6 +662,23 @@ refuses errors measured before it, after a BANK pulse of phase 3 only that
 phase does, and errors 8 to 15 instants after the event are used. With
 ``refresh`` held at zero it fails.
 
+Survivors of the tops' mutant checks. Release 3.2's top (the ``--record``
+run of ``greenfinch_dpc_r32`` on commit eff2ee7's layout) caught 27 of 30
+and 19 of 20 in control logic, with release 3.1's four survivors (9, 11,
+14 and 95, above), and ``make mutant-proofs`` passed 10 of 10 on release
+3.2's sources. Release 2.2's top (the ``--record`` run on commit 106458b)
+caught 27 of 30 and 19 of 20 and left 12, 15, 28 and control 94. 12, 15
+and 94 make the same changes as release 3.x's 11, 14 and 95 on release
+2.x's lines (its update is 170 or 171 clocks long, and bit 7 is set in
+both), but the proofs were not run on release 2.2's sources. 28 holds the
+reciprocal's zero test (``a[22:15] == 8'd0``) at 0, which changes the
+result only for an operand with a zero exponent. The top's runs show no
+difference with it, and that the engine cannot meet such an operand is
+not proved. The engine's
+unit bench (``tests/unit/engine/run.sh``) fails on a copy of the engine
+with that change, at its first zero corner (``recip mismatch at 0:
+a=000000 b=000000 got 7f0000 want 000000``).
+
 Gaps of these checks:
 
 * The unit bench is zero-delay. It shows that no path from ``hresetn``

@@ -318,3 +318,21 @@ sign-off command once it ran and from the flow's placement report before.
      - 85 (each edge with free tracks)
      - 0
      - 6,579
+   * - ``release_3_2``, release 3.2's top, ``--record`` run
+     - whole sign-off of ``greenfinch_dpc_r32`` (SIGNOFF PASS), after
+       three layouts (port buffer, shift hold, flat clock spread)
+     - +25.6
+     - 0
+     - +6.2
+     - not read
+     - 0
+     - 6,506
+   * - ``release_3_2``, release 2.2's top, ``--record`` run
+     - whole sign-off of ``greenfinch_dpc_r22`` (SIGNOFF PASS), after
+       three layouts (flat clock spine offset)
+     - +27.2
+     - 0
+     - +11.3
+     - not read
+     - 0
+     - 6,213
