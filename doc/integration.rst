@@ -43,7 +43,10 @@ changes:
      - the same files (``corrector_lp``, ``corrector_metal``)
    * - top views
      - 
-     - new: the top was placed and routed again
+     - new: the top was placed and routed again. ``make handoff``
+       (release 3.2 by default) and ``make handoff RELEASE=2.2`` write
+       both levels' views with a manifest (run records
+       release_3_2_manifest and release_2_2_manifest)
    * - INFO version field
      - 0x31, 0x01
      - 0x32 (``u_minor_1`` a TIEHI, the other three TIELO), 0x22
@@ -94,10 +97,9 @@ release 3.0 sees these changes:
        ``u_minor_1`` to ``u_minor_3`` TIELO
    * - views
      - ``make handoff RELEASE=3.0``
-     - ``make handoff`` (release 3.1 by default): GDS, LEF, Liberty,
-       netlist, SPEF and SDC of ``corrector_lp`` and ``greenfinch_dpc_lp``,
-       with the spare lists and a manifest (run record
-       release_3_1_manifest)
+     - ``make handoff RELEASE=3.1``: GDS, LEF, Liberty, netlist, SPEF and
+       SDC of ``corrector_lp`` and ``greenfinch_dpc_lp``, with the spare
+       lists and a manifest (run record release_3_1_manifest)
    * - tester's scan patterns
      - release 3.0's
      - new: both levels were placed and stitched again. The chains keep
