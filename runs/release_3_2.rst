@@ -224,3 +224,7 @@ Not run or not checked: an RTL equivalence of each release against its
 predecessor away from the mended lines; the new bench runs in the
 four-state simulator; release 2.1's metal mutants again (its partition is
 unchanged).
+
+CI (``HOME= bash .ci/run``) passed on a clean clone of commit 3171ddf in
+832 s (check: 10 passed, 0 failed); the commits after it change only
+documents and run records.
