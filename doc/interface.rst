@@ -225,11 +225,13 @@ samples ``lb_valid`` high, with edges counted as in Resets below. A slot
 that starts on edge S (see the specification, section Slots) takes the
 error kept for its phase as it stood after edge S - 4, which is the newest
 error of the phase registered on edge S - 6 or earlier, and its age is taken
-from the instant counter as it stood after edge S - 4. It tests that error
-as the specification describes (section Loopback alignment), and if the
-error passes, the slot reads its history entry and updates with it. None of
-these edges depends on ALIGN, and an error dropped on arrival for its age
-takes no part.
+from the instant counter as it stood after edge S - 4, and it is tested
+against the events of the phase on edge S - 6 or earlier. An event on edge
+S - 5 or later counts from the phase's next slot. It tests that error as the
+specification describes (section Loopback alignment), and if the error
+passes, the slot reads its history entry and updates with it. None of these
+edges depends on ALIGN, and an error dropped on arrival for its age takes no
+part.
 
 .. list-table::
    :header-rows: 1
