@@ -1,4 +1,4 @@
-Release 3.2's RTL: errors measured before an ALIGN or BANK write are refused, as after the engine's swap; the AHB slave's reset changes only on hclk edges; INFO's version field reads 0x32.
+Release 3.2's RTL: errors measured before an ALIGN or BANK write are refused, as after the engine's swap; the AHB slave's reset changes only on hclk edges, and hresp is low while that reset is low; INFO's version field reads 0x32.
 
 --- a/rtl/lib/reset_sync.sv
 +++ b/rtl/lib/reset_sync.sv
@@ -79,6 +79,20 @@ Release 3.2's RTL: errors measured before an ALIGN or BANK write are refused, as
    assign transfer = accepting && hsel && hready && htrans[1];
    assign unsupported = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
  
+@@ -192,7 +201,12 @@
+   // so a transfer held from the previous release would otherwise keep
+   // hreadyout low on the first edges of the reset.
+   assign hreadyout = accepting || !hresetn;
+-  assign hresp = (state == SLAVE_ERROR_FIRST) || (state == SLAVE_ERROR_SECOND);
++
++  // hresp is low while hrst_n is low. The state clears on the edge after
++  // hrst_n falls, so on the edge that took hresetn's fall it may still enter
++  // or stay in an ERROR state, and edge 1 of a one-edge reset must still
++  // give the master's IDLE its zero-wait OKAY.
++  assign hresp = hrst_n && ((state == SLAVE_ERROR_FIRST) || (state == SLAVE_ERROR_SECOND));
+ 
+   logic unused_fields;
+   assign unused_fields = ^{haddr[31:16], htrans[0]};
 --- a/rtl/spine/loopback_align.sv
 +++ b/rtl/spine/loopback_align.sv
 @@ -1,8 +1,10 @@
