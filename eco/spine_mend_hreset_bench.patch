@@ -60,7 +60,7 @@ The AHB slave takes hresetn's fall on the next hclk edge: a held write whose req
    check_banks(held_phase);
    check_banks(swap_phase);
  endtask
-@@ -195,6 +205,100 @@
+@@ -195,6 +205,102 @@
    check_banks(phase);
  endtask
  
@@ -70,6 +70,7 @@ The AHB slave takes hresetn's fall on the next hclk edge: a held write whose req
 +// answers with ERROR.
 +localparam int ERROR_KINDS = 4;
 +int error_cases_run = 0;
++int error_resets_run = 0;
 +
 +function automatic string error_kind_name(input int kind);
 +  case (kind)
@@ -145,6 +146,7 @@ The AHB slave takes hresetn's fall on the next hclk edge: a held write whose req
 +    fail($sformatf("%s: BANK read on edge 1 after the release ended with %s", name, result.name()));
 +  else if (rdata[0] != mirror_active[phase])
 +    fail($sformatf("%s: BANK of phase %0d reads %0d, expected %0d", name, phase, rdata[0], mirror_active[phase]));
++  error_resets_run++;
 +endtask
 +
 +// Every fall from the first cycle of the data phase to the cycle after the
@@ -161,7 +163,7 @@ The AHB slave takes hresetn's fall on the next hclk edge: a held write whose req
  task automatic run_hreset_hold();
    logic signed [15:0] coefs [MAX_TERMS];
    int held_phase;
-@@ -238,6 +342,12 @@
+@@ -238,6 +344,13 @@
      crossing_case(7, low_edges);
    end
  
@@ -170,6 +172,7 @@ The AHB slave takes hresetn's fall on the next hclk edge: a held write whose req
 +    for (int kind = 0; kind < ERROR_KINDS; kind++) error_cases(kind, low_edges);
 +  if (error_cases_run != 2 * ERROR_KINDS)
 +    fail($sformatf("%0d of %0d ERROR sweeps ran", error_cases_run, 2 * ERROR_KINDS));
++  $display("bench: %0d ERROR responses cut by hresetn in %0d sweeps", error_resets_run, error_cases_run);
 +
    check_scenarios_complete();
    $display("bench: %0d words and %0d samples checked", words_checked, samples_checked);
