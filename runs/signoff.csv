@@ -168,19 +168,19 @@ greenfinch_dpc_r22,bench_latency_cycles,12
 greenfinch_dpc_r22,bench_latency_spread_cycles,0
 greenfinch_dpc_r22,bench_samples_per_cycle,8
 greenfinch_dpc_r22,bench_update_busy_cycles,170
-greenfinch_dpc_r22,cell_area_um2,6213.24
+greenfinch_dpc_r22,cell_area_um2,6256.82
 greenfinch_dpc_r22,core_area_um2,95530
 greenfinch_dpc_r22,die_area_um2,96882.4
-greenfinch_dpc_r22,excepted_endpoints,584
+greenfinch_dpc_r22,excepted_endpoints,586
 greenfinch_dpc_r22,exceptions,17
-greenfinch_dpc_r22,hold_slack_ns,0.011286
+greenfinch_dpc_r22,hold_slack_ns,0.004387
 greenfinch_dpc_r22,max_delays_ns,13.3888
 greenfinch_dpc_r22,period_ns,0.8888
-greenfinch_dpc_r22,power_mw,252.876
-greenfinch_dpc_r22,setup_slack_ns,0.027233
-greenfinch_dpc_r22,synth_cells,31894
+greenfinch_dpc_r22,power_mw,252.929
+greenfinch_dpc_r22,setup_slack_ns,0.017729
+greenfinch_dpc_r22,synth_cells,31970
 greenfinch_dpc_r22,timed_endpoints,32854
-greenfinch_dpc_r22,wire_length_um,517843
+greenfinch_dpc_r22,wire_length_um,571142
 greenfinch_dpc_r32,bench_latency_cycles,12
 greenfinch_dpc_r32,bench_latency_spread_cycles,0
 greenfinch_dpc_r32,bench_samples_per_cycle,8
