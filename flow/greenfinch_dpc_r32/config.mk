@@ -15,12 +15,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/greenfinch_dpc_r32/cts_finish.tcl
 export RESET_DELAY_PINS = u_rst_sync.stages*/RESETN u_hrst_sync.stages*/RESETN u_ahb.u_sync_answer.q*/D \
   u_ahb.early*/D u_cross.reset_n*/D u_hub.reset_n*/D
 
-# Partition clock leaves. Release 3.1's cells left the first release 3.2
-# top's pins from 204.9 ps (u_corr4) to 238.7 ps (u_corr2) flat at SS, a
-# spread of 33.8 ps against the plan's 20 ps. Each leaf was tried with each
-# buffer size on that routed top in a flat timing session of both levels
-# (same netlists, extraction and derates as the flat clock check): the
-# common BUFx3 with u_corr4 and u_corr5 on BUFx2 put the pins from 223.0 to
-# 227.6 ps, and the partitions' sinks late enough for the spine's latest
-# sink (396.6 ps) to stay within 30 ps of their mean.
-export PARTITION_CLOCK_CELLS = u_corr4:BUFx2_ASAP7_75t_L u_corr5:BUFx2_ASAP7_75t_L
+# Partition clock leaves. The common BUFx3 with u_corr4 and u_corr5 on
+# BUFx2 left the top laid out with hresp's reset mask (run record, Releases
+# 3.2 and 2.2, second layout) with its pins from 239.2 ps (u_corr3) to
+# 259.8 ps (u_corr5) flat at SS, a spread of 20.7 ps against the plan's
+# 20 ps, and the partitions' sinks at a mean of 397.7 ps, 32.6 ps before the
+# spine's latest sink, a register file's clock pin at 430.4 ps (plan 30 ps).
+# In a flat timing session of both levels on that routed top (same
+# netlists, extraction and derates as the flat clock check), BUFx2 on all
+# eight leaves put the pins from 246.9 to 259.8 ps (12.9 ps) and the mean at
+# 406.1 ps, 24.3 ps from the spine's latest sink and 22.8 ps from its
+# earliest. BUFx2 is the weakest buffer, so no leaf choice moves the
+# partitions later.
+export PARTITION_CLOCK_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export PARTITION_CLOCK_CELLS =
