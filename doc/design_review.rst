@@ -701,11 +701,13 @@ first written, and the section carries its fix.
 Spine mends (releases 3.2 and 2.2)
 ----------------------------------
 
-The three defects below were found in releases 3.1 and 2.1 after their
-sign-off, all in the spine's own RTL. Both releases have the same lines,
-so each gets the same mend and a new top: release 3.2 on release 3.1's
-partition, release 2.2 on release 2.1's. The runs named here fail on
-release 3.1's and 2.1's RTL and pass on 3.2's and 2.2's.
+The first three defects below were found in releases 3.1 and 2.1 after
+their sign-off, all in the spine's own RTL. Both releases have the same
+lines, so each gets the same mend and a new top: release 3.2 on release
+3.1's partition, release 2.2 on release 2.1's. The runs named for S1 to S3
+fail on release 3.1's and 2.1's RTL and pass on 3.2's and 2.2's. The runs
+named for S4 fail on the RTL of releases 3.2 and 2.2 at commit 001fcf7
+and pass on the present one.
 
 .. list-table::
    :header-rows: 1
@@ -760,3 +762,19 @@ release 3.1's and 2.1's RTL and pass on 3.2's and 2.2's.
      - the spine's unit bench (``tb_crossing``: no next value of the
        slave moves between ``hclk`` edges while ``hresetn`` falls at
        seven points inside the cycle), ``hreset_hold``
+   * - S4
+     - Found in releases 3.2 and 2.2 after their first sign-off, from S3's
+       mend: the slave's state is reset one edge after ``hresetn`` falls,
+       so on the edge of the fall it could still enter or stay in an ERROR
+       state. After a one-edge ``hresetn`` that met the first cycle of an
+       ERROR response, or the edge on which the ``clk`` side's ERROR
+       answer arrived, edge 1 of the release answered the master's IDLE
+       with a one-cycle ERROR.
+     - high
+     - ``hresp`` is low while the slave's registered reset is low
+       (interface, Release of ``hresetn``). The same line is in both
+       releases, whose tops are laid out again.
+     - ``hreset_hold``: a fall in every cycle of four ERROR transfers, two
+       that the slave refuses and two that the ``clk`` side answers with
+       ERROR, with resets of one and two edges, each checking edge 1 of
+       the release

@@ -724,8 +724,11 @@ With ``scan_mode`` low the slave takes the fall of ``hresetn`` on the
 first ``hclk`` rising edge after it, through a register of its reset. On
 that edge every flop of the slave still acts as if the reset had not come,
 and from the next edge on all of them are reset, so no flop takes the
-fall between edges. A held transfer is dropped, and not done, if its
-request has not risen by that edge. Its data phase ends with the reset.
+fall between edges. After that edge, and until the slave is out of
+reset, ``hresp`` is low, so an ERROR response that the fall cut, or one
+that starts on that edge, does not reach edge 1 of the release. A held
+transfer is dropped, and not done, if its request has not risen by that
+edge. Its data phase ends with the reset.
 Once the request is up the transfer is in the crossing and is done
 exactly once, as for any transfer that ``hresetn`` meets there.
 
@@ -735,9 +738,10 @@ it came. For example, a write met on edge 1 and cut by a one-edge pulse in
 its first data cycle is dropped, ``hreadyout`` is high on that edge, and on
 edge 1 of the next release the slave gives the zero-wait OKAY and takes a
 new transfer. This holds because ``hreadyout`` is driven high from the
-``hresetn`` port itself, and the slave ignores its second hold flop while
-its own synchronized reset is asserted. A one-edge pulse can leave that
-flop set from the transfer it cut, and it clears on edge 1 of the release.
+``hresetn`` port itself, ``hresp`` is held low while the slave's own
+synchronized reset is asserted, and the slave ignores its second hold flop
+while that reset is asserted. A one-edge pulse can leave that flop set
+from the transfer it cut, and it clears on edge 1 of the release.
 
 Crossing handshake
 ~~~~~~~~~~~~~~~~~~

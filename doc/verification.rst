@@ -605,7 +605,7 @@ Release 3.2's bench is release 3.1's, and release 2.2's is release 2.1's,
 each with three more patches applied to its copy (``make mend-source-3.2``
 and ``make mend-source-2.2``): the bench patch, ``eco/spine_mend_hreset_bench.patch``
 and the spine's unit tests. The mends are in the design review (S1 to
-S3).
+S4).
 
 The bench patch adds two runs, which share the bench's entry with
 ``error_edge`` as ``+test=error_edge,realign,reload``, since the design
@@ -646,6 +646,22 @@ that ends on edge 4, on which the request rises, and the slave takes the
 fall only on that edge. Every earlier fall must still drop the write. On
 release 3.1's RTL the patched run fails in that case, because the write is
 dropped there.
+
+``hreset_hold`` also cuts ERROR responses (design review, S4). Four
+transfers end with ERROR: a word read of 0x0002 and a halfword read of
+STATUS, which the slave refuses itself, and a read of 0x1000 and a write of
+INFO, which the ``clk`` side answers with ERROR. Each is first run without
+a reset to find the data cycle in which its ERROR starts, which must last
+two cycles. Then ``hresetn`` falls in every cycle of its data phase from
+the first to the one after the ERROR, and stays low for one edge or for
+two: 47 cases at 800 ps (release 3.2) and 48 at 888.8 ps (release 2.2),
+as the measured cycles fall. Edge 1 of each release must give
+the master's IDLE the zero-wait OKAY, and the BANK read that meets edge 1
+must end OKAY with the active bank. On the RTL of releases 3.2 and 2.2 at
+commit 001fcf7 the run fails in 7 cases (release 3.2) and 6 (release 2.2),
+all with one-edge resets: a fall in the first ERROR cycle of the refused
+transfers, and a fall one or two cycles before or in the first ERROR
+cycle of the ``clk`` side's. It passes on the present RTL of both.
 
 The spine's unit bench (``tests/unit/spine``, run on both copies by
 ``make check-units-mend``) builds the ``hclk`` synchronizer as the top
