@@ -46,7 +46,10 @@ changes:
      - new: the top was placed and routed again. ``make handoff``
        (release 3.2 by default) and ``make handoff RELEASE=2.2`` write
        both levels' views with a manifest (run records
-       release_3_2_manifest and release_2_2_manifest)
+       release_3_2_manifest and release_2_2_manifest). They replace the
+       top views of the first hand-off of releases 3.2 and 2.2 (commits
+       106458b and 2040181), whose slave could answer the IDLE on edge 1
+       of a release with ERROR
    * - INFO version field
      - 0x31, 0x01
      - 0x32 (``u_minor_1`` a TIEHI, the other three TIELO), 0x22
@@ -59,7 +62,8 @@ changes:
      - 
      - a held transfer whose request rises on the first ``hclk`` edge
        after ``hresetn`` falls is done exactly once, and an earlier fall
-       drops it
+       drops it; edge 1 of the release gives the zero-wait OKAY whatever
+       response the fall cut
    * - tester's scan patterns
      - 
      - new for both tops, which were stitched again (one more scan flop
