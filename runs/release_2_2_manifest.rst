@@ -1,7 +1,7 @@
 greenfinch-dpc hand-off
 =======================
 
-Written by ``scripts/handoff_manifest.py`` at commit ``204018110f72b7e60682619c7b6eefe1527be2cf``, with a clean tree.
+Written by ``scripts/handoff_manifest.py`` at commit ``3cfc031ea634b5c77230d86d9c3b84a8bb7a8ba4``, with a clean tree.
 
 Sign-off
 --------
@@ -18,13 +18,13 @@ Sign-off
    * - corrector_metal
      - ``signoff/corrector_metal.toml``
      - ``build/flow/corrector_metal/final/corrector.gds``
-     - ``build/signoff/corrector_metal/report.json`` (2026-12-24 03:48:01 UTC)
+     - ``build/signoff/corrector_metal/report.json`` (2026-12-24 07:17:31 UTC)
      - PASS
      - equal to the hand-off GDS
    * - greenfinch_dpc_r22
      - ``signoff/greenfinch_dpc_r22.toml``
      - ``build/flow/greenfinch_dpc_r22/final/greenfinch_dpc.gds``
-     - ``build/signoff/greenfinch_dpc_r22/report.json`` (2026-12-24 04:16:18 UTC)
+     - ``build/signoff/greenfinch_dpc_r22/report.json`` (2026-12-24 07:41:59 UTC)
      - PASS
      - equal to the hand-off GDS
 
@@ -42,40 +42,40 @@ The final stage's stamp holds the hash of its inputs, and the logs are those of 
      - written
    * - corrector
      - ``build/flow/corrector_metal/stamps/6_final``
-     - 57acdcda591c5448 (input hash)
-     - 2026-12-24 03:27:39 UTC
+     - d8e45f5d9c75470c (input hash)
+     - 2026-12-24 07:01:14 UTC
    * - corrector
      - ``build/flow/corrector_metal/stamps/views``
      - 868eecb0e11e7e93 (input hash)
-     - 2026-12-24 03:28:35 UTC
+     - 2026-12-24 07:01:50 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r22/stamps/6_final``
-     - 4ab7d95b693149e6 (input hash)
-     - 2026-12-24 03:31:54 UTC
+     - 403f5d504e0caac1 (input hash)
+     - 2026-12-24 07:03:59 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r22/stamps/views``
-     - e6c2559cc62d83f5 (input hash)
-     - 2026-12-24 03:32:44 UTC
+     - 1e4b16b8295cc7be (input hash)
+     - 2026-12-24 07:04:44 UTC
    * - corrector
      - ``build/flow/corrector_metal/orfs/logs/asap7/corrector_metal/base/6_1_merge.log``
-     - bae85415095bdcff
-     - 2026-12-24 03:27:39 UTC
+     - e1d93f3dd2daa906
+     - 2026-12-24 07:01:14 UTC
    * - corrector
      - ``build/flow/corrector_metal/orfs/logs/asap7/corrector_metal/base/6_report.log``
-     - e4c6d96ccd162900
-     - 2026-12-24 03:27:33 UTC
+     - 4b40735df56310dc
+     - 2026-12-24 07:01:09 UTC
    * - corrector
      - ``build/flow/corrector_metal/orfs/results/asap7/corrector_metal/base/eco.log``
-     - abb9de8409c949f4
-     - 2026-12-24 03:27:29 UTC
+     - 21e4261ca85e329f
+     - 2026-12-24 07:01:07 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r22/orfs/logs/asap7/greenfinch_dpc_r22/base/6_1_merge.log``
-     - a49ce685d81ffd9b
-     - 2026-12-24 03:31:53 UTC
+     - ace3848f892d5d6a
+     - 2026-12-24 07:03:59 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r22/orfs/logs/asap7/greenfinch_dpc_r22/base/6_report.log``
-     - 207b6577b92c75fd
-     - 2026-12-24 03:31:39 UTC
+     - 3b5ab5ab6fe92509
+     - 2026-12-24 07:03:49 UTC
 
 Files
 -----
@@ -94,7 +94,7 @@ Files
      - corrector
      - gds
      - 24,779,606
-     - ``a89b83edb800b484cbba4369fe386d1d0a0f3324541197d40f29a03b83a0c239``
+     - ``4f2d28e8567938437f07899d0ecdf8a29bc5bf503fae50245642affa72d95ff5``
      - ``build/flow/corrector_metal/final/corrector.gds``
      - the GDS that sign-off of corrector_metal judged (PASS); read by sign-off of greenfinch_dpc_r22; no layout inside fakeram_256x64 (abstract only)
    * - ``corrector.lef``
@@ -156,8 +156,8 @@ Files
    * - ``greenfinch_dpc.gds``
      - greenfinch_dpc
      - gds
-     - 90,373,308
-     - ``5f7f7f8118b9d6afabf697bd2f75e17fbd00265aabef17304951b012a56c89f5``
+     - 93,050,620
+     - ``880e1ec065c401b2760ea886d3de3456e657a1316f0c3e9c897660a1035379e0``
      - ``build/flow/greenfinch_dpc_r22/final/greenfinch_dpc.gds``
      - the GDS that sign-off of greenfinch_dpc_r22 judged (PASS); no layout inside fakeram_256x64, fakeregfile_128x64 (abstract only)
    * - ``greenfinch_dpc.lef``
@@ -170,36 +170,36 @@ Files
    * - ``greenfinch_dpc_ss.lib``
      - greenfinch_dpc
      - liberty
-     - 1,158,582
-     - ``b39881084b2ba76c1daab285969921f165637d14e866a9ee080834fc47d81bef``
+     - 1,158,021
+     - ``be3323b0ed9638904ba4f282931775a0f58114f851c5325b38bcdfec17ac27db``
      - ``build/flow/greenfinch_dpc_r22/views/greenfinch_dpc_ss.lib``
      - estimate: rests on the typical-only view of fakeram_256x64, fakeregfile_128x64
    * - ``greenfinch_dpc_tt.lib``
      - greenfinch_dpc
      - liberty
-     - 1,178,012
-     - ``44ea4ccc47289455fc07e1d7046be9ce36bb2eeec3f3f863ba0b7d63e1b73674``
+     - 1,155,845
+     - ``a7601cc22f2b798da52151562cd0aed78a754212d705a28421348d81df64773f``
      - ``build/flow/greenfinch_dpc_r22/views/greenfinch_dpc_tt.lib``
      - estimate: rests on the typical-only view of fakeram_256x64, fakeregfile_128x64
    * - ``greenfinch_dpc_ff.lib``
      - greenfinch_dpc
      - liberty
-     - 1,143,970
-     - ``cdc3f4aa383a327af387aa7247388e210e956d3b31fa5adeebf2c78536dcc353``
+     - 1,144,671
+     - ``3994e6df72956c78012324b9c71273de63133568c1c241dd3718713b0606980b``
      - ``build/flow/greenfinch_dpc_r22/views/greenfinch_dpc_ff.lib``
      - estimate: rests on the typical-only view of fakeram_256x64, fakeregfile_128x64
    * - ``greenfinch_dpc.v``
      - greenfinch_dpc
      - netlist
-     - 5,097,261
-     - ``5e4ad908c9c2c9df0bc7a56c0eaa924718f2932842827867843a418bff3817e4``
+     - 5,149,818
+     - ``6f97a81b3b2aa5fa44df69c2215a74d4df6f6885aab59191b297b51582dbcbd4``
      - ``build/flow/greenfinch_dpc_r22/final/greenfinch_dpc.v``
      - \
    * - ``greenfinch_dpc.spef``
      - greenfinch_dpc
      - spef
-     - 79,295,743
-     - ``f2fbc7ff73050b0e26866f6cf9f13d3b4aba87a4c85c21b782b0ec30aba46256``
+     - 88,984,044
+     - ``374aec603dc68f847b3c4ad440a6abb12fccda00ff551bc3258a72aa149e9adb``
      - ``build/flow/greenfinch_dpc_r22/final/greenfinch_dpc.spef``
      - \
    * - ``greenfinch_dpc.func.sdc``
@@ -226,7 +226,7 @@ Files
    * - ``greenfinch_dpc_spares.csv``
      - greenfinch_dpc
      - spares
-     - 27,089
-     - ``5ff3eb537f1d04738ea8dc7202f3cd166278468bc5096aedb786e47e2d4c47cb``
+     - 27,765
+     - ``7fe2ff94eff165307f2bda6a0e751ea0ae704a532c2567e5d48f00c48251051e``
      - ``build/flow/spares/greenfinch_dpc_spares.csv``
      - \
