@@ -336,3 +336,33 @@ sign-off command once it ran and from the flow's placement report before.
      - not read
      - 0
      - 6,213
+   * - ``release_3_2``, release 2.2's top with hresp's reset mask,
+       ``--record`` run
+     - whole sign-off of ``greenfinch_dpc_r22`` (SIGNOFF PASS); flat
+       clock PASS (spread 17.5 ps, spine offset 29.4 ps)
+     - +17.7
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - 6,257
+   * - ``release_3_2``, release 3.2's top with hresp's reset mask,
+       ``--record`` run on its second layout
+     - whole sign-off of ``greenfinch_dpc_r32`` (SIGNOFF PASS); flat
+       clock missed (spread 20.7 ps, spine offset 32.6 ps)
+     - +24.5
+     - 0
+     - +4.9
+     - not read
+     - 0
+     - 6,458
+   * - ``release_3_2``, release 3.2's top with hresp's reset mask,
+       ``--record`` run on its third layout (BUFx2 partition clock leaves)
+     - whole sign-off of ``greenfinch_dpc_r32`` (SIGNOFF PASS); flat
+       clock PASS (spread 15.1 ps, spine offset 25.7 ps)
+     - +18.8
+     - 0
+     - +9.5
+     - not read
+     - 0
+     - 6,440

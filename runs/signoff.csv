@@ -185,19 +185,19 @@ greenfinch_dpc_r32,bench_latency_cycles,12
 greenfinch_dpc_r32,bench_latency_spread_cycles,0
 greenfinch_dpc_r32,bench_samples_per_cycle,8
 greenfinch_dpc_r32,bench_update_busy_cycles,205
-greenfinch_dpc_r32,cell_area_um2,6506.03
+greenfinch_dpc_r32,cell_area_um2,6439.61
 greenfinch_dpc_r32,core_area_um2,96295.2
 greenfinch_dpc_r32,die_area_um2,97652.2
 greenfinch_dpc_r32,excepted_endpoints,422
 greenfinch_dpc_r32,exceptions,17
-greenfinch_dpc_r32,hold_slack_ns,0.006172
+greenfinch_dpc_r32,hold_slack_ns,0.009467
 greenfinch_dpc_r32,max_delays_ns,13.3
 greenfinch_dpc_r32,period_ns,0.8
-greenfinch_dpc_r32,power_mw,226.46
-greenfinch_dpc_r32,setup_slack_ns,0.025634
-greenfinch_dpc_r32,synth_cells,32742
+greenfinch_dpc_r32,power_mw,227.003
+greenfinch_dpc_r32,setup_slack_ns,0.018843
+greenfinch_dpc_r32,synth_cells,32772
 greenfinch_dpc_r32,timed_endpoints,34800
-greenfinch_dpc_r32,wire_length_um,593619
+greenfinch_dpc_r32,wire_length_um,571482
 greenfinch_dpc_speed,bench_latency_cycles,12
 greenfinch_dpc_speed,bench_latency_spread_cycles,0
 greenfinch_dpc_speed,bench_samples_per_cycle,8
