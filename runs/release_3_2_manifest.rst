@@ -1,7 +1,7 @@
 greenfinch-dpc hand-off
 =======================
 
-Written by ``scripts/handoff_manifest.py`` at commit ``106458be1727829e6ba8afc427fa72cf1e96f30c``, with a clean tree.
+Written by ``scripts/handoff_manifest.py`` at commit ``efa94ce67013dc7ad8855c2b8804165d79f0f984``, with a clean tree.
 
 Sign-off
 --------
@@ -18,13 +18,13 @@ Sign-off
    * - corrector_lp
      - ``signoff/corrector_lp.toml``
      - ``build/flow/corrector_lp/final/corrector.gds``
-     - ``build/signoff/corrector_lp/report.json`` (2026-12-24 03:07:48 UTC)
+     - ``build/signoff/corrector_lp/report.json`` (2026-12-24 08:35:31 UTC)
      - PASS
      - equal to the hand-off GDS
    * - greenfinch_dpc_r32
      - ``signoff/greenfinch_dpc_r32.toml``
      - ``build/flow/greenfinch_dpc_r32/final/greenfinch_dpc.gds``
-     - ``build/signoff/greenfinch_dpc_r32/report.json`` (2026-12-24 03:45:10 UTC)
+     - ``build/signoff/greenfinch_dpc_r32/report.json`` (2026-12-24 09:03:50 UTC)
      - PASS
      - equal to the hand-off GDS
 
@@ -43,35 +43,35 @@ The final stage's stamp holds the hash of its inputs, and the logs are those of 
    * - corrector
      - ``build/flow/corrector_lp/stamps/6_final``
      - cc434b32811d7d53 (input hash)
-     - 2026-12-24 02:52:18 UTC
+     - 2026-12-24 08:23:46 UTC
    * - corrector
      - ``build/flow/corrector_lp/stamps/views``
      - cd0cca410d1f3a6b (input hash)
-     - 2026-12-24 02:52:37 UTC
+     - 2026-12-24 08:24:02 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r32/stamps/6_final``
-     - 0ae3bc172e565724 (input hash)
-     - 2026-12-24 02:54:53 UTC
+     - 0a450f58eaa6d980 (input hash)
+     - 2026-12-24 08:25:45 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r32/stamps/views``
-     - 9f1e7f4724cb0323 (input hash)
-     - 2026-12-24 02:55:44 UTC
+     - b7c8b49fe850c94a (input hash)
+     - 2026-12-24 08:26:28 UTC
    * - corrector
      - ``build/flow/corrector_lp/orfs/logs/asap7/corrector_lp/base/6_1_merge.log``
-     - 410f3a59b50e29d9
-     - 2026-12-24 02:52:18 UTC
+     - 66298dcf8289bf6b
+     - 2026-12-24 08:23:46 UTC
    * - corrector
      - ``build/flow/corrector_lp/orfs/logs/asap7/corrector_lp/base/6_report.log``
-     - d43154a985fc8ec6
-     - 2026-12-24 02:52:12 UTC
+     - 007a53db3e9caec8
+     - 2026-12-24 08:23:41 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r32/orfs/logs/asap7/greenfinch_dpc_r32/base/6_1_merge.log``
-     - 30b7cb216807c63c
-     - 2026-12-24 02:54:52 UTC
+     - 067b3161fd357e7d
+     - 2026-12-24 08:25:45 UTC
    * - greenfinch_dpc
      - ``build/flow/greenfinch_dpc_r32/orfs/logs/asap7/greenfinch_dpc_r32/base/6_report.log``
-     - 948bb149c01fe025
-     - 2026-12-24 02:54:41 UTC
+     - 6456e30e9d23002e
+     - 2026-12-24 08:25:35 UTC
 
 Files
 -----
@@ -90,7 +90,7 @@ Files
      - corrector
      - gds
      - 25,734,106
-     - ``90d5c8607f1f3c5978164e6058b1278f75564ba32089abf5e4017e4428e8cd02``
+     - ``431a936f7cfad09ad8d78b0d1ced7c8d3567a6c53734d65dec390f727e0ce940``
      - ``build/flow/corrector_lp/final/corrector.gds``
      - the GDS that sign-off of corrector_lp judged (PASS); read by sign-off of greenfinch_dpc_r32; no layout inside fakeram_256x64 (abstract only)
    * - ``corrector.lef``
@@ -152,8 +152,8 @@ Files
    * - ``greenfinch_dpc.gds``
      - greenfinch_dpc
      - gds
-     - 96,538,290
-     - ``715422b3cfc3e4a2b1447c1ba7149b68120309e2c73fd674ff3acb03e6851049``
+     - 94,422,022
+     - ``cba4f9c56a76b455e309d9fb5c5b1deb48a479207a745662615aaf8a32a90957``
      - ``build/flow/greenfinch_dpc_r32/final/greenfinch_dpc.gds``
      - the GDS that sign-off of greenfinch_dpc_r32 judged (PASS); no layout inside fakeram_256x64, fakeregfile_128x64 (abstract only)
    * - ``greenfinch_dpc.lef``
@@ -166,36 +166,36 @@ Files
    * - ``greenfinch_dpc_ss.lib``
      - greenfinch_dpc
      - liberty
-     - 1,135,988
-     - ``66e46df2418e32cd66cb648bfc93150526ab8c52d1d372cc9ea2751be2f1d524``
+     - 1,183,376
+     - ``4bb57d743c04f3a37a341be68a12c63ebcda7075ee3314a53ef43f78133d1057``
      - ``build/flow/greenfinch_dpc_r32/views/greenfinch_dpc_ss.lib``
      - estimate: rests on the typical-only view of fakeram_256x64, fakeregfile_128x64
    * - ``greenfinch_dpc_tt.lib``
      - greenfinch_dpc
      - liberty
-     - 1,095,165
-     - ``29b154bc0536ada59182238f12e7cfdd600cbc4fb994616463cf95d5acc90a12``
+     - 1,155,872
+     - ``46efe827da9af09adf0fb1a9b6e7c029c15cc5001332f34c14efb51e2b676f50``
      - ``build/flow/greenfinch_dpc_r32/views/greenfinch_dpc_tt.lib``
      - estimate: rests on the typical-only view of fakeram_256x64, fakeregfile_128x64
    * - ``greenfinch_dpc_ff.lib``
      - greenfinch_dpc
      - liberty
-     - 1,089,539
-     - ``8b1e7544833eefca194c4c5c0b085cfe93ee28a00b9a6ab5d14080a620c802f2``
+     - 1,120,277
+     - ``3582c958fc8b12404e334304ab7f2e132f55b7d954fb6835639ad47007868f75``
      - ``build/flow/greenfinch_dpc_r32/views/greenfinch_dpc_ff.lib``
      - estimate: rests on the typical-only view of fakeram_256x64, fakeregfile_128x64
    * - ``greenfinch_dpc.v``
      - greenfinch_dpc
      - netlist
-     - 5,318,573
-     - ``a0aebe49856dc56d7506c9b9eedc1524fa2670307e3112d422eb2057ed4bcca6``
+     - 5,276,768
+     - ``a10e1e3248db8533d08a6786b6f416b43e0438c8a3f1c47775fb32e66a084e72``
      - ``build/flow/greenfinch_dpc_r32/final/greenfinch_dpc.v``
      - \
    * - ``greenfinch_dpc.spef``
      - greenfinch_dpc
      - spef
-     - 93,148,661
-     - ``ee6857b503e6c68ec7953a8afee0674e83d96bd2b5f8bb4df91282f0290aec44``
+     - 87,940,338
+     - ``a8554f18f1b7b55613664a74cf28e698ae631d3d7548c7058d7270f63788cab8``
      - ``build/flow/greenfinch_dpc_r32/final/greenfinch_dpc.spef``
      - \
    * - ``greenfinch_dpc_speed.func.sdc``
@@ -222,7 +222,7 @@ Files
    * - ``greenfinch_dpc_spares.csv``
      - greenfinch_dpc
      - spares
-     - 27,896
-     - ``18feec8216a020626f76f993684ebf8eaba4bc2e81fd1de69b4a1c5269f4129d``
+     - 27,858
+     - ``190642be4291e13ad161d1736ba1db6cb4903dfe3c0245dd758f1287de3e2227``
      - ``build/flow/spares/greenfinch_dpc_spares.csv``
      - \
