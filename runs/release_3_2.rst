@@ -417,3 +417,7 @@ first release runs (3.2: 9, 11, 14, 95; 2.2: 12, 15, 28, 94).
 Not run for this mend: the bench in the four-state simulator, an RTL
 equivalence against the first 3.2 and 2.2 RTL away from ``hresp``, and
 new scan patterns.
+
+CI (``HOME= bash .ci/run``) passed on a clean clone of commit b2cd96e in
+879 s (check: 10 passed, 0 failed), with the ``hreset_hold`` cases of both
+mended copies in it.
